@@ -1,0 +1,457 @@
+Astern-FWD specification
+========================
+
+Astern-FWD is the transit forwarder of an eight-port NIC chiplet for an accelerator mesh. Up to 48 accelerators are
+joined without a switch, and every node reaches every other node directly or through one peer. The forwarder takes
+local packets from a 512-bit AXI4-Stream, sprays them over its eight links, relays packets for other nodes from one
+link to another, and delivers local packets on a 512-bit ejection stream.
+
+It is built in ASAP7 at 1.06 GHz (943 ps at SS, 0.63 V, 100 C), as eight hardened port partitions (``afwd_port``) and
+a top level (``afwd_top``) that holds the sprayer, the transit buffers, the crossbar, ejection, clock control, APB and
+all 33 SRAMs. The pins and registers are specified in the interface specification (``doc/interface.rst``); this
+document gives the structure, the rules behind them, and the sizes and margins derived from the targets.
+
+Levels, modes and clocks
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - own cells, planned
+     - SRAMs
+   * - port partition
+     - ``afwd_port``
+     - 8 (``u_port0`` to ``u_port7``)
+     - 25,000
+     - none
+   * - top
+     - ``afwd_top``
+     - 1
+     - 20,000
+     - 33 (1 ``fakeram7_128x64``, 32 ``fakeregfile_128x64``)
+
+There are two modes: ``func`` and scan shift (``shift``). There is no capture mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup uncertainty
+   * - ``core_clk``
+     - chip PLL; at the port the gated pin ``core_clk`` and the free-running pin ``core_clk_aon``
+     - 943 ps
+     - 28.3 ps
+   * - ``pcs_rx_clk_N``, ``pcs_tx_clk_N``
+     - the PHY of port N
+     - 1280 ps
+     - 38.4 ps
+   * - ``pclk``
+     - APB
+     - 10 ns
+     - 300 ps
+   * - ``scan_clk``
+     - tester, shift only, carried on every clock pin of a port
+     - 10 ns
+     - 300 ps
+
+Hold uncertainty is 8 ps on every clock. All clocks are mutually asynchronous. Every crossing goes through a
+two-flop synchronizer (Gray-coded FIFO pointers, toggle handshakes, reset synchronizers).
+
+Traffic model
+-------------
+
+A flit is 128 bits, one PCS word, and a beat is 512 bits, four flits. Flit 0 of a beat is its low 128 bits and is sent
+first. A packet has 2 to 8 beats (8 to 32 flits), and its first flit is the routing header: destination, via node,
+source, length, class and a header CRC. Each PCS word carries a 3-bit kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - meaning
+   * - 0
+     - IDLE
+     - no flit; dropped at the write side of the receive FIFO
+   * - 1
+     - CTRL
+     - control flit (credit update or link start)
+   * - 2, 3
+     - H0, B0
+     - class 0 head and body
+   * - 4, 5
+     - H1, B1
+     - class 1 head and body
+   * - 6, 7
+     - A0, A1
+     - padded body of class 0 or 1, part of a packet that a link restart cut short
+
+The kind is protected by the PCS's own coding and is taken as error-free. Bit errors in a header or a control flit are
+caught by a CRC.
+
+Class 0 carries every packet's first hop. The sprayer picks the first-hop port, and when the peer on that port is not
+the destination, the header's via field is set to the peer. At the intermediate node the relay decision sends the
+packet out on the direct port to its destination, in class 1. A class 1 packet is therefore always local where it
+arrives, so class 1 depends only on ejection and relays can't deadlock. A class 1 packet that is not for the node is
+dropped and counted.
+
+A link carries 781.25 / 1060 = 0.737 flits per core cycle. Each port moves one flit per core cycle each way, so the
+port is never the limit of its link.
+
+Credit flow control
+-------------------
+
+A port's transit buffer is the receive buffer of its link. It holds 256 flits, shared by the two classes. The sender
+counts the flits that each class has outstanding at the far end: ``use0`` and ``use1``, with ``free = 256 - use0 -
+use1``. A class may start a packet of n flits when n flits are free and its own use stays at most 224, so each class
+always keeps 32 flits, one largest packet, and class 1 never waits for class 0 space.
+
+The pool has one owner, the port's credit unit. Class 0 is spent by the sprayer at the top and class 1 by the port's
+own relay transmitter, across a registered boundary. If both debited the free count, both could see the same 32 free
+flits in one cycle and commit 288 flits to a 256-flit buffer. The port therefore moves flits from ``free`` into class
+0 by granting an allotment to the sprayer (``crd_grant``), at most 32 flits a grant and at most 64 flits unspent, and
+the sprayer spends only what it was granted. ``use0`` counts the unspent allotment, the flits in the injection queue
+and the flits outstanding at the far end.
+
+The receiver returns freed flits in control flits that carry running totals per class (modulo 2^16), protected by a
+CRC. The sender frees the difference between a total and the last total it saw, so a lost or corrupted control flit
+loses nothing: the next one carries the total. A receiver sends an update once 32 flits are owed, or 32 core cycles
+after anything became owed, and at least every 256 core cycles as a refresh.
+
+A flit's credit is freed when the flit leaves the transit buffer toward ejection or the crossbar, or when the port
+drops it (bad header CRC, a class 1 packet that is not for this node, a relay with no direct port). The transit
+buffer frees credits four at a time, one chunk (section `Transit buffer`_). Credits are counted by the class in which a
+flit arrived, which the receive path carries beside the rewritten header, so a link's credits are conserved whatever
+happens to a packet.
+
+Credit loop
+~~~~~~~~~~~
+
+One class must keep its link busy alone, so its 224 flits must cover the time from a debit to the return of that
+credit. At 1.28 ns a flit the cap lasts 287 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time, ns
+   * - whole-packet debit to transmit: pick, eight beats into the injection queue
+     - 9.4
+   * - transmit arbitration, full transmit FIFO (8 words), pointer synchronization
+     - 16.0
+   * - PHY transmit, 5 m cable, PHY receive
+     - 65
+   * - receive FIFO, check, rewrite, transit bypass, chunk completion
+     - 10.4
+   * - freed count to the port, update batching (32 flits at 0.737 flits a cycle)
+     - 43.0
+   * - control flit behind a full transmit FIFO, pointer synchronization
+     - 14.0
+   * - PHY transmit, 5 m cable, PHY receive
+     - 65
+   * - receive and decode at the sender, grant to the sprayer
+     - 7.5
+   * - total
+     - 230
+
+230 ns is 180 flits, so the 224-flit cap leaves 44 flits (24%) of margin, and one class alone reaches full rate.
+
+Link start
+~~~~~~~~~~
+
+A reset of any domain on a link's path (``core_rst_n``, ``pcs_rx_rst_n_N`` or ``pcs_tx_rst_n_N`` at either node)
+restarts that link. Either side's reset clears both sides of the asynchronous FIFOs, which stay empty until both sides
+are out of reset. A link is in one of three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - what the port sends
+     - leaves when
+   * - RESET
+     - IDLE
+     - every reset on the link's path has ended
+   * - SYNC
+     - START every 32 core cycles, with ``ack`` set once the peer's START was seen, and the counts of flits it holds
+       per class
+     - a START with ``ack`` set, or any update, arrives after the peer's START was seen
+   * - UP
+     - data and updates
+     - a START without ``ack`` arrives (the peer restarted), or a reset
+
+On the peer's START the sender sets ``use1`` and the far part of ``use0`` to the held counts that the START carries,
+and both running totals restart from zero. In UP, a START with ``ack`` set is answered with an update at once.
+
+At a restart the receiver pads each class's open packet to its header length with A0 or A1 words of zero data, so
+everything downstream sees whole packets. The START is sent only after the padding has been handed on. A padded local
+packet ends on ``m_axis`` with ``tlast`` and ``tuser`` set, and a padded relay keeps its A1 marking to its destination.
+The transmitter discards the rest of a packet that it had started and keeps the packets that it had not started.
+
+Forwarding
+----------
+
+Sprayer
+~~~~~~~
+
+The sprayer reads destination and length from a packet's header on ``s_axis`` and reads that destination's entry of
+the active weight bank: eight 8-bit port weights. It drops a packet whose length field is 0, whose destination is
+this node, or whose weights are all zero. For each port p it keeps a deficit ``d[p]``, the class 0 allotment
+``a[p]``, and the free injection-queue beats ``room[p]``. The port's queue depth ``q[p]`` scales its weight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - rule
+   * - eligible
+     - ``w[p] != 0`` and ``a[p] >= flits`` and ``room[p] >= beats`` and the link is up
+   * - effective weight
+     - ``eff[p] = w[p] * (16 - q[p])``
+   * - check cycle
+     - ``S`` = sum of ``eff[p]`` over eligible ports; ``cand[p] = d[p] + eff[p]``
+   * - pick cycle
+     - pick the eligible port with the largest ``cand[p]`` (the lowest index on a tie); every eligible ``d[p]``
+       becomes ``cand[p]``, then ``d[pick]`` is lowered by ``S``; ``a[pick]`` and ``room[pick]`` are debited
+
+This is a smooth weighted round robin: over many packets each port gets a share of packets in proportion to its
+effective weight, and the deficits stay within plus or minus ``S``. The sprayer decides at most one packet every two
+cycles, and packets have at least two beats, so the ingress runs at one beat per cycle while enough ports are
+eligible. Beats of the next packet are buffered while its pick is made.
+
+The header is rewritten before the beats leave: the via field becomes the peer on the picked port (or ``0xFF`` when
+that peer is the destination), the source becomes this node, and the class becomes 0. The port computes the header
+CRC when it transmits.
+
+Receive path
+~~~~~~~~~~~~
+
+Each port checks a header's CRC and decides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - header
+     - outcome
+   * - bad CRC
+     - the head and every following word of its class up to the next head of that class are dropped; one drop counted
+   * - class 0, destination is this node
+     - local, to ejection with ``m_axis_tid`` = arrival port
+   * - class 0, another destination with a valid direct port
+     - relay in class 1 on the direct port, via ``0xFF``, CRC regenerated
+   * - class 0, another destination without a direct port
+     - dropped and counted
+   * - class 1, destination is this node
+     - local
+   * - class 1, another destination
+     - dropped and counted
+
+Every dropped data word frees its credit at once. A direct-port entry that points back at the arrival port is a
+software error: the packet returns to the sender in class 1, which drops it.
+
+Transit buffer
+~~~~~~~~~~~~~~
+
+Each port's transit buffer is four ``fakeregfile_128x64`` used as two banks of 128 words of 128 bits, 256 flits. It is
+allocated in chunks of four flits, and a flit's place in its chunk is its index in the packet modulo 4, which works
+because every packet, padded or not, is a whole number of beats. Each class has its own queue, a linked list of
+chunks, and a flit bypasses the buffer when its class queue is empty and its next stage can take it. A chunk's four
+credits are returned when the flit at its last offset leaves, by bypass or by a read. The number of chunks in use
+therefore never exceeds the outstanding credits divided by four, and 64 chunks always suffice.
+
+Local packets go to ejection one packet at a time per port, so a class 0 and a class 1 local packet arriving
+interleaved on one link never mix in one beat. Relays go to the crossbar, which grants each output round robin at
+packet boundaries.
+
+Injection queue
+~~~~~~~~~~~~~~~
+
+The injection queue holds eight beats, one largest packet, and the sprayer masks a port without room for the whole
+packet. A local packet starts on the link only when all its beats are in the queue. A host that pauses
+``s_axis_tvalid`` within a packet could otherwise hold a half-sent class 0 packet on a link, and a relayed class 1
+packet behind it on the same link would then depend on that host's input stream.
+
+Ejection
+~~~~~~~~
+
+Ejection gathers each port's local flits into beats and interleaves beats of different ports on ``m_axis``, marked by
+``m_axis_tid``. Beats of one packet keep their order, and ``tlast`` marks a packet's last beat.
+
+Relay pipeline
+--------------
+
+A relay takes at most 9 core cycles from the receive FIFO read to the other port's transmit FIFO write when nothing
+contends. Every stage ends in a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - place
+   * - 1
+     - receive FIFO read
+     - port A
+   * - 2
+     - header CRC check, relay lookup
+     - port A
+   * - 3
+     - header rewrite
+     - port A
+   * - 4
+     - ``rxo`` output register (the skid is bypassed when empty)
+     - port A, inner edge
+   * - 5
+     - bypass register
+     - transit A
+   * - 6
+     - crossbar output register
+     - top, beside port B
+   * - 7
+     - ``xin`` input register
+     - port B, inner edge
+   * - 8
+     - transmit arbitration
+     - port B
+   * - 9
+     - transmit FIFO write
+     - port B
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - transit buffer
+     - 256 flits per link
+     - credit loop of 180 flits, under the 224-flit class cap with 32 reserved for the other class
+   * - PCS FIFOs
+     - 8 words each way
+     - pointer round trip of about 6 cycles at full rate; the receive FIFO also holds the 5 flits that arrive during a
+       6-cycle wake-up
+   * - injection queue
+     - 8 beats
+     - one largest packet, sent only when complete
+   * - receive skid
+     - ``RX_SKID`` = 4 flits per class
+     - covers the transit's clock-on handshake; 3 to 8 are accepted, and the trial synthesis picks the value
+   * - crossbar input (``xin``)
+     - 6 flits
+     - credit loop from the crossbar output register through the port and back, at one flit per cycle
+
+Clock trunk and gating
+----------------------
+
+``core_clk`` enters mid-south, climbs the spine and branches east and west at each port row. Eighteen regional
+gates stand at the ends of the trunk: one at each port's inner edge (it drives the port's ``core_clk`` pin), one at
+each transit buffer, one for the sprayer and weight table, and one for ejection. The always-on region (clock control,
+APB core side, each port's ``core_clk_aon`` pin) is fed from the ungated trunk. The crossbar's output registers for
+port b run on port b's gated clock and stand beside it.
+
+A region's enable is on when gating is disabled (``CONTROL.GATE_EN`` = 0), during and for 16 cycles after any reset
+that affects it, while it is busy, while a producer has something for it, and for 16 cycles after the last of these.
+A sender never presents a transfer to a region whose clock-on status is low. It raises that region's wake and waits.
+Each region's enable register is reset to on, because a synchronous reset can't reach a region whose clock is
+stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - woken by
+   * - port p
+     - its receive FIFO holding words (seen on ``core_clk_aon``), a link in SYNC, a sprayer pick, a crossbar flit,
+       credits freed for it by its transit
+   * - transit p
+     - received flits waiting in port p
+   * - sprayer and table
+     - ``s_axis_tvalid``, a grant waiting in any port, an APB access to the weight table
+   * - ejection
+     - a transit holding a local flit
+
+A gated port resumes within 6 core cycles of its receive write pointer moving: two ``core_clk_aon`` synchronizer
+stages (up to 3 cycles with the phase), the wake request register (1), the enable register (1), and the first gated
+edge, which reads the FIFO (1). Awake, the FIFO is read 3 cycles after the pointer moves at worst. The top bench
+reports the wake-up as the latency of a packet sent to a gated port, minus the same latency with the port awake,
+plus those 3 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget at SS
+   * - ``core_clk`` pin to the farthest gate
+     - 300 ps
+   * - gate
+     - 40 ps
+   * - partition or region subtree
+     - 150 ps
+   * - insertion, limit
+     - 595 ps
+   * - skew across the top and all ports, limit
+     - 100 ps
+   * - PCS clocks, insertion and skew, limits
+     - 350 ps, 80 ps
+
+A gate sees its clock before the flops that compute its enable. Each enable register sits beside its gate and is
+balanced with its region's flops (about 490 ps against the gate's 300 ps), so the enable path keeps about 580 ps after
+uncertainty, setup, OCV and clock-to-output.
+
+Resets
+------
+
+Each domain has its own asynchronous reset input, synchronized by two flops in the level that uses it. Logic uses
+synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``pcs_rx_rst_n_N``
+     - port N's receive FIFO is cleared on both sides and link N restarts; open packets are padded; other ports run on
+   * - ``pcs_tx_rst_n_N``
+     - port N's transmit FIFO is cleared on both sides and sends IDLE; link N restarts; a started packet is discarded
+   * - ``core_rst_n``
+     - all core logic and every register return to reset values, all eight links restart, all FIFOs are cleared;
+       ``s_axis_tready`` and ``m_axis_tvalid`` are low; the weight SRAM keeps its contents
+   * - ``presetn``
+     - the APB side of the handshake restarts; an access in progress is abandoned; core registers keep their values
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Floorplan
+---------
+
+Each port is a 2:1 rectangle at 58% utilization, with its PCS words on the outer short edge and its core bus on the
+inner short edge, facing the spine. Four ports stack on the west of a central spine and four on the east, the east
+ones mirrored. Beside each port its transit buffer stands as two mirrored pairs of ``fakeregfile_128x64``, each pair
+facing its own controller strip (every pin of that macro is on its west edge). The spine's centre holds the crossbar,
+clock control and APB; the sprayer, the weight table and ejection stand at its south end next to the stream pins.
+Streams, APB and ``core_clk`` enter mid-south. Channels between blocks are at most 12 um. The outlines are derived
+from the synthesized area in the run records.
+
+Power
+-----
+
+The port's grid uses M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6. The top adds M7 straps,
+joined to the ports' M6 pins and to the SRAMs. Static IR drop is limited to 3% per rail, shared as 1% in the port and
+2% in the top, with each SRAM counted at 2 mW. Each SRAM wrapper gates the macro's clock pins with its own read and
+write enables, so an idle macro draws no clock power.
+
+Test
+----
+
+In ``shift``, ``test_mode`` selects ``scan_clk`` at the root of every clock, holds every clock gate open through its
+test enable, and bypasses the reset synchronizers. Flops are replaced by scan flops after the floorplan, and chains
+are stitched by location after the first global placement: four per port and eight at the top. A chain stays within
+one clock-tree branch or crosses it through a lockup latch, and no chain ends on a synchronizer's first stage.
