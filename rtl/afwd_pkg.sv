@@ -10,8 +10,8 @@ package afwd_pkg;
   localparam int NODE_ENTRIES = 64;
   localparam int POOL_FLITS = 256;
   localparam int CLASS_MAX_FLITS = 224;
-  localparam int INJ_BEATS = 8;
-  localparam int RX_SKID = 4;
+  localparam int INJ_BEATS = 16;
+  localparam int RX_SKID = 3;
   localparam int XIN_DEPTH = 6;
   localparam int PCS_FIFO_DEPTH = 8;
 

@@ -1,0 +1,103 @@
+// Port receive FIFO
+
+module afwd_port_rx_fifo
+  import afwd_pkg::*;
+(
+  // PCS side
+  input  logic         pcs_rx_clk,
+  input  logic         write_rst_n,
+  input  logic [127:0] pcs_rx_data,
+  input  logic [2:0]   pcs_rx_kind,
+
+  // core side
+  input  logic         core_clk,
+  input  logic         core_clk_aon,
+  input  logic         read_rst_n,
+  input  logic         read_run,
+  input  logic         stall,
+  output logic         word_valid,
+  output logic [2:0]   word_kind,
+  output logic [127:0] word_data,
+  output logic         not_empty
+);
+
+  localparam int ADDR_BITS = $clog2(PCS_FIFO_DEPTH);
+  localparam int POINTER_BITS = ADDR_BITS + 1;
+
+  logic [2:0]              input_kind_q;
+  logic [127:0]            input_data_q;
+  logic [2:0]              memory_kind_q [PCS_FIFO_DEPTH];
+  logic [127:0]            memory_data_q [PCS_FIFO_DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer_q;
+  logic [POINTER_BITS-1:0] write_gray_q;
+  logic [POINTER_BITS-1:0] write_gray_sync;
+  logic [POINTER_BITS-1:0] read_pointer_q;
+  logic [POINTER_BITS-1:0] read_gray;
+  logic [POINTER_BITS-1:0] write_pointer_next;
+  logic                    write_enable;
+  logic                    read_enable;
+
+  // register the PCS word at the edge
+  always_ff @(posedge pcs_rx_clk) begin
+    input_kind_q <= pcs_rx_kind;
+    input_data_q <= pcs_rx_data;
+  end
+
+  // write every word but IDLE
+  assign write_enable = write_rst_n && (input_kind_q != KIND_IDLE);
+  assign write_pointer_next = write_pointer_q + 1'b1;
+
+  always_ff @(posedge pcs_rx_clk) begin
+    if (write_enable) begin
+      memory_kind_q[write_pointer_q[ADDR_BITS-1:0]] <= input_kind_q;
+      memory_data_q[write_pointer_q[ADDR_BITS-1:0]] <= input_data_q;
+    end
+  end
+
+  always_ff @(posedge pcs_rx_clk) begin
+    if (!write_rst_n) begin
+      write_pointer_q <= '0;
+      write_gray_q <= '0;
+    end else if (write_enable) begin
+      write_pointer_q <= write_pointer_next;
+      write_gray_q <= write_pointer_next ^ (write_pointer_next >> 1);
+    end
+  end
+
+  // bring the write pointer to the always-on clock
+  afwd_sync #(.WIDTH(POINTER_BITS), .STAGES(2)) u_write_sync (
+    .clk (core_clk_aon),
+    .d   (write_gray_q),
+    .q   (write_gray_sync)
+  );
+
+  // compare in Gray code on the core side
+  assign read_gray = read_pointer_q ^ (read_pointer_q >> 1);
+  assign not_empty = read_run && (write_gray_sync != read_gray);
+  assign read_enable = not_empty && !stall;
+
+  always_ff @(posedge core_clk) begin
+    if (!read_rst_n) begin
+      read_pointer_q <= '0;
+    end else if (read_enable) begin
+      read_pointer_q <= read_pointer_q + 1'b1;
+    end
+  end
+
+  // load the read stage
+  always_ff @(posedge core_clk) begin
+    if (!read_rst_n) begin
+      word_valid <= 1'b0;
+    end else if (!stall) begin
+      word_valid <= not_empty;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_enable) begin
+      word_kind <= memory_kind_q[read_pointer_q[ADDR_BITS-1:0]];
+      word_data <= memory_data_q[read_pointer_q[ADDR_BITS-1:0]];
+    end
+  end
+
+endmodule

@@ -1,0 +1,99 @@
+// APB slave, pclk side
+
+module afwd_apb_bridge (
+  input  logic        pclk,
+  input  logic        rst_n,
+
+  input  logic [11:0] paddr,
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+
+  output logic        bridge_ready,
+  output logic        request_toggle,
+  output logic [11:0] command_addr,
+  output logic        command_write,
+  output logic [31:0] command_wdata,
+  input  logic        acknowledge_toggle,
+  input  logic        core_ready,
+  input  logic [31:0] core_rdata,
+  input  logic        core_error
+);
+
+  logic acknowledge_sync;
+  logic core_ready_sync;
+  logic busy;
+  logic issued;
+  logic start;
+  logic issue;
+  logic done;
+
+  // bring the core side's handshake over
+  afwd_sync #(
+    .WIDTH  (2),
+    .STAGES (2)
+  ) u_core_sync (
+    .clk (pclk),
+    .d   ({acknowledge_toggle, core_ready}),
+    .q   ({acknowledge_sync, core_ready_sync})
+  );
+
+  // The request goes out only once the core side is out of reset and its previous
+  // acknowledge has arrived. While the core side is in reset, the request is withdrawn and
+  // sent again afterwards, so the access completes on the freshly reset registers.
+  assign start = psel & penable & ~busy & ~pready;
+  assign issue = (start | (busy & ~issued)) & core_ready_sync & (acknowledge_sync == request_toggle);
+  assign done = busy & issued & core_ready_sync & (acknowledge_sync == request_toggle);
+
+  // handshake state
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      bridge_ready <= 1'b0;
+      request_toggle <= 1'b0;
+      busy <= 1'b0;
+      issued <= 1'b0;
+      pready <= 1'b0;
+    end else begin
+      bridge_ready <= 1'b1;
+      pready <= done;
+
+      if (start) begin
+        busy <= 1'b1;
+      end else if (done) begin
+        busy <= 1'b0;
+      end
+
+      if (!core_ready_sync) begin
+        request_toggle <= 1'b0;
+        issued <= 1'b0;
+      end else if (issue) begin
+        request_toggle <= ~request_toggle;
+        issued <= 1'b1;
+      end else if (done) begin
+        issued <= 1'b0;
+      end
+    end
+  end
+
+  // hold the transfer for the core side
+  always_ff @(posedge pclk) begin
+    if (start) begin
+      command_addr <= paddr;
+      command_write <= pwrite;
+      command_wdata <= pwdata;
+    end
+  end
+
+  // The core side holds its result from the acknowledge until the next request.
+  always_ff @(posedge pclk) begin
+    if (done) begin
+      prdata <= core_rdata;
+      pslverr <= core_error;
+    end
+  end
+
+endmodule
