@@ -1,0 +1,309 @@
+// System testbench steps
+
+  afwd_link peers[PORTS];
+  bit host_running = 0;
+  bit host_feeding = 0;
+  int host_dests[$];
+  int host_min_beats = 2;
+  int host_max_beats = 8;
+  bit probe_credits = 0;
+  logic [63:0] extra_weights[int];
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Host packet: the sprayer must rewrite via, src and class, so they start wrong here
+  function automatic afwd_packet host_packet(input int dest, input int beats);
+    afwd_packet packet;
+    packet = new(HOST, 1, 8'(dest), 8'h55, 8'h66, beats, 4'hA);
+    packet.class_bit = 0;
+    return packet;
+  endfunction
+
+  // Weights: every port for the direct peers, three ports for the far nodes
+  function automatic logic [63:0] spread_weights(input int dest);
+    logic [63:0] weights;
+    weights = '0;
+    if (dest >= 1 && dest <= 8) begin
+      for (int p = 0; p < PORTS; p++)
+        weights[8 * p +: 8] = (p == dest - 1) ? 8'd12 : 8'(3 + (p + dest) % 4);
+    end else begin
+      weights[8 * (dest % 8) +: 8] = 8'd4;
+      weights[8 * ((dest + 3) % 8) +: 8] = 8'd6;
+      weights[8 * ((dest + 5) % 8) +: 8] = 8'd8;
+    end
+    return weights;
+  endfunction
+
+  // Write one shadow entry, low word first
+  task automatic write_weights(input int dest, input logic [63:0] weights);
+    afwd_config model;
+    model = dut_config();
+    u_apb.write(REG_WEIGHT + 12'(8 * dest), weights[31:0]);
+    u_apb.write(REG_WEIGHT + 12'(8 * dest + 4), weights[63:32]);
+    for (int p = 0; p < PORTS; p++)
+      model.shadow[dest][p] = weights[8 * p +: 8];
+  endtask
+
+  // Swap the banks and wait until the swap is applied
+  task automatic swap_banks();
+    afwd_config model;
+    logic [31:0] earlier;
+    logic [31:0] status;
+    int tries;
+    model = dut_config();
+    u_apb.read(REG_SWAP, earlier);
+    model.swap_open = 1;
+    model.swap_banks();
+    u_apb.write(REG_SWAP, 32'h1);
+    tries = 0;
+    do begin
+      u_apb.read(REG_SWAP, status);
+      tries++;
+    end while (status[0] && tries < 50);
+    if (status[0])
+      fail("SWAP still pending after 50 reads");
+    if (status[1] == earlier[1])
+      fail($sformatf("SWAP active bank stayed %0d", status[1]));
+    core_cycles(8);
+    model.swap_open = 0;
+  endtask
+
+  // Node 0 with peer p+1 on port p, and a direct port to each peer
+  task automatic program_node();
+    afwd_config model;
+    model = dut_config();
+    model.node_id = 0;
+    u_apb.write(REG_NODE_ID, 32'h0);
+    for (int p = 0; p < PORTS; p++) begin
+      u_apb.write(REG_PEER_ID + 12'(4 * p), 32'(p + 1));
+      model.peer_id[p] = p + 1;
+    end
+    for (int d = 1; d <= PORTS; d++) begin
+      u_apb.write(REG_DIRECT + 12'(4 * d), 32'(8 + d - 1));
+      model.direct[d] = 4'(8 + d - 1);
+    end
+  endtask
+
+  task automatic wait_links_up();
+    int waited;
+    bit all_up;
+    waited = 0;
+    do begin
+      all_up = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (peers[p].state != LINK_UP)
+          all_up = 0;
+      if (!all_up) begin
+        core_cycles(16);
+        waited += 16;
+      end
+    end while (!all_up && waited < 6000);
+    if (!all_up) begin
+      for (int p = 0; p < PORTS; p++)
+        if (peers[p].state != LINK_UP)
+          fail($sformatf("link %0d did not come up: %s", p, peers[p].credit_report()));
+      return;
+    end
+    u_apb.check(REG_STATUS, 32'hFF, 32'hFF);
+  endtask
+
+  // Reset everything, program the node and bring the links up
+  task automatic bring_up(input bit gate_enable, input int first_dest, input int last_dest, input bit both_banks);
+    note("reset");
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    pcs_rx_rst_n = '0;
+    pcs_tx_rst_n = '0;
+    #40;
+    pcs_rx_rst_n = '1;
+    #1.1;
+    pcs_tx_rst_n = '1;
+    #1.3;
+    core_rst_n = 1'b1;
+    #2.9;
+    presetn = 1'b1;
+    core_cycles(4);
+    u_sink.enabled = 1;
+    u_source.enabled = 1;
+    for (int p = 0; p < PORTS; p++)
+      peers[p].enabled = 1;
+
+    note("program registers");
+    u_apb.check(REG_ID, '1, ID_VALUE);
+    program_node();
+    for (int d = first_dest; d <= last_dest; d++)
+      write_weights(d, spread_weights(d));
+    foreach (extra_weights[d])
+      write_weights(d, extra_weights[d]);
+    swap_banks();
+    if (both_banks) begin
+      for (int d = first_dest; d <= last_dest; d++)
+        write_weights(d, spread_weights(d));
+      foreach (extra_weights[d])
+        write_weights(d, extra_weights[d]);
+    end
+    wait_links_up();
+    if (gate_enable)
+      u_apb.write(REG_CONTROL, 32'h1);
+    u_apb.check(REG_CONTROL, 32'h1, 32'(gate_enable));
+    note("links up");
+  endtask
+
+  // Keep the host queue topped up while host_running is set
+  task automatic host_feed();
+    host_running = 1;
+    if (host_feeding)
+      return;
+    host_feeding = 1;
+    fork
+      begin
+        while (host_running) begin
+          while (u_source.waiting() < 4 && host_dests.size() > 0)
+            u_source.push(host_packet(host_dests[$urandom_range(host_dests.size() - 1)],
+                                      $urandom_range(host_max_beats, host_min_beats)));
+          @(posedge core_clk);
+        end
+        host_feeding = 0;
+      end
+    join_none
+  endtask
+
+  // Peer traffic mix: weights of class 0 local, class 1 local and relays
+  task automatic peer_traffic(input int port, input int local0, input int local1, input int relay);
+    afwd_link peer;
+    peer = peers[port];
+    peer.mix_local0 = local0;
+    peer.mix_local1 = local1;
+    peer.mix_relay = relay;
+    peer.relay_dests.delete();
+    for (int d = 1; d <= PORTS; d++)
+      if (d != port + 1)
+        peer.relay_dests.push_back(d);
+    peer.generate_traffic = local0 + local1 + relay > 0;
+  endtask
+
+  task automatic stop_traffic();
+    host_running = 0;
+    for (int p = 0; p < PORTS; p++)
+      peers[p].generate_traffic = 0;
+  endtask
+
+  // Wait until every packet is out and every credit is back
+  task automatic drain(input int limit);
+    int waited;
+    bit done;
+    stop_traffic();
+    waited = 0;
+    do begin
+      done = u_source.waiting() == 0 && board().outstanding() == 0 && u_sink.idle();
+      for (int p = 0; p < PORTS; p++)
+        if (peers[p].queued() != 0 || !peers[p].credits_home())
+          done = 0;
+      if (!done) begin
+        core_cycles(32);
+        waited += 32;
+      end
+    end while (!done && waited < limit);
+    if (!done) begin
+      fail($sformatf("traffic did not drain in %0d cycles (%0d packets outstanding, host queue %0d)", limit,
+                     board().outstanding(), u_source.waiting()));
+      for (int p = 0; p < PORTS; p++)
+        if (peers[p].queued() != 0 || !peers[p].credits_home())
+          fail($sformatf("credits not home: %s", peers[p].credit_report()));
+    end else begin
+      note($sformatf("drained in %0d cycles, all 8 links back at 256 free flits both ways", waited));
+    end
+  endtask
+
+  // Class 1 credits at the node under test: a stalled peer must fill to the class limit
+  task automatic credit_probe();
+    int peak[PORTS];
+    note("credit probe: stall every peer and fill class 1 with relays");
+    for (int p = 0; p < PORTS; p++) begin
+      peers[p].eject_stall = 1;
+      peers[p].held_peak[1] = peers[p].held[1];
+    end
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 30; i++)
+        peers[p].push(peers[p].make_relay((p + 1) % PORTS + 1, 2));
+    core_cycles(1200);
+    for (int p = 0; p < PORTS; p++) begin
+      peak[p] = peers[p].held_peak[1];
+      if (peak[p] < POOL - 64)
+        fail($sformatf("credit probe: port %0d sent only %0d class 1 flits into a stalled peer", p, peak[p]));
+      peers[p].eject_stall = 0;
+    end
+    note($sformatf("credit probe: class 1 flits held per stalled peer %p", peak));
+    drain(6000);
+  endtask
+
+  function automatic int total_port_drops();
+    int total;
+    total = 0;
+    for (int p = 0; p < PORTS; p++)
+      total += board().expected_drops[p];
+    return total;
+  endfunction
+
+  // Dropped-packet counters against the expected drops
+  task automatic check_drop_counters(input bit ports);
+    logic [31:0] value;
+    for (int p = 0; p < PORTS && ports; p++) begin
+      u_apb.read(REG_DROPS + 12'(4 * p), value);
+      if (value[15:0] != 16'(board().expected_drops[p]))
+        fail($sformatf("DROPS[%0d] is %0d, expected %0d", p, value[15:0], board().expected_drops[p]));
+    end
+    u_apb.read(REG_SPRAY_DROPS, value);
+    if (value[15:0] != 16'(board().expected_drops[HOST]))
+      fail($sformatf("SPRAY_DROPS is %0d, expected %0d", value[15:0], board().expected_drops[HOST]));
+    note($sformatf("drop counters checked: %0d port drops and %0d sprayer drops expected",
+                   ports ? total_port_drops() : 0, board().expected_drops[HOST]));
+  endtask
+
+  task automatic start_windows();
+    for (int p = 0; p < PORTS; p++)
+      peers[p].start_window();
+  endtask
+
+  task automatic stop_windows();
+    for (int p = 0; p < PORTS; p++)
+      peers[p].measure = 0;
+    u_source.measure = 0;
+  endtask
+
+  // Link figures over the window
+  function automatic int lowest_permille(input int first, input int last, input bit print);
+    int lowest;
+    lowest = 1000;
+    for (int p = first; p <= last; p++) begin
+      if (print)
+        note($sformatf("port %0d: data words per 1000 PCS cycles, to the node %0d, from the node %0d (class 0 %0d, class 1 %0d); peer blocked by credit %0d, control %0d cycles",
+                       p, peers[p].tx_permille(), peers[p].rx_permille(), peers[p].rx_class_data[0],
+                       peers[p].rx_class_data[1], peers[p].tx_blocked, peers[p].tx_control));
+      if (peers[p].tx_permille() < lowest)
+        lowest = peers[p].tx_permille();
+      if (peers[p].rx_permille() < lowest)
+        lowest = peers[p].rx_permille();
+    end
+    return lowest;
+  endfunction
+
+  task automatic finish_run();
+    drain(8000);
+    if (probe_credits)
+      credit_probe();
+    board().final_check();
+    for (int p = 0; p < PORTS; p++)
+      note($sformatf("link %0d: %0d packets sent, %0d received, peak held %0d/%0d (total %0d), %0d restarts", p,
+                     peers[p].packets_sent, peers[p].packets_received, peers[p].held_peak[0], peers[p].held_peak[1],
+                     peers[p].held_total_peak, peers[p].restarts));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endtask

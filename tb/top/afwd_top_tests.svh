@@ -1,0 +1,619 @@
+// System testbench runs
+
+  task automatic wait_restart(input int port, input int earlier);
+    int waited;
+    waited = 0;
+    while ((peers[port].restarts <= earlier || peers[port].state != LINK_UP) && waited < 4000) begin
+      core_cycles(8);
+      waited += 8;
+    end
+    if (waited >= 4000)
+      fail($sformatf("link %0d did not restart: %s", port, peers[port].credit_report()));
+    else
+      note($sformatf("link %0d restarted and is up again", port));
+  endtask
+
+  // Poll STATUS until a region's clock has stopped
+  task automatic wait_region_off(input int region, output bit stopped);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      u_apb.read(REG_STATUS, status);
+      reads++;
+    end while (status[region] && reads < 40);
+    stopped = !status[region];
+  endtask
+
+  // Ejection latency of one local packet, from its head at the pins to its first beat
+  task automatic local_latency(input int port, output realtime latency);
+    afwd_packet packet;
+    int waited;
+    packet = peers[port].make_local(0, 2);
+    peers[port].push(packet);
+    waited = 0;
+    while (packet.delivered_time == 0 && waited < 3000) begin
+      core_cycles(1);
+      waited++;
+    end
+    latency = packet.delivered_time - packet.sent_time;
+    if (waited >= 3000) begin
+      fail($sformatf("port %0d: local packet not delivered", port));
+      latency = 0;
+    end
+  endtask
+
+  // Wake-up of a stopped port: its gated latency against the awake one, plus the 3 synchronizer cycles
+  task automatic wake_latency(input int port, input realtime awake, output int cycles);
+    realtime gated;
+    int updates;
+    bit stopped;
+    cycles = 0;
+
+    // Let both ends send their refresh, so that the link stays quiet
+    updates = peers[port].updates_received;
+    while (peers[port].updates_received == updates)
+      core_cycles(4);
+    peers[port].update_now = 1;
+    core_cycles(40);
+    wait_region_off(REGION_PORT + port, stopped);
+    if (!stopped) begin
+      fail($sformatf("wake: port %0d region never stopped with GATE_EN set", port));
+      return;
+    end
+    local_latency(port, gated);
+    cycles = int'((gated - awake) / core_period + 0.5) + 3;
+    note($sformatf("wake: port %0d latency %0.2f ns stopped, %0.2f ns running: %0d cycles", port, gated, awake,
+                   cycles));
+  endtask
+
+  // Sustained traffic on every link both ways, then the links idle with gating on
+  task automatic test_workload();
+    int lowest;
+    int cycles;
+    realtime awake;
+    bring_up(1'b0, 1, 8, 1'b0);
+    for (int d = 1; d <= 8; d++)
+      host_dests.push_back(d);
+    for (int p = 0; p < PORTS; p++)
+      peer_traffic(p, 1, 1, 2);
+    host_feed();
+    note("workload: warm-up");
+    core_cycles(1500);
+    start_windows();
+    u_source.start_window();
+    note("workload: measuring");
+    $display("FIGURE load_start_ns %0d", int'($realtime));
+    core_cycles(3000);
+    $display("FIGURE load_end_ns %0d", int'($realtime));
+    stop_windows();
+    lowest = lowest_permille(0, PORTS - 1, 1'b1);
+    note($sformatf("workload: ingress %0d beats in %0d cycles", u_source.beats, u_source.cycles));
+    $display("FIGURE link_data_permille %0d", lowest);
+    drain(8000);
+
+    note("workload: links up and idle, gating on");
+    local_latency(0, awake);
+    u_apb.write(REG_CONTROL, 32'h1);
+    core_cycles(100);
+    $display("FIGURE idle_start_ns %0d", int'($realtime));
+    core_cycles(2000);
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+    wake_latency(0, awake, cycles);
+    $display("FIGURE wake_cycles %0d", cycles);
+  endtask
+
+  // Back-to-back host packets of 2, 4 and 8 beats
+  task automatic test_ingress();
+    int sizes[3];
+    int lowest;
+    int rate;
+    sizes = '{2, 4, 8};
+    bring_up(1'b0, 1, 8, 1'b0);
+    for (int d = 1; d <= 8; d++)
+      host_dests.push_back(d);
+    lowest = 1000;
+    foreach (sizes[i]) begin
+      host_min_beats = sizes[i];
+      host_max_beats = sizes[i];
+      host_feed();
+      core_cycles(300);
+      u_source.start_window();
+      core_cycles(800);
+      rate = int'(u_source.beats * 1000 / u_source.cycles);
+      note($sformatf("ingress: %0d-beat packets, %0d beats per 1000 cycles", sizes[i], rate));
+      if (rate < lowest)
+        lowest = rate;
+    end
+    stop_windows();
+    $display("FIGURE ingress_beats_per_cycle_permille %0d", lowest);
+    stop_traffic();
+  endtask
+
+  // One class of 8-beat packets on one link, with the cable's credit loop
+  task automatic test_single_class();
+    int lowest;
+    extra_weights[1] = 64'h01;
+    bring_up(1'b0, 1, 0, 1'b0);
+    host_dests.push_back(1);
+    host_min_beats = 8;
+    host_max_beats = 8;
+    peers[0].min_beats = 8;
+    peers[0].max_beats = 8;
+    peer_traffic(0, 1, 0, 0);
+    host_feed();
+    note("single class: warm-up");
+    core_cycles(1000);
+    start_windows();
+    core_cycles(3000);
+    stop_windows();
+    lowest = lowest_permille(0, 0, 1'b1);
+    $display("FIGURE link_data_permille %0d", lowest);
+    stop_traffic();
+  endtask
+
+  // Interleaved classes on one link, relays, and a host that pauses inside a packet
+  task automatic test_mixed();
+    afwd_packet held_packet;
+    afwd_packet relays[$];
+    bit stalled;
+    extra_weights[44] = 64'h05 << 24;
+    bring_up(1'b0, 1, 8, 1'b0);
+
+    note("mixed: class 0 and class 1 local packets interleaved on ports 2 and 5");
+    u_sink.stall_permille = 300;
+    peer_traffic(2, 1, 1, 0);
+    peer_traffic(5, 1, 1, 0);
+    core_cycles(2000);
+    drain(6000);
+
+    note("mixed: relay-heavy traffic on every link");
+    u_sink.stall_permille = 0;
+    for (int d = 1; d <= 8; d++)
+      host_dests.push_back(d);
+    for (int p = 0; p < PORTS; p++)
+      peer_traffic(p, 0, 1, 4);
+    host_feed();
+    core_cycles(2500);
+    drain(8000);
+
+    note("mixed: host pauses inside a packet for port 3");
+    held_packet = host_packet(44, 8);
+    u_source.pause_at_beat = 2;
+    u_source.pause_cycles = 700;
+    u_source.push(held_packet);
+    core_cycles(40);
+    for (int i = 0; i < 6; i++) begin
+      relays.push_back(peers[0].make_relay(4, 4));
+      peers[0].push(relays[$]);
+    end
+    for (int i = 0; i < 3; i++) begin
+      peers[3].push(peers[3].make_local(1, 3));
+      peers[3].push(peers[3].make_local(0, 3));
+    end
+    core_cycles(450);
+    if (u_source.pause_cycles == 0)
+      fail("mixed: the host pause ended before the relays were checked");
+    stalled = 0;
+    foreach (relays[i])
+      if (board().is_pending(relays[i].tag))
+        stalled = 1;
+    if (stalled)
+      fail("mixed: relays to port 3 waited behind a paused host packet");
+    else
+      note("mixed: all relays left on port 3 during the host pause");
+    u_source.pause_at_beat = -1;
+  endtask
+
+  // Partial shadow update and swap, weight reads during traffic
+  function automatic logic [63:0] second_weights(input int dest);
+    logic [63:0] weights;
+    weights = '0;
+    weights[8 * ((dest + 1) % 8) +: 8] = 8'd7;
+    weights[8 * ((dest + 2) % 8) +: 8] = 8'd3;
+    return weights;
+  endfunction
+
+  task automatic check_shadow(input int first, input int last);
+    afwd_config model;
+    logic [63:0] expected;
+    model = dut_config();
+    for (int d = first; d <= last; d++) begin
+      for (int p = 0; p < PORTS; p++)
+        expected[8 * p +: 8] = model.shadow[d][p];
+      u_apb.check(REG_WEIGHT + 12'(8 * d), '1, expected[31:0]);
+      u_apb.check(REG_WEIGHT + 12'(8 * d + 4), '1, expected[63:32]);
+    end
+  endtask
+
+  task automatic test_weights();
+    logic [31:0] data;
+    bit error;
+    bit done;
+    bring_up(1'b0, 1, 12, 1'b0);
+    for (int d = 1; d <= 12; d++)
+      host_dests.push_back(d);
+    for (int p = 0; p < PORTS; p++)
+      peer_traffic(p, 1, 0, 1);
+    host_feed();
+    core_cycles(300);
+
+    note("weights: write a second table into the shadow bank during traffic");
+    for (int d = 1; d <= 12; d++)
+      write_weights(d, second_weights(d));
+    check_shadow(1, 12);
+    swap_banks();
+    note("weights: after the swap the shadow bank holds the first table");
+    check_shadow(1, 12);
+    core_cycles(600);
+
+    note("weights: update entry 5 alone and swap; entry 6 falls back to the first table");
+    write_weights(5, 64'h09 << 48);
+    swap_banks();
+    check_shadow(1, 12);
+    host_dests.delete();
+    host_dests.push_back(5);
+    host_dests.push_back(6);
+    core_cycles(800);
+
+    note("weights: unmapped addresses answer pslverr");
+    u_apb.transfer(12'h018, 1'b0, '0, data, error, done);
+    if (!error || data != 0)
+      fail($sformatf("read of 0x018 gave %h with pslverr %0d", data, error));
+    u_apb.transfer(12'h600, 1'b1, 32'h1234, data, error, done);
+    if (!error)
+      fail("write to 0x600 did not answer pslverr");
+    stop_traffic();
+  endtask
+
+  // Drops and damaged flits
+  task automatic test_errors();
+    afwd_packet packet;
+    probe_credits = 1;
+    extra_weights[20] = '0;
+    bring_up(1'b0, 1, 12, 1'b0);
+    for (int d = 1; d <= 12; d++)
+      host_dests.push_back(d);
+    for (int p = 0; p < PORTS; p++)
+      peer_traffic(p, 2, 1, 2);
+    host_feed();
+    core_cycles(300);
+
+    for (int round = 0; round < 4; round++) begin
+      note($sformatf("errors: round %0d of damaged and misdirected packets", round));
+      for (int p = 0; p < PORTS; p++) begin
+        // Header CRC and length bits
+        packet = peers[p].make_local(0, 3);
+        packet.corrupt_header(128'h1 << (3 + round));
+        peers[p].push(packet);
+        packet = peers[p].make_relay((p + 2) % PORTS + 1, 4);
+        packet.corrupt_header(128'h1 << (24 + round % 3));
+        peers[p].push(packet);
+        packet = peers[p].make_local(1, 2);
+        packet.corrupt_header(128'h1 << (33 + round));
+        peers[p].push(packet);
+
+        // Class 1 not for this node, no direct port, and back to the sender
+        packet = new(p, 1, 8'((p + 1) % PORTS + 1), NO_VIA, 8'(p + 1), 2);
+        peers[p].push(packet);
+        peers[p].push(peers[p].make_relay(30 + round, 2));
+        peers[p].push(peers[p].make_relay(p + 1, 2));
+
+        // Control flits damaged both ways
+        peers[p].corrupt_tx_control = 1;
+        peers[p].corrupt_rx_control = 1;
+      end
+      u_source.push(host_packet(3, 1));
+      u_source.push(host_packet(0, 2));
+      u_source.push(host_packet(20, 3));
+      core_cycles(500);
+    end
+    drain(8000);
+    check_drop_counters(1'b1);
+  endtask
+
+  // Both classes press on one stalled link
+  task automatic test_full();
+    probe_credits = 1;
+    extra_weights[3] = 64'h09 << 16;
+    bring_up(1'b0, 1, 2, 1'b0);
+    note("full: peer 2 stops ejecting, class 0 from the host and class 1 relays press on port 2");
+    peers[2].eject_stall = 1;
+    host_dests.push_back(3);
+    host_min_beats = 8;
+    host_feed();
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 2)
+        continue;
+      peer_traffic(p, 1, 0, 1);
+      peers[p].relay_only_to(3);
+      peers[p].min_beats = 6;
+    end
+    core_cycles(2000);
+    note($sformatf("full: peer 2 holds class 0 %0d, class 1 %0d, total %0d", peers[2].held[0], peers[2].held[1],
+                   peers[2].held[0] + peers[2].held[1]));
+
+    // The sprayer may hold up to 64 flits of unspent allotment, which never reach the peer
+    if (peers[2].held_total_peak < POOL - 64 || peers[2].held[0] < 32 || peers[2].held[1] < 32)
+      fail($sformatf("full: the stalled peer did not fill with both classes (peak %0d)", peers[2].held_total_peak));
+    stop_traffic();
+    core_cycles(300);
+    peers[2].eject_stall = 0;
+    drain(8000);
+
+    note("full: class 0 alone must fill the stalled peer to its class limit again");
+    peers[2].eject_stall = 1;
+    peers[2].held_peak[0] = 0;
+    host_min_beats = 2;
+    host_max_beats = 2;
+    host_feed();
+    core_cycles(1200);
+    stop_traffic();
+    if (peers[2].held_peak[0] < CLASS_MAX - 8)
+      fail($sformatf("full: class 0 reached only %0d flits after the drain", peers[2].held_peak[0]));
+    else
+      note($sformatf("full: class 0 reached %0d flits", peers[2].held_peak[0]));
+    peers[2].eject_stall = 0;
+  endtask
+
+  // Regional gating: wake-up time, traffic into stopped regions, reset of a stopped port
+  task automatic test_wake();
+    realtime awake[PORTS];
+    int cycles;
+    int worst;
+    int restarts;
+    bit stopped;
+    afwd_config model;
+    model = dut_config();
+    probe_credits = 1;
+    for (int p = 0; p < PORTS; p++)
+      peers[p].delay = 0;
+    extra_weights[41] = 64'h05 << 24;
+    bring_up(1'b0, 1, 8, 1'b1);
+
+    note("wake: latency with every clock running");
+    for (int p = 0; p < PORTS; p++)
+      local_latency(p, awake[p]);
+
+    u_apb.write(REG_CONTROL, 32'h1);
+    worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      wake_latency(p, awake[p], cycles);
+      if (cycles > worst)
+        worst = cycles;
+    end
+    $display("FIGURE wake_cycles %0d", worst);
+
+    note("wake: relay into a stopped port");
+    wait_region_off(REGION_PORT + 6, stopped);
+    peers[1].push(peers[1].make_relay(7, 2));
+    core_cycles(300);
+
+    note("wake: host packet while the sprayer is stopped");
+    wait_region_off(REGION_SPRAYER, stopped);
+    if (!stopped)
+      fail("wake: sprayer region never stopped");
+    u_source.push(host_packet(4, 2));
+    core_cycles(300);
+
+    note("wake: credit returns into stopped regions");
+    peers[3].eject_stall = 1;
+    for (int i = 0; i < 6; i++)
+      u_source.push(host_packet(41, 4));
+    core_cycles(400);
+    wait_region_off(REGION_PORT + 3, stopped);
+    note($sformatf("wake: port 3 region %s while its peer holds flits", stopped ? "stopped" : "kept running"));
+    peers[3].eject_stall = 0;
+    core_cycles(400);
+
+    note("wake: configuration writes into stopped regions");
+    wait_region_off(REGION_SPRAYER, stopped);
+    write_weights(40, 64'h0B << 8);
+    check_shadow(40, 40);
+    u_apb.write(REG_DIRECT + 12'(4 * 40), 32'hA);
+    model.direct[40] = 4'hA;
+    swap_banks();
+    peers[5].push(peers[5].make_relay(40, 2));
+    u_source.push(host_packet(40, 2));
+    core_cycles(400);
+
+    note("wake: pcs_rx reset pulse on stopped port 5");
+    wait_region_off(REGION_PORT + 5, stopped);
+    if (!stopped)
+      fail("wake: port 5 region never stopped before its reset pulse");
+    restarts = peers[5].restarts;
+    @(negedge pcs_rx_clk[5]);
+    pcs_rx_rst_n[5] = 1'b0;
+    repeat (6) @(negedge pcs_rx_clk[5]);
+    pcs_rx_rst_n[5] = 1'b1;
+    wait_restart(5, restarts);
+    for (int i = 0; i < 3; i++) begin
+      peers[5].push(peers[5].make_local(i % 2, 2 + i));
+      peers[5].push(peers[5].make_relay(2 + i, 3));
+    end
+    u_source.push(host_packet(6, 3));
+    core_cycles(600);
+  endtask
+
+  // Core reset and APB reset, each alone in mid-traffic
+  task automatic test_reset_core();
+    logic [31:0] data;
+    bit error;
+    bit done;
+    afwd_config model;
+    model = dut_config();
+    bring_up(1'b0, 1, 8, 1'b1);
+    for (int d = 1; d <= 8; d++)
+      host_dests.push_back(d);
+    for (int p = 0; p < PORTS; p++)
+      peer_traffic(p, 2, 1, 2);
+    host_feed();
+    core_cycles(1200);
+
+    note("reset_core: core_rst_n alone");
+    stop_traffic();
+    for (int p = 0; p < PORTS; p++)
+      peers[p].purge();
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b0;
+    board().allow_loss_all();
+    u_source.enabled = 0;
+    u_source.abort();
+    u_source.queue.delete();
+    u_sink.enabled = 0;
+    model.node_id = 0;
+    for (int p = 0; p < PORTS; p++)
+      model.peer_id[p] = 0;
+    for (int d = 0; d < NODES; d++)
+      model.direct[d] = 4'h0;
+    board().clear_drop_counts();
+    fork
+      begin
+        u_apb.transfer(REG_NODE_ID, 1'b0, '0, data, error, done);
+      end
+    join_none
+    core_cycles(6);
+
+    // Present a beat from now into the first cycle after the reset; it must wait for tready
+    u_source.push(host_packet(0, 2));
+    u_source.enabled = 1;
+    for (int i = 0; i < 40; i++) begin
+      if (s_axis_tready !== 1'b0)
+        fail("reset_core: s_axis_tready not low during core reset");
+      if (m_axis_tvalid !== 1'b0)
+        fail("reset_core: m_axis_tvalid not low during core reset");
+      if (u_apb.busy && apb_pready === 1'b1)
+        fail("reset_core: pready during core reset");
+      core_cycles(1);
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (pcs_tx_kind[p] !== KIND_IDLE)
+        fail($sformatf("reset_core: port %0d sends kind %0d during core reset", p, pcs_tx_kind[p]));
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    note($sformatf("reset_core: first cycle after the reset: s_axis_tvalid %0d, APB access phase %0d",
+                   s_axis_tvalid, apb_psel && apb_penable));
+    u_sink.abort();
+    u_sink.enabled = 1;
+    while (u_apb.busy)
+      core_cycles(1);
+    if (!done || error || data != 0)
+      fail($sformatf("reset_core: APB read across the reset gave %h (done %0d, pslverr %0d)", data, done, error));
+    u_apb.check(REG_CONTROL, '1, 32'h0);
+    u_apb.check(REG_PEER_ID, '1, 32'h0);
+    u_apb.check(REG_DIRECT + 12'h4, '1, 32'h0);
+    note("reset_core: registers back at reset values, programming again");
+    program_node();
+    wait_links_up();
+    board().allow_loss_all();
+    check_drop_counters(1'b0);
+    for (int p = 0; p < PORTS; p++)
+      peer_traffic(p, 2, 1, 2);
+    host_feed();
+    core_cycles(1200);
+
+    note("reset_core: presetn alone, in the middle of an APB write");
+    fork
+      u_apb.write(REG_DIRECT + 12'(4 * 40), 32'hB);
+    join_none
+    @(posedge pclk);
+    while (!(apb_psel && apb_penable))
+      @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+    u_apb.abandon = 1;
+    repeat (3) @(posedge pclk);
+    #2;
+    presetn = 1'b1;
+    u_apb.check(REG_ID, '1, ID_VALUE);
+    u_apb.read(REG_DIRECT + 12'(4 * 40), data);
+    if (data != 0 && data != 32'hB)
+      fail($sformatf("reset_core: DIRECT[40] is %h after the abandoned write", data));
+    u_apb.write(REG_DIRECT + 12'(4 * 40), 32'h0);
+    u_apb.check(REG_PEER_ID + 12'(4 * 3), '1, 32'h4);
+    u_apb.check(REG_DIRECT + 12'(4 * 6), '1, 32'hD);
+    core_cycles(600);
+    stop_traffic();
+  endtask
+
+  // PCS resets alone in mid-traffic, and a relay cut by a restart
+  task automatic test_reset_pcs();
+    int earlier;
+    bit stale;
+    afwd_packet packet;
+    probe_credits = 1;
+    peers[1].delay = 0;
+    bring_up(1'b0, 1, 8, 1'b0);
+    for (int d = 1; d <= 8; d++)
+      host_dests.push_back(d);
+    for (int p = 0; p < PORTS; p++)
+      peer_traffic(p, 2, 1, 2);
+    host_feed();
+    core_cycles(1000);
+
+    note("reset_pcs: pcs_rx_rst_n_2 alone");
+    earlier = peers[2].restarts;
+    board().allow_loss(2);
+    @(negedge pcs_rx_clk[2]);
+    pcs_rx_rst_n[2] = 1'b0;
+    repeat (30) @(negedge pcs_rx_clk[2]);
+    pcs_rx_rst_n[2] = 1'b1;
+    @(posedge pcs_rx_clk[2]);
+    note($sformatf("reset_pcs: the first word after the reset has kind %0d", pcs_rx_kind[2]));
+    wait_restart(2, earlier);
+    board().allow_loss(2);
+    core_cycles(600);
+
+    note("reset_pcs: pcs_tx_rst_n_5 alone");
+    earlier = peers[5].restarts;
+    board().allow_loss(5);
+    @(negedge pcs_tx_clk[5]);
+    pcs_tx_rst_n[5] = 1'b0;
+    repeat (3) @(negedge pcs_tx_clk[5]);
+    for (int i = 0; i < 27; i++) begin
+      if (pcs_tx_kind[5] !== KIND_IDLE || pcs_tx_data[5] !== '0)
+        fail($sformatf("reset_pcs: port 5 sends kind %0d during its pcs_tx reset", pcs_tx_kind[5]));
+      @(negedge pcs_tx_clk[5]);
+    end
+    pcs_tx_rst_n[5] = 1'b1;
+    stale = 0;
+    for (int i = 0; i < 8; i++) begin
+      @(negedge pcs_tx_clk[5]);
+      if (kind_is_data(pcs_tx_kind[5]))
+        stale = 1;
+    end
+    if (stale)
+      fail("reset_pcs: port 5 sent a data word right after its pcs_tx reset");
+    wait_restart(5, earlier);
+    board().allow_loss(5);
+    core_cycles(600);
+
+    // Cut packets after 10 of their 32 flits at port 1
+    for (int kind = 0; kind < 2; kind++) begin
+      note($sformatf("reset_pcs: pcs_rx reset of port 1 after 10 flits of a %s packet",
+                     kind == 0 ? "relayed" : "local"));
+      peers[1].generate_traffic = 0;
+      while (peers[1].queued() != 0)
+        core_cycles(4);
+      core_cycles(60);
+      packet = kind == 0 ? peers[1].make_relay(7, 8) : peers[1].make_local(0, 8);
+      peers[1].push(packet);
+      while (peers[1].pin_tag[0] != packet.tag || peers[1].pin_index[0] < 10)
+        @(negedge pcs_rx_clk[1]);
+      earlier = peers[1].restarts;
+      pcs_rx_rst_n[1] = 1'b0;
+      board().allow_loss(1);
+      board().require_padded(packet.tag);
+      repeat (40) @(negedge pcs_rx_clk[1]);
+      pcs_rx_rst_n[1] = 1'b1;
+      wait_restart(1, earlier);
+      board().allow_loss(1);
+      board().require_padded(packet.tag);
+      peer_traffic(1, 2, 1, 2);
+      core_cycles(600);
+      if (board().is_pending(packet.tag))
+        fail($sformatf("reset_pcs: cut %s not delivered", packet.describe()));
+    end
+    stop_traffic();
+  endtask
