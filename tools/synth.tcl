@@ -39,6 +39,9 @@ if {$rc_file ne ""} {
   flow_source $rc_file
 }
 
+# register arrays up to the injection queue's 16 beats stay flops
+set_memory_limit [optional MEMORY_LIMIT 16384]
+
 # keep every register as written, in its own polarity
 set_design_rules -same_polarity
 set_register_policy keep
