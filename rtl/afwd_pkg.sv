@@ -42,6 +42,9 @@ package afwd_pkg;
   localparam int CTRL_ACK_BIT = 4;
   localparam int CTRL_FIELD0_LSB = 8;
   localparam int CTRL_FIELD1_LSB = 24;
+  localparam int CTRL_COUNT_LSB = 5;
+  localparam int CTRL_ECHO_LSB = 40;
+  localparam int CTRL_COUNT_BITS = 3;
   localparam int CTRL_CRC_LSB = 48;
 
   // CRC-8, polynomial 0x07, most significant bit first

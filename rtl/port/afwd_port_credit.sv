@@ -61,33 +61,49 @@ module afwd_port_credit
   link_state_t state_next;
   logic        peer_seen_q;
 
-  // decode a received control flit
-  logic [3:0]  control_type;
-  logic        control_ack;
-  logic [15:0] field [2];
-  logic        control_good;
-  logic        start_seen;
-  logic        start_apply;
-  logic        update_seen;
-  logic        update_lost_start;
-  logic        path_reset;
+  // restart counts of this node and of the peer
+  logic [CTRL_COUNT_BITS-1:0] count_q;
+  logic [CTRL_COUNT_BITS-1:0] peer_count_q;
 
-  assign control_type = control_bits[3:0];
+  // decode a received control flit, rx check puts the START flag and the echo in the type nibble
+  logic                       control_start;
+  logic                       control_ack;
+  logic [CTRL_COUNT_BITS-1:0] control_count;
+  logic [CTRL_COUNT_BITS-1:0] control_echo;
+  logic [15:0]                field [2];
+  logic                       control_good;
+  logic                       start_seen;
+  logic                       start_fresh;
+  logic                       start_current;
+  logic                       start_apply;
+  logic                       update_seen;
+  logic                       update_lost_start;
+  logic                       path_reset;
+
+  assign control_start = control_bits[0];
+  assign control_echo = control_bits[1 +: CTRL_COUNT_BITS];
   assign control_ack = control_bits[CTRL_ACK_BIT];
+  assign control_count = control_bits[CTRL_COUNT_LSB +: CTRL_COUNT_BITS];
   assign field[0] = control_bits[CTRL_FIELD0_LSB +: 16];
   assign field[1] = control_bits[CTRL_FIELD1_LSB +: 16];
   assign control_good = control_valid && control_crc_ok;
   assign path_reset = !rx_run || !tx_run;
-  assign start_seen = control_good && (control_type == CTRL_START) && (state_q != LINK_RESET) && !path_reset;
-  assign update_seen = control_good && (control_type == CTRL_UPDATE) && !path_reset && (state_q == LINK_UP);
+  assign start_seen = control_good && control_start && (state_q != LINK_RESET) && !path_reset;
+  assign update_seen = control_good && !control_start && !path_reset && (state_q == LINK_UP);
+
+  // A START with a new count means that the peer restarted since its last START.
+  // Only an acknowledging START that echoes this node's current count brings the link up,
+  // because an older one can still be in flight after a second restart.
+  assign start_fresh = control_count != peer_count_q;
+  assign start_current = control_ack && (control_echo == count_q);
 
   // An UPDATE in SYNC after the peer's START means that its answer with ack set was lost.
   // Counts taken from an older START can miss flits that were in flight or padded since,
   // so the node starts over with ack clear and waits for a fresh answer instead of going UP.
-  assign update_lost_start = control_good && (control_type == CTRL_UPDATE) && !path_reset && (state_q == LINK_SYNC) && peer_seen_q;
+  assign update_lost_start = control_good && !control_start && !path_reset && (state_q == LINK_SYNC) && peer_seen_q;
 
-  // a START in UP with ack set is only answered
-  assign start_apply = start_seen && ((state_q == LINK_SYNC) || !control_ack);
+  // a START in UP with ack set and a known count is only answered
+  assign start_apply = start_seen && ((state_q == LINK_SYNC) || !control_ack || start_fresh);
 
   // detect link restarts
   logic restart_reset;
@@ -95,7 +111,7 @@ module afwd_port_credit
   logic restart;
 
   assign restart_reset = path_reset && (state_q != LINK_RESET);
-  assign restart_start = start_seen && !control_ack && (state_q == LINK_UP);
+  assign restart_start = start_seen && (!control_ack || start_fresh) && (state_q == LINK_UP);
   assign restart = restart_reset || restart_start;
 
   // step the link state
@@ -110,7 +126,7 @@ module afwd_port_credit
       LINK_SYNC: begin
         if (path_reset) begin
           state_next = LINK_RESET;
-        end else if (start_seen && control_ack) begin
+        end else if (start_seen && start_current) begin
           state_next = LINK_UP;
         end
       end
@@ -138,6 +154,21 @@ module afwd_port_credit
     end
   end
 
+  // count restarts and keep the peer's count from its last START
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_q <= '0;
+      peer_count_q <= '0;
+    end else begin
+      if (restart) begin
+        count_q <= count_q + 1'b1;
+      end
+      if (start_seen) begin
+        peer_count_q <= control_count;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_up <= 1'b0;
@@ -149,7 +180,7 @@ module afwd_port_credit
   // pad open receive packets after the FIFO was cleared or the peer restarted
   logic pad_set;
 
-  assign pad_set = (path_reset && !rx_run) || (start_seen && (!control_ack || !peer_seen_q));
+  assign pad_set = (path_reset && !rx_run) || (start_seen && (!control_ack || !peer_seen_q || start_fresh));
   assign pad_event = pad_set;
 
   always_ff @(posedge clk) begin
@@ -222,7 +253,7 @@ module afwd_port_credit
   always_ff @(posedge clk) begin
     if (!rst_n || restart_reset) begin
       start_request_q <= 1'b0;
-    end else if ((start_seen && !(link_up && control_ack)) || update_lost_start) begin
+    end else if ((start_seen && !(link_up && control_ack && !start_fresh)) || update_lost_start) begin
       start_request_q <= 1'b1;
     end else if ((state_q == LINK_RESET) && (state_next == LINK_SYNC)) begin
       start_request_q <= 1'b1;
@@ -244,7 +275,7 @@ module afwd_port_credit
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
       answer_update_q <= 1'b0;
-    end else if (start_seen && link_up && control_ack) begin
+    end else if (start_seen && link_up && control_ack && !start_fresh) begin
       answer_update_q <= 1'b1;
     end else if (build_update) begin
       answer_update_q <= 1'b0;
@@ -307,7 +338,7 @@ module afwd_port_credit
   always_ff @(posedge clk) begin
     if (report) begin
       stage_start_q <= build_start;
-      stage_bits_q <= {8'h00, report_field[1], report_field[0], 3'b000, build_start && peer_seen_q, build_start ? CTRL_START : CTRL_UPDATE};
+      stage_bits_q <= {5'b00000, peer_count_q, report_field[1], report_field[0], count_q, build_start && peer_seen_q, build_start ? CTRL_START : CTRL_UPDATE};
     end
   end
 

@@ -304,10 +304,18 @@ module afwd_port_rx_check
     end
   end
 
+  // The credit unit sees 40 bits, so the type nibble is replaced by the START flag
+  // and the echoed restart count, and an unknown type is reported as a bad flit.
+  logic [3:0] check_control_type;
+  logic       check_control_known;
+
+  assign check_control_type = check_data_word_q[3:0];
+  assign check_control_known = (check_control_type == CTRL_START) || (check_control_type == CTRL_UPDATE);
+
   always_ff @(posedge clk) begin
     if (!stall && check_control_q) begin
-      out_control_ok_q <= check_control_ok_q;
-      out_control_bits_q <= check_data_word_q[39:0];
+      out_control_ok_q <= check_control_ok_q && check_control_known;
+      out_control_bits_q <= {check_data_word_q[39:4], check_data_word_q[CTRL_ECHO_LSB +: CTRL_COUNT_BITS], check_control_type == CTRL_START};
     end
   end
 

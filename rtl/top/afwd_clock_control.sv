@@ -12,6 +12,7 @@ module afwd_clock_control (
   input  logic [7:0]  transit_wake_port,
 
   input  logic [7:0]  transit_busy,
+  input  logic [7:0]  crossbar_holding,
   input  logic [7:0]  port_wake_transit,
 
   input  logic        sprayer_busy,
@@ -41,7 +42,7 @@ module afwd_clock_control (
 
   // collect wake sources per region
   assign activity[7:0] = port_wake | sprayer_wake_port | crossbar_wake_port | transit_wake_port;
-  assign activity[REGION_TRANSIT +: 8] = transit_busy | port_wake_transit;
+  assign activity[REGION_TRANSIT +: 8] = transit_busy | port_wake_transit | crossbar_holding;
   assign activity[REGION_SPRAYER] = sprayer_busy | stream_valid | (|port_wake_sprayer) | apb_wake;
 
   // Ejection also follows the ports' wake_transit, two cycles ahead of local_pending, so that its

@@ -1,6 +1,7 @@
 // Relay crossbar
 
 module afwd_crossbar (
+  input  logic [7:0]        clk_in,
   input  logic [7:0]        clk_out,
   input  logic              rst_n,
 
@@ -20,17 +21,100 @@ module afwd_crossbar (
   input  logic [7:0]        xin_credit,
 
   input  logic [7:0]        port_on,
-  output logic [7:0]        wake_port
+  output logic [7:0]        wake_port,
+  output logic [7:0]        holding
 );
 
-  logic [7:0][7:0] request;
-  logic [7:0][7:0] grant;
+  logic [7:0]        skid_valid;
+  logic [7:0][127:0] skid_data;
+  logic [7:0]        skid_head;
+  logic [7:0]        skid_last;
+  logic [7:0]        skid_abort;
+  logic [7:0][7:0]   skid_request;
 
-  // decode each input's target port
+  logic [7:0]        offer_valid;
+  logic [7:0][127:0] offer_data;
+  logic [7:0]        offer_head;
+  logic [7:0]        offer_last;
+  logic [7:0]        offer_abort;
+  logic [7:0][7:0]   offer_request;
+
+  logic [7:0][7:0]   request;
+  logic [7:0][7:0]   grant;
+  logic [7:0]        taken;
+
+  // The ready to each transit is the empty flag of its skid register and nothing else, so no
+  // arbitration result returns to the transits within the cycle. A flit that its output does not
+  // take waits in the skid register while the transit loads the next one.
+  assign in_ready = ~skid_valid;
+
+  // offer the waiting flit first
+  always_comb begin
+    for (int input_port = 0; input_port < 8; input_port++) begin
+      if (skid_valid[input_port]) begin
+        offer_valid[input_port] = 1'b1;
+        offer_data[input_port] = skid_data[input_port];
+        offer_head[input_port] = skid_head[input_port];
+        offer_last[input_port] = skid_last[input_port];
+        offer_abort[input_port] = skid_abort[input_port];
+        offer_request[input_port] = skid_request[input_port];
+      end else begin
+        offer_valid[input_port] = in_valid[input_port];
+        offer_data[input_port] = in_data[input_port];
+        offer_head[input_port] = in_head[input_port];
+        offer_last[input_port] = in_last[input_port];
+        offer_abort[input_port] = in_abort[input_port];
+        offer_request[input_port] = in_valid[input_port] ? 8'(1) << in_target[input_port] : 8'd0;
+      end
+    end
+  end
+
+  // Each skid register runs on its transit's clock, which stays on while it holds a flit.
+  assign holding = skid_valid;
+
+  for (genvar input_port = 0; input_port < 8; input_port++) begin : g_skid
+    logic         valid;
+    logic [127:0] data;
+    logic         head;
+    logic         last;
+    logic         abort;
+    logic [7:0]   target;
+
+    // keep an offered flit that no output took
+    always_ff @(posedge clk_in[input_port]) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= offer_valid[input_port] & ~taken[input_port];
+      end
+    end
+
+    // Load the empty skid register in every cycle, valid or not, so that neither the arbitration
+    // nor the transit's valid reaches the enable. The target is kept decoded to shorten the next
+    // request.
+    always_ff @(posedge clk_in[input_port]) begin
+      if (!valid) begin
+        data <= in_data[input_port];
+        head <= in_head[input_port];
+        last <= in_last[input_port];
+        abort <= in_abort[input_port];
+        target <= 8'(1) << in_target[input_port];
+      end
+    end
+
+    assign skid_valid[input_port] = valid;
+    assign skid_data[input_port] = data;
+    assign skid_head[input_port] = head;
+    assign skid_last[input_port] = last;
+    assign skid_abort[input_port] = abort;
+    assign skid_request[input_port] = target;
+  end
+
+  // gather the requests of each output
   always_comb begin
     for (int output_port = 0; output_port < 8; output_port++) begin
       for (int input_port = 0; input_port < 8; input_port++) begin
-        request[output_port][input_port] = in_valid[input_port] && (in_target[input_port] == 3'(output_port));
+        request[output_port][input_port] = offer_request[input_port][output_port];
       end
     end
   end
@@ -49,10 +133,10 @@ module afwd_crossbar (
       .clk        (clk_out[output_port]),
       .rst_n      (rst_n),
       .request    (request[output_port]),
-      .in_data    (in_data),
-      .in_head    (in_head),
-      .in_last    (in_last),
-      .in_abort   (in_abort),
+      .in_data    (offer_data),
+      .in_head    (offer_head),
+      .in_last    (offer_last),
+      .in_abort   (offer_abort),
       .grant      (grant[output_port]),
       .xin_valid  (xin_valid[output_port]),
       .xin_data   (xin_data[output_port]),
@@ -64,11 +148,21 @@ module afwd_crossbar (
     );
   end
 
-  // An input targets one output at a time, so at most one grant per input is set.
+  // An offer targets one output, so at most one grant per input is set.
   always_comb begin
-    in_ready = 8'd0;
+    taken = 8'd0;
     for (int output_port = 0; output_port < 8; output_port++) begin
-      in_ready = in_ready | grant[output_port];
+      taken = taken | grant[output_port];
+    end
+  end
+
+  // check the grants
+  always_comb begin
+    if (rst_n) begin
+      assert ((taken & ~offer_valid) == 8'd0);
+      for (int output_port = 0; output_port < 8; output_port++) begin
+        assert ((grant[output_port] & (grant[output_port] - 8'd1)) == 8'd0);
+      end
     end
   end
 

@@ -28,9 +28,20 @@ module afwd_ejection (
   logic [7:0]        beat_last;
   logic [7:0]        beat_abort;
   logic [7:0]        send;
-  logic [2:0]        pointer;
-  logic [2:0]        choice;
+  logic [7:0]        after_last;
+  logic [7:0]        full_after;
+  logic [7:0]        choice;
+  logic [7:0]        after_choice;
+  logic [2:0]        choice_index;
+  logic [511:0]      beat_next;
+  logic              last_next;
+  logic              user_next;
   logic              load;
+  logic              stream_valid_n;
+  logic [511:0]      stream_data_n;
+  logic [2:0]        stream_id_n;
+  logic              stream_last_n;
+  logic              stream_user_n;
 
   // per-port assembly
   for (genvar port = 0; port < 8; port++) begin : g_gather
@@ -52,38 +63,68 @@ module afwd_ejection (
     );
   end
 
-  // round robin over full beats
+  // lowest set bit of a port vector
+  function automatic logic [7:0] lowest(input logic [7:0] bits);
+    for (int position = 0; position < 8; position++) begin
+      lowest[position] = bits[position] && ((bits & ((8'd1 << position) - 8'd1)) == 8'd0);
+    end
+  endfunction
+
+  // Pick the first full beat after the last port sent, else the first from port 0. The choice is
+  // one-hot and the last port is kept as a mask, so no index is decoded before the wide select.
+  assign full_after = full & after_last;
+  assign choice = (full_after != 8'd0) ? lowest(full_after) : lowest(full);
+
   always_comb begin
-    choice = pointer;
-    for (int step = 8; step >= 1; step--) begin
-      if (full[3'(pointer + 3'(step))]) begin
-        choice = 3'(pointer + 3'(step));
-      end
+    for (int position = 0; position < 8; position++) begin
+      after_choice[position] = (choice & ((8'd1 << position) - 8'd1)) != 8'd0;
+    end
+  end
+
+  // select the chosen beat
+  always_comb begin
+    beat_next = 512'd0;
+    last_next = 1'b0;
+    user_next = 1'b0;
+    choice_index = 3'd0;
+    for (int port = 0; port < 8; port++) begin
+      beat_next = beat_next | (beat[port] & {512{choice[port]}});
+      last_next = last_next | (beat_last[port] & choice[port]);
+      user_next = user_next | (beat_abort[port] & choice[port]);
+      choice_index = choice_index | (choice[port] ? 3'(port) : 3'd0);
     end
   end
 
   // The output register loads while empty or while its beat is taken. Once valid, it holds until tready.
   assign load = (|full) & (~m_axis_tvalid | m_axis_tready);
-  assign send = load ? 8'(1) << choice : 8'd0;
+  assign send = load ? choice : 8'd0;
+
+  // Keep the stream register inverted, so that the inverting outputs of the flops drive the pins
+  // with no gate between. The stream output budget leaves little more than the flop's own delay.
+  assign m_axis_tvalid = ~stream_valid_n;
+  assign m_axis_tdata = ~stream_data_n;
+  assign m_axis_tid = ~stream_id_n;
+  assign m_axis_tlast = ~stream_last_n;
+  assign m_axis_tuser = ~stream_user_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
-      pointer <= 3'd7;
+      stream_valid_n <= 1'b1;
+      after_last <= 8'd0;
     end else if (load) begin
-      m_axis_tvalid <= 1'b1;
-      pointer <= choice;
+      stream_valid_n <= 1'b0;
+      after_last <= after_choice;
     end else if (m_axis_tready) begin
-      m_axis_tvalid <= 1'b0;
+      stream_valid_n <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      m_axis_tdata <= beat[choice];
-      m_axis_tid <= choice;
-      m_axis_tlast <= beat_last[choice];
-      m_axis_tuser <= beat_abort[choice];
+      stream_data_n <= ~beat_next;
+      stream_id_n <= ~choice_index;
+      stream_last_n <= ~last_next;
+      stream_user_n <= ~user_next;
     end
   end
 

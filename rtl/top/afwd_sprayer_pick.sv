@@ -70,6 +70,7 @@ module afwd_sprayer_pick (
 
   // pick stage
   logic                         release_head;
+  logic                         decided_q;
   logic [PORTS-1:0]             pick;
   logic [PORTS-1:0][PORTS-1:0]  lower_wins;
   logic signed [17:0]           settled [PORTS];
@@ -98,7 +99,7 @@ module afwd_sprayer_pick (
   end
 
   // take the next packet
-  assign release_head = pick_phase && (head_drop || (|eligible_q));
+  assign release_head = pick_phase && decided_q;
   assign descriptor_ready = !head_valid || release_head;
 
   always_ff @(posedge clk) begin
@@ -157,6 +158,7 @@ module afwd_sprayer_pick (
   always_ff @(posedge clk) begin
     if (check) begin
       eligible_q <= eligible;
+      decided_q <= head_drop || (|eligible);
       candidate_q <= candidate;
       sum_q <= sum_low + sum_high;
     end

@@ -181,6 +181,7 @@ module afwd_top (
   logic              sprayer_busy;
   logic [7:0]        sprayer_wake_port;
   logic [7:0]        crossbar_wake_port;
+  logic [7:0]        crossbar_holding;
   logic              ejection_busy;
   logic [5:0]        node_id;
   logic [7:0][5:0]   peer_id;
@@ -262,6 +263,7 @@ module afwd_top (
     .crossbar_wake_port     (crossbar_wake_port),
     .transit_wake_port      (transit_wake_port),
     .transit_busy           (transit_busy),
+    .crossbar_holding       (crossbar_holding),
     .port_wake_transit      (port_wake_transit),
     .sprayer_busy           (sprayer_busy),
     .port_wake_sprayer      (port_wake_sprayer),
@@ -355,6 +357,7 @@ module afwd_top (
 
   // relays between transits and ports
   afwd_crossbar u_crossbar (
+    .clk_in     (region_clk[REGION_TRANSIT +: 8]),
     .clk_out    (region_clk[7:0]),
     .rst_n      (core_rst_n_sync),
     .in_valid   (xout_valid),
@@ -371,7 +374,8 @@ module afwd_top (
     .xin_abort  (xin_abort),
     .xin_credit (xin_credit),
     .port_on    (clock_on[7:0]),
-    .wake_port  (crossbar_wake_port)
+    .wake_port  (crossbar_wake_port),
+    .holding    (crossbar_holding)
   );
 
   // local delivery

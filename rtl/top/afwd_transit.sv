@@ -135,7 +135,7 @@ module afwd_transit (
 
   // credits
   logic [1:0]                   departed;
-  logic [1:0]                   departed_q;
+  logic [6:0]                   owed_kept [2];
   logic [6:0]                   owed [2];
   logic [6:0]                   owed_next [2];
   logic [1:0]                   send_free;
@@ -527,28 +527,28 @@ module afwd_transit (
 
   // Return four credits when the flit at offset 3 of a chunk leaves. Pulses wait while the port is
   // stopped, and the wake request leads every pulse by a cycle so that the port's clock is on for it.
-  // Departures are counted a cycle late to keep the late ready inputs away from the counters.
+  // A departure depends on the late ready inputs, so it only selects between two prepared counts.
+  // A count with a departure added is never zero.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       departed[c] = (read_free && read_class == 1'(c)) || (bypass && rxo_class == 1'(c) && offset == 2'd3);
       send_free[c] = port_on && (owed[c] != 7'd0);
-      owed_next[c] = owed[c] + {6'd0, departed_q[c]} - {6'd0, send_free[c]};
+      owed_kept[c] = owed[c] - {6'd0, send_free[c]};
+      owed_next[c] = departed[c] ? owed[c] + {6'd0, !send_free[c]} : owed_kept[c];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      departed_q <= '0;
       owed[0] <= '0;
       owed[1] <= '0;
       crd_free <= '0;
       wake_port <= 1'b0;
     end else begin
-      departed_q <= departed;
       owed[0] <= owed_next[0];
       owed[1] <= owed_next[1];
       crd_free <= send_free;
-      wake_port <= (owed_next[0] != 7'd0) || (owed_next[1] != 7'd0);
+      wake_port <= (|departed) || (owed_kept[0] != 7'd0) || (owed_kept[1] != 7'd0);
     end
   end
 
@@ -566,7 +566,7 @@ module afwd_transit (
                        (landing_count[EJECT] != 2'd0) || ej_valid;
       busy <= rxo_valid || (|has_chunk) || release_valid || stage1_valid || stage2_valid ||
               (landing_count[XOUT] != 2'd0) || (landing_count[EJECT] != 2'd0) || xout_valid || ej_valid ||
-              (|departed_q) || (owed[0] != 7'd0) || (owed[1] != 7'd0);
+              (owed[0] != 7'd0) || (owed[1] != 7'd0);
     end
   end
 
