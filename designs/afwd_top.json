@@ -45,11 +45,11 @@
   ],
   "bench": {
     "top": "afwd_top_tb",
-    "files": ["tb/common/afwd_ref_pkg.sv", "tb/common/afwd_peer.sv", "tb/top/afwd_host_source.sv", "tb/top/afwd_host_sink.sv", "tb/top/afwd_apb_master.sv", "tb/top/afwd_top_tb.sv"],
+    "files": ["tb/common/afwd_ref_pkg.sv", "tb/common/afwd_peer.sv", "tb/top/afwd_host_source.sv", "tb/top/afwd_host_sink.sv", "tb/top/afwd_apb_master.sv", "tb/top/afwd_tx_watch.sv", "tb/top/afwd_top_tb.sv"],
     "inc": ["tb/common", "tb/top"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=ingress", "+test=single_class", "+test=mixed", "+test=weights", "+test=errors", "+test=full", "+test=wake", "+test=reset_core", "+test=reset_pcs"]
+    "plusargs": ["+test=workload", "+test=class_mix", "+test=ingress", "+test=single_class", "+test=mixed", "+test=weights", "+test=errors", "+test=full", "+test=wake", "+test=reset_core", "+test=reset_pcs"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/common/afwd_ref_pkg.sv",

@@ -16,6 +16,11 @@ class afwd_link;
   bit restart_request = 0;
   bit update_now = 0;
 
+  // START(ack=1) hooks: keep a copy of the next one to send later, or corrupt the next one
+  bit hold_start = 0;
+  bit send_held_start = 0;
+  bit drop_start = 0;
+
   // Traffic generation
   bit generate_traffic = 0;
   int mix_local0 = 1;
@@ -55,6 +60,7 @@ class afwd_link;
   int starts_received = 0;
   int updates_received = 0;
   int bad_controls = 0;
+  int stale_starts = 0;
   int stray_words = 0;
   int packets_sent = 0;
   int packets_received = 0;

@@ -42,6 +42,12 @@ module afwd_peer #(
   int eject_class = 0;
   bit was_enabled = 0;
 
+  // Restart counts carried in control flits
+  logic [2:0] count = '0;
+  logic [2:0] peer_count = '0;
+  logic [127:0] held_start;
+  bit held_start_valid = 0;
+
   // Receive side framing
   logic [127:0] rx_flits[2][$];
   bit rx_pad[2][$];
@@ -58,6 +64,7 @@ module afwd_peer #(
   // Restart this end of the link
   function automatic void restart(input bit by_peer, input logic [15:0] field0, input logic [15:0] field1);
     peer.restarts++;
+    count = count + 3'd1;
     for (int c = 0; c < 2; c++) begin
       if (rx_open[c]) begin
         while (rx_flits[c].size() < rx_length[c]) begin
@@ -138,9 +145,21 @@ module afwd_peer #(
       finish_packet(c);
   endfunction
 
+  // Control flit with this end's restart count and the echo of the node's count
+  function automatic logic [127:0] seal_control(input logic [3:0] kind, input bit ack, input logic [15:0] field0,
+                                                input logic [15:0] field1);
+    logic [127:0] flit;
+    flit = build_control(kind, ack, field0, field1);
+    flit[7:5] = count;
+    flit[42:40] = peer_count;
+    flit[55:48] = control_crc(flit);
+    return flit;
+  endfunction
+
   // Control flit from the node under test
   function automatic void receive_control(input logic [127:0] flit);
     logic [15:0] delta;
+    bit fresh;
     if (peer.corrupt_rx_control) begin
       peer.corrupt_rx_control = 0;
       flit[9] = ~flit[9];
@@ -151,28 +170,37 @@ module afwd_peer #(
     end
     if (flit[3:0] == CTRL_START) begin
       peer.starts_received++;
+      fresh = flit[7:5] != peer_count;
       if (peer.state == LINK_UP) begin
-        if (!flit[4])
+        if (!flit[4] || fresh) begin
+          peer_count = flit[7:5];
           restart(1'b1, flit[23:8], flit[39:24]);
-        else
+        end else begin
           update_due = 1;
+        end
       end else if (peer.state == LINK_SYNC) begin
         peer.peer_seen = 1;
+        peer_count = flit[7:5];
         peer.use0 = int'(flit[23:8]);
         peer.use1 = int'(flit[39:24]);
         last_total[0] = '0;
         last_total[1] = '0;
         start_due = 1;
-        if (flit[4])
+        if (flit[4] && flit[42:40] == count)
           peer.state = LINK_UP;
+        else if (flit[4])
+          peer.stale_starts++;
       end
       return;
     end
 
-    // Running totals free the difference
+    // An UPDATE in SYNC after a START of the node means the answer was lost: ask again
     peer.updates_received++;
-    if (peer.state == LINK_SYNC && peer.peer_seen)
-      peer.state = LINK_UP;
+    if (peer.state == LINK_SYNC && peer.peer_seen) begin
+      peer.peer_seen = 0;
+      start_due = 1;
+      return;
+    end
     if (peer.state != LINK_UP)
       return;
     delta = flit[23:8] - last_total[0];
@@ -295,11 +323,27 @@ module afwd_peer #(
     end
 
     // Send control first, then class 1, then class 0
+    if (peer.send_held_start && held_start_valid) begin
+      peer.send_held_start = 0;
+      held_start_valid = 0;
+      word.kind = KIND_CTRL;
+      word.data = held_start;
+      return word;
+    end
     if (start_due && peer.state != LINK_RESET) begin
       start_due = 0;
       start_timer = 0;
       word.kind = KIND_CTRL;
-      word.data = build_control(CTRL_START, peer.peer_seen, 16'(peer.held[0]), 16'(peer.held[1]));
+      word.data = seal_control(CTRL_START, peer.peer_seen, 16'(peer.held[0]), 16'(peer.held[1]));
+      if (peer.hold_start && peer.peer_seen) begin
+        peer.hold_start = 0;
+        held_start = word.data;
+        held_start_valid = 1;
+      end
+      if (peer.drop_start && peer.peer_seen) begin
+        peer.drop_start = 0;
+        word.data[55:48] = ~word.data[55:48];
+      end
       return word;
     end
     if (update_due && peer.state == LINK_UP) begin
@@ -309,7 +353,7 @@ module afwd_peer #(
       reported[0] = freed_total[0];
       reported[1] = freed_total[1];
       word.kind = KIND_CTRL;
-      word.data = build_control(CTRL_UPDATE, 1'b0, freed_total[0], freed_total[1]);
+      word.data = seal_control(CTRL_UPDATE, 1'b0, freed_total[0], freed_total[1]);
       if (peer.corrupt_tx_control) begin
         peer.corrupt_tx_control = 0;
         word.data[20] = ~word.data[20];

@@ -19,6 +19,25 @@ class afwd_scoreboard;
   int lost = 0;
   int dropped = 0;
 
+  // Head-to-head latency of link packets over a window, local (0) and relayed (1)
+  bit measure = 0;
+  realtime latency_sum[2] = '{default: 0};
+  realtime latency_max[2] = '{default: 0};
+  int latency_count[2] = '{default: 0};
+
+  function void start_window();
+    for (int route = 0; route < 2; route++) begin
+      latency_sum[route] = 0;
+      latency_max[route] = 0;
+      latency_count[route] = 0;
+    end
+    measure = 1;
+  endfunction
+
+  function realtime latency_mean(input int route);
+    return latency_count[route] == 0 ? 0 : latency_sum[route] / latency_count[route];
+  endfunction
+
   // Register an expectation once, when the head goes out
   function void add(input afwd_expect entry);
     if (pending.exists(entry.packet.tag)) begin
@@ -135,6 +154,18 @@ class afwd_scoreboard;
     end
     if (padding && entry.mode == EXPECT_EXACT)
       fail($sformatf("%s: %s padded with no restart on its path", where, entry.packet.describe()));
+    if (!padding && entry.mode == EXPECT_PADDED)
+      fail($sformatf("%s: %s was cut by a restart but arrived without padding", where, entry.packet.describe()));
+    if (measure && entry.packet.source != HOST && entry.packet.sent_time > 0) begin
+      int route;
+      realtime latency;
+      route = sink == HOST ? 0 : 1;
+      latency = first_time - entry.packet.sent_time;
+      latency_sum[route] += latency;
+      latency_count[route]++;
+      if (latency > latency_max[route])
+        latency_max[route] = latency;
+    end
     if (padding)
       padded++;
 

@@ -24,7 +24,23 @@ module afwd_host_sink (
   realtime first_time[PORTS] = '{default: 0};
   int beats = 0;
 
+  // Counters over a window
+  bit measure = 0;
+  longint cycles = 0;
+  longint window_beats = 0;
+  longint idle_cycles = 0;
+  longint port_beats[PORTS] = '{default: 0};
+
   initial tready = 1'b0;
+
+  function automatic void start_window();
+    cycles = 0;
+    window_beats = 0;
+    idle_cycles = 0;
+    foreach (port_beats[t])
+      port_beats[t] = 0;
+    measure = 1;
+  endfunction
 
   function automatic bit idle();
     for (int t = 0; t < PORTS; t++)
@@ -75,8 +91,17 @@ module afwd_host_sink (
     bit ready;
     ready = enabled && $urandom_range(999) >= stall_permille;
     tready = ready;
+    if (measure) begin
+      cycles++;
+      if (tvalid !== 1'b1)
+        idle_cycles++;
+    end
     if (ready && tvalid === 1'b1) begin
       beats++;
+      if (measure && !$isunknown(tid)) begin
+        window_beats++;
+        port_beats[tid]++;
+      end
       if (tkeep !== '1)
         fail($sformatf("m_axis: tkeep %h is not all ones", tkeep));
       if ($isunknown({tid, tuser, tlast}))

@@ -27,6 +27,7 @@ module afwd_host_source (
   bit measure = 0;
   longint cycles = 0;
   longint beats = 0;
+  longint stalled = 0;
   int packets = 0;
 
   initial begin
@@ -57,6 +58,7 @@ module afwd_host_source (
   function automatic void start_window();
     cycles = 0;
     beats = 0;
+    stalled = 0;
     measure = 1;
   endfunction
 
@@ -75,6 +77,8 @@ module afwd_host_source (
         packets++;
       end
       tvalid = 1'b0;
+    end else if (tvalid && measure) begin
+      stalled++;
     end
 
     // Present the next beat, or hold the one not yet taken

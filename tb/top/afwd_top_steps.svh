@@ -151,7 +151,9 @@
     note("links up");
   endtask
 
-  // Keep the host queue topped up while host_running is set
+  // Keep the host queue topped up while host_running is set, at most host_rate beats per 1000 cycles when set
+  int host_rate = 0;
+
   task automatic host_feed();
     host_running = 1;
     if (host_feeding)
@@ -159,10 +161,18 @@
     host_feeding = 1;
     fork
       begin
+        int tokens;
+        int beats;
+        tokens = 0;
+        beats = $urandom_range(host_max_beats, host_min_beats);
         while (host_running) begin
-          while (u_source.waiting() < 4 && host_dests.size() > 0)
-            u_source.push(host_packet(host_dests[$urandom_range(host_dests.size() - 1)],
-                                      $urandom_range(host_max_beats, host_min_beats)));
+          if (host_rate > 0)
+            tokens = tokens + host_rate > 16000 ? 16000 : tokens + host_rate;
+          while (u_source.waiting() < 4 && host_dests.size() > 0 && (host_rate == 0 || tokens >= 1000 * beats)) begin
+            u_source.push(host_packet(host_dests[$urandom_range(host_dests.size() - 1)], beats));
+            tokens -= 1000 * beats;
+            beats = $urandom_range(host_max_beats, host_min_beats);
+          end
           @(posedge core_clk);
         end
         host_feeding = 0;
@@ -184,8 +194,59 @@
     peer.generate_traffic = local0 + local1 + relay > 0;
   endtask
 
+  // Workload traffic queued by the bench itself, so that relays take the other ports in turn
+  int feed_mix[3] = '{0, 1, 1};
+  int feed_min_beats = 2;
+  int feed_max_beats = 8;
+  bit feed_running = 0;
+  bit feed_active = 0;
+
+  task automatic feed_peers();
+    int deck[PORTS][$];
+    int relays[PORTS];
+    feed_running = 1;
+    if (feed_active)
+      return;
+    feed_active = 1;
+    foreach (relays[p])
+      relays[p] = 0;
+    fork
+      begin
+        while (feed_running) begin
+          for (int p = 0; p < PORTS; p++)
+            while (peers[p].queued() < 4) begin
+              if (deck[p].size() == 0)
+                deal_cards(deck[p]);
+              peers[p].push(feed_packet(p, deck[p].pop_front(), relays[p]));
+            end
+          core_cycles(4);
+        end
+        feed_active = 0;
+      end
+    join_none
+  endtask
+
+  // Deal every size of every kind in the mix once, in random order (card = 16 * kind + beats)
+  function automatic void deal_cards(inout int deck[$]);
+    for (int kind = 0; kind < 3; kind++)
+      for (int count = 0; count < feed_mix[kind]; count++)
+        for (int beats = feed_min_beats; beats <= feed_max_beats; beats++)
+          deck.insert($urandom_range(deck.size()), 16 * kind + beats);
+  endfunction
+
+  // Relay k of port p leaves on port p + 1 + k mod 7
+  function automatic afwd_packet feed_packet(input int port, input int card, inout int relays);
+    int target;
+    if (card / 16 < 2)
+      return peers[port].make_local(card / 16, card % 16);
+    target = (port + 1 + relays % (PORTS - 1)) % PORTS;
+    relays++;
+    return peers[port].make_relay(target + 1, card % 16);
+  endfunction
+
   task automatic stop_traffic();
     host_running = 0;
+    feed_running = 0;
     for (int p = 0; p < PORTS; p++)
       peers[p].generate_traffic = 0;
   endtask
@@ -265,12 +326,56 @@
   task automatic start_windows();
     for (int p = 0; p < PORTS; p++)
       peers[p].start_window();
+    u_source.start_window();
+    u_sink.start_window();
+    board().start_window();
+    g_watch[0].u_watch.start_window();
+    g_watch[1].u_watch.start_window();
+    g_watch[2].u_watch.start_window();
+    g_watch[3].u_watch.start_window();
+    g_watch[4].u_watch.start_window();
+    g_watch[5].u_watch.start_window();
+    g_watch[6].u_watch.start_window();
+    g_watch[7].u_watch.start_window();
   endtask
 
   task automatic stop_windows();
     for (int p = 0; p < PORTS; p++)
       peers[p].measure = 0;
     u_source.measure = 0;
+    u_sink.measure = 0;
+    board().measure = 0;
+    g_watch[0].u_watch.measure = 0;
+    g_watch[1].u_watch.measure = 0;
+    g_watch[2].u_watch.measure = 0;
+    g_watch[3].u_watch.measure = 0;
+    g_watch[4].u_watch.measure = 0;
+    g_watch[5].u_watch.measure = 0;
+    g_watch[6].u_watch.measure = 0;
+    g_watch[7].u_watch.measure = 0;
+  endtask
+
+  // Words the node sent per 1000 PCS cycles, at its pins
+  task automatic report_transmit();
+    note($sformatf("port 0 tx words: %s", g_watch[0].u_watch.report()));
+    note($sformatf("port 1 tx words: %s", g_watch[1].u_watch.report()));
+    note($sformatf("port 2 tx words: %s", g_watch[2].u_watch.report()));
+    note($sformatf("port 3 tx words: %s", g_watch[3].u_watch.report()));
+    note($sformatf("port 4 tx words: %s", g_watch[4].u_watch.report()));
+    note($sformatf("port 5 tx words: %s", g_watch[5].u_watch.report()));
+    note($sformatf("port 6 tx words: %s", g_watch[6].u_watch.report()));
+    note($sformatf("port 7 tx words: %s", g_watch[7].u_watch.report()));
+  endtask
+
+  // Host streams and latencies over the window
+  task automatic report_streams();
+    note($sformatf("s_axis: %0d beats per 1000 cycles, tvalid held without tready in %0d of %0d cycles",
+                   u_source.beats * 1000 / u_source.cycles, u_source.stalled, u_source.cycles));
+    note($sformatf("m_axis: %0d beats per 1000 cycles, tvalid low in %0d of %0d cycles, beats per tid %p",
+                   u_sink.window_beats * 1000 / u_sink.cycles, u_sink.idle_cycles, u_sink.cycles, u_sink.port_beats));
+    note($sformatf("head-to-head latency at the pins: local mean %0.1f ns max %0.1f ns (%0d packets), relayed mean %0.1f ns max %0.1f ns (%0d packets, far cable included)",
+                   board().latency_mean(0), board().latency_max[0], board().latency_count[0],
+                   board().latency_mean(1), board().latency_max[1], board().latency_count[1]));
   endtask
 
   // Link figures over the window
@@ -279,9 +384,11 @@
     lowest = 1000;
     for (int p = first; p <= last; p++) begin
       if (print)
-        note($sformatf("port %0d: data words per 1000 PCS cycles, to the node %0d, from the node %0d (class 0 %0d, class 1 %0d); peer blocked by credit %0d, control %0d cycles",
-                       p, peers[p].tx_permille(), peers[p].rx_permille(), peers[p].rx_class_data[0],
-                       peers[p].rx_class_data[1], peers[p].tx_blocked, peers[p].tx_control));
+        note($sformatf("port %0d: data words per 1000 PCS cycles to the node %0d, from the node %0d (class 0 %0d, class 1 %0d); peer blocked by credit %0d, control %0d of %0d cycles",
+                       p, peers[p].tx_permille(), peers[p].rx_permille(),
+                       peers[p].rx_class_data[0] * 1000 / peers[p].rx_cycles,
+                       peers[p].rx_class_data[1] * 1000 / peers[p].rx_cycles, peers[p].tx_blocked,
+                       peers[p].tx_control, peers[p].tx_cycles));
       if (peers[p].tx_permille() < lowest)
         lowest = peers[p].tx_permille();
       if (peers[p].rx_permille() < lowest)

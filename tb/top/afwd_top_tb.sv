@@ -202,6 +202,15 @@ module afwd_top_tb;
     );
   end
 
+  // Transmit words at the pins of the node under test
+  for (genvar p = 0; p < 8; p++) begin : g_watch
+    afwd_tx_watch u_watch (
+      .clk(pcs_tx_clk[p]),
+      .data(pcs_tx_data[p]),
+      .kind(pcs_tx_kind[p])
+    );
+  end
+
   // Host side
   afwd_host_source u_source (
     .clk(core_clk),
@@ -252,6 +261,7 @@ module afwd_top_tb;
     $display("[0 ns] test %s, core_clk period %0.3f ns", test_name, core_period);
     case (test_name)
       "workload": test_workload();
+      "class_mix": test_class_mix();
       "ingress": test_ingress();
       "single_class": test_single_class();
       "mixed": test_mixed();

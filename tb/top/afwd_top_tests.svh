@@ -67,28 +67,58 @@
                    cycles));
   endtask
 
-  // Sustained traffic on every link both ways, then the links idle with gating on
-  task automatic test_workload();
-    int lowest;
-    int cycles;
-    realtime awake;
+  // Sustained traffic on every link both ways, measured over a window after warm-up
+  task automatic sustained_load(input string label, output int lowest);
+    int window;
+    int interleave;
+    int host;
+    window = 6000;
+    host = 1;
+    interleave = peers[0].interleave;
+    void'($value$plusargs("local0=%d", feed_mix[0]));
+    void'($value$plusargs("local1=%d", feed_mix[1]));
+    void'($value$plusargs("relay=%d", feed_mix[2]));
+    void'($value$plusargs("window=%d", window));
+    void'($value$plusargs("interleave=%d", interleave));
+    void'($value$plusargs("min_beats=%d", feed_min_beats));
+    void'($value$plusargs("max_beats=%d", feed_max_beats));
+    void'($value$plusargs("host=%d", host));
+    void'($value$plusargs("ingress=%d", host_rate));
     bring_up(1'b0, 1, 8, 1'b0);
     for (int d = 1; d <= 8; d++)
       host_dests.push_back(d);
     for (int p = 0; p < PORTS; p++)
-      peer_traffic(p, 1, 1, 2);
-    host_feed();
-    note("workload: warm-up");
+      peers[p].interleave = interleave;
+    note($sformatf("%s: peers send class 0 local, class 1 local and relays as %0d:%0d:%0d, %0d to %0d beats, interleave %0d; host offers %0d beats per 1000 cycles",
+                   label, feed_mix[0], feed_mix[1], feed_mix[2], feed_min_beats, feed_max_beats, interleave,
+                   host_rate));
+    feed_peers();
+    if (host)
+      host_feed();
+    note($sformatf("%s: warm-up", label));
     core_cycles(1500);
     start_windows();
-    u_source.start_window();
-    note("workload: measuring");
+    note($sformatf("%s: measuring", label));
     $display("FIGURE load_start_ns %0d", int'($realtime));
-    core_cycles(3000);
+    core_cycles(window);
     $display("FIGURE load_end_ns %0d", int'($realtime));
     stop_windows();
     lowest = lowest_permille(0, PORTS - 1, 1'b1);
-    note($sformatf("workload: ingress %0d beats in %0d cycles", u_source.beats, u_source.cycles));
+    report_transmit();
+    report_streams();
+    host_rate = 0;
+  endtask
+
+  // Locals in class 1 and relays in class 0, then the links idle with gating on
+  task automatic test_workload();
+    int lowest;
+    int cycles;
+    realtime awake;
+    feed_mix = '{0, 1, 1};
+    host_rate = 720;
+    for (int p = 0; p < PORTS; p++)
+      peers[p].interleave = 0;
+    sustained_load("workload", lowest);
     $display("FIGURE link_data_permille %0d", lowest);
     drain(8000);
 
@@ -101,6 +131,17 @@
     $display("FIGURE idle_end_ns %0d", int'($realtime));
     wake_latency(0, awake, cycles);
     $display("FIGURE wake_cycles %0d", cycles);
+  endtask
+
+  // Class 0 locals beside the relays, with far nodes that send class 1 words inside class 0 packets
+  task automatic test_class_mix();
+    int lowest;
+    feed_mix = '{1, 7, 8};
+    host_rate = 720;
+    for (int p = 0; p < PORTS; p++)
+      peers[p].interleave = 1;
+    sustained_load("class mix", lowest);
+    $display("FIGURE class_mix_link_data_permille %0d", lowest);
   endtask
 
   // Back-to-back host packets of 2, 4 and 8 beats
