@@ -46,10 +46,11 @@ Control flit
 
    "[3:0]", type, "1 UPDATE, 2 START; other values are ignored"
    "[4]", ack, "START only: the sender has seen the receiver's START"
-   "[7:5]", zero,
-   "[23:8]", field0, "UPDATE: running total of class 0 flits freed; START: class 0 flits held"
+   "[7:5]", count, "the sender's restart count, modulo 8"
+   "[23:8]", field0, "UPDATE: running total of class 0 flits freed since the sender's last restart; START: class 0 flits held plus those freed since that restart"
    "[39:24]", field1, "the same for class 1"
-   "[47:40]", zero,
+   "[42:40]", echo, "the last restart count that the sender saw from its peer"
+   "[47:43]", zero,
    "[55:48]", crc, "the same CRC-8 over bits [47:0], bit 47 first"
    "[127:56]", zero,
 

@@ -120,8 +120,10 @@ and the flits outstanding at the far end.
 
 The receiver returns freed flits in control flits that carry running totals per class (modulo 2^16), protected by a
 CRC. The sender frees the difference between a total and the last total it saw, so a lost or corrupted control flit
-loses nothing: the next one carries the total. A receiver sends an update once 32 flits are owed, or 32 core cycles
-after anything became owed, and at least every 256 core cycles as a refresh.
+loses nothing: the next one carries the total. A receiver sends an update once 32 flits are owed, or 128 core cycles
+after anything became owed, and at least every 256 core cycles as a refresh. At full rate an update then follows
+every 32 data flits, so control takes about 3% of a link and data can fill 97% of it. A shorter timer would fire
+before 32 flits are owed (32 flits take 43 core cycles at 0.737 flits a cycle) and take 4% of the link.
 
 A flit's credit is freed when the flit leaves the transit buffer toward ejection or the crossbar, or when the port
 drops it (bad header CRC, a class 1 packet that is not for this node, a relay with no direct port). The transit
@@ -166,32 +168,49 @@ Link start
 
 A reset of any domain on a link's path (``core_rst_n``, ``pcs_rx_rst_n_N`` or ``pcs_tx_rst_n_N`` at either node)
 restarts that link. Either side's reset clears both sides of the asynchronous FIFOs, which stay empty until both sides
-are out of reset. A link is in one of three states.
+are out of reset. Each node counts its restarts modulo 8 and sends that count in every control flit, with an echo of
+the last count that it saw from its peer. A START whose count differs from the last one seen is fresh. A core reset
+sets both counts to 0.
 
 .. list-table::
    :header-rows: 1
 
    * - state
      - what the port sends
-     - leaves when
+     - how it leaves
    * - RESET
-     - IDLE
+     - IDLE; control flits received are ignored
      - every reset on the link's path has ended
    * - SYNC
-     - START every 32 core cycles, with ``ack`` set once the peer's START was seen, and the counts of flits it holds
-       per class
-     - a START with ``ack`` set, or any update, arrives after the peer's START was seen
+     - START every 32 core cycles, with ``ack`` set once the peer's START was seen; no data
+     - a START with ``ack`` set whose echo equals the node's own count brings the link UP
    * - UP
      - data and updates
-     - a START without ``ack`` arrives (the peer restarted), or a reset
+     - a START without ``ack``, or a fresh START, restarts the link; so does a reset
 
-On the peer's START the sender sets ``use1`` and the far part of ``use0`` to the held counts that the START carries,
-and both running totals restart from zero. In UP, a START with ``ack`` set is answered with an update at once.
+The other rules are these.
+
+- A START received in SYNC records the peer's count, loads ``use0`` (its far part) and ``use1`` from the START's
+  fields, restarts the running totals, and is answered with a START.
+- A START with ``ack`` set and a known count, received in UP, is answered with an update and changes nothing.
+- An update received in SYNC after the peer's START means that the peer's answer was lost. The node asks again with a
+  START without ``ack``, and the link does not come up on the update.
+- A START's fields carry the flits that the node holds plus those it freed since its last restart, because the
+  running totals restart only at a restart.
+- Data waits until the node's own pending START has gone out. Data words received in any state are kept, except when
+  the receive FIFO is cleared. A body word with no open packet is dropped and frees its credit.
 
 At a restart the receiver pads each class's open packet to its header length with A0 or A1 words of zero data, so
-everything downstream sees whole packets. The START is sent only after the padding has been handed on. A padded local
-packet ends on ``m_axis`` with ``tlast`` and ``tuser`` set, and a padded relay keeps its A1 marking to its destination.
-The transmitter discards the rest of a packet that it had started and keeps the packets that it had not started.
+everything downstream sees whole packets. Padding follows a cleared receive FIFO, a START without ``ack``, a fresh
+START, or a START received before the peer's START was seen. A transmit reset alone pads nothing, because the peer
+pads at its own restart. A padded local packet ends on ``m_axis`` with ``tlast`` and ``tuser`` set, and a padded relay
+keeps its A1 marking to its destination. The transmitter discards the rest of a packet that it had started and keeps
+the packets that it had not started.
+
+These rules were model-checked before the RTL was final (the run records list the models, their sizes and what they
+leave out). The models showed why the restart count is needed. Without it, a START answer that belongs to an earlier
+restart, still in flight when a second restart begins, brings the link up with counts that the peer never loaded,
+and a quiet link then ends with more flits counted than are held.
 
 Forwarding
 ----------
@@ -244,15 +263,16 @@ Each port checks a header's CRC and decides:
      - local, to ejection with ``m_axis_tid`` = arrival port
    * - class 0, another destination with a valid direct port
      - relay in class 1 on the direct port, via ``0xFF``, CRC regenerated
-   * - class 0, another destination without a direct port
+   * - class 0, another destination without a direct port, or whose direct port is the arrival port
      - dropped and counted
    * - class 1, destination is this node
      - local
    * - class 1, another destination
      - dropped and counted
 
-Every dropped data word frees its credit at once. A direct-port entry that points back at the arrival port is a
-software error: the packet returns to the sender in class 1, which drops it.
+Every dropped data word frees its credit at once. Each port knows its own number from a pin that the top ties
+(``cfg_port_index``), so a direct-port entry that points back at the arrival port, a software error, drops the
+packet at the relay node rather than sending it back.
 
 Transit buffer
 ~~~~~~~~~~~~~~
@@ -265,16 +285,21 @@ credits are returned when the flit at its last offset leaves, by bypass or by a 
 therefore never exceeds the outstanding credits divided by four, and 64 chunks always suffice.
 
 Local packets go to ejection one packet at a time per port, so a class 0 and a class 1 local packet arriving
-interleaved on one link never mix in one beat. Relays go to the crossbar, which grants each output round robin at
-packet boundaries.
+interleaved on one link never mix in one beat. Relays go to the crossbar, which takes each transit's flit into a
+one-flit input register on that transit's clock and grants each output round robin at packet boundaries. When the
+input register is empty, a flit passes it on its way to the output register, so the relay keeps its 9 cycles, and no
+arbitration result returns to a transit within the cycle.
 
 Injection queue
 ~~~~~~~~~~~~~~~
 
-The injection queue holds eight beats, one largest packet, and the sprayer masks a port without room for the whole
+The injection queue holds 16 beats, two largest packets, and the sprayer masks a port without room for the whole
 packet. A local packet starts on the link only when all its beats are in the queue. A host that pauses
 ``s_axis_tvalid`` within a packet could otherwise hold a half-sent class 0 packet on a link, and a relayed class 1
-packet behind it on the same link would then depend on that host's input stream.
+packet behind it on the same link would then depend on that host's input stream. Because a packet must be complete
+before it is sent, one largest packet of room would leave the link idle while the next packet loads: an 8-beat
+packet drains in 43 core cycles, and the next one needs its eight beats and the pick in the meantime. Two packets of
+room keep the link busy. The port reports its queue depth to the sprayer in pairs of beats (0 to 8).
 
 Ejection
 ~~~~~~~~
@@ -339,11 +364,12 @@ Sizes
      - pointer round trip of about 6 cycles at full rate; the receive FIFO also holds the 5 flits that arrive during a
        6-cycle wake-up
    * - injection queue
-     - 8 beats
-     - one largest packet, sent only when complete
+     - 16 beats
+     - two largest packets: one is sent while the next, sent only when complete, loads
    * - receive skid
-     - ``RX_SKID`` = 4 flits per class
-     - covers the transit's clock-on handshake; 3 to 8 are accepted, and the trial synthesis picks the value
+     - ``RX_SKID`` = 3 flits per class
+     - covers the transit's clock-on handshake; 3 to 8 are accepted, and the trial synthesis picked 3, the value
+       nearest the planned port size
    * - crossbar input (``xin``)
      - 6 flits
      - credit loop from the crossbar output register through the port and back, at one flit per cycle
@@ -360,6 +386,8 @@ port b run on port b's gated clock and stand beside it.
 A region's enable is on when gating is disabled (``CONTROL.GATE_EN`` = 0), during and for 16 cycles after any reset
 that affects it, while it is busy, while a producer has something for it, and for 16 cycles after the last of these.
 A sender never presents a transfer to a region whose clock-on status is low. It raises that region's wake and waits.
+The clock-on status rises with the region's enable register and falls one cycle before it, so a high status promises
+gated edges at the end of this cycle and the next, and a transfer that starts while it is high always completes.
 Each region's enable register is reset to on, because a synchronous reset can't reach a region whose clock is
 stopped.
 
@@ -372,11 +400,11 @@ stopped.
      - its receive FIFO holding words (seen on ``core_clk_aon``), a link in SYNC, a sprayer pick, a crossbar flit,
        credits freed for it by its transit
    * - transit p
-     - received flits waiting in port p
+     - received flits waiting in port p, a flit in its crossbar input register
    * - sprayer and table
      - ``s_axis_tvalid``, a grant waiting in any port, an APB access to the weight table
    * - ejection
-     - a transit holding a local flit
+     - a transit holding a local flit, and any port's received flits waiting for its transit
 
 A gated port resumes within 6 core cycles of its receive write pointer moving: two ``core_clk_aon`` synchronizer
 stages (up to 3 cycles with the phase), the wake request register (1), the enable register (1), and the first gated
