@@ -5,4 +5,5 @@ tb/common/afwd_peer.sv
 tb/top/afwd_host_source.sv
 tb/top/afwd_host_sink.sv
 tb/top/afwd_apb_master.sv
+tb/top/afwd_tx_watch.sv
 tb/top/afwd_top_tb.sv

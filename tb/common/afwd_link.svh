@@ -21,6 +21,10 @@ class afwd_link;
   bit send_held_start = 0;
   bit drop_start = 0;
 
+  // Take data words in SYNC as in UP, free body words of cut packets at once, and report held plus freed
+  // flits in START
+  bit take_in_sync = 0;
+
   // Traffic generation
   bit generate_traffic = 0;
   int mix_local0 = 1;

@@ -61,11 +61,9 @@ module afwd_peer #(
     tx_kind = KIND_IDLE;
   end
 
-  // Restart this end of the link
-  function automatic void restart(input bit by_peer, input logic [15:0] field0, input logic [15:0] field1);
-    peer.restarts++;
-    count = count + 3'd1;
-    for (int c = 0; c < 2; c++) begin
+  // Pad the open receive packets
+  function automatic void pad_open();
+    for (int c = 0; c < 2; c++)
       if (rx_open[c]) begin
         while (rx_flits[c].size() < rx_length[c]) begin
           rx_flits[c].push_back('0);
@@ -74,6 +72,14 @@ module afwd_peer #(
         end
         finish_packet(c);
       end
+  endfunction
+
+  // Restart this end of the link
+  function automatic void restart(input bit by_peer, input logic [15:0] field0, input logic [15:0] field1);
+    peer.restarts++;
+    count = count + 3'd1;
+    pad_open();
+    for (int c = 0; c < 2; c++) begin
       if (sending[c] != null) begin
         board().allow_loss_tag(sending[c].tag);
         sending[c] = null;
@@ -131,6 +137,10 @@ module afwd_peer #(
       rx_open[c] = 1;
       rx_length[c] = packet_flits(word.data);
       rx_first[c] = $realtime;
+    end else if (!rx_open[c] && peer.take_in_sync) begin
+      peer.stray_words++;
+      freed_total[c] = freed_total[c] + 16'd1;
+      return;
     end else if (!rx_open[c]) begin
       fail($sformatf("link %0d: class %0d body word (kind %0d) with no open packet", LINK, c, word.kind));
       peer.held[c]++;
@@ -179,6 +189,9 @@ module afwd_peer #(
           update_due = 1;
         end
       end else if (peer.state == LINK_SYNC) begin
+        // pad on START(ack=0), a new count or the first START of the node
+        if (!flit[4] || fresh || !peer.peer_seen)
+          pad_open();
         peer.peer_seen = 1;
         peer_count = flit[7:5];
         peer.use0 = int'(flit[23:8]);
@@ -223,7 +236,7 @@ module afwd_peer #(
     end
 
     // Words left over from before a restart of this end are discarded uncounted
-    if (peer.state != LINK_UP) begin
+    if (peer.state != LINK_UP && !(peer.take_in_sync && peer.state == LINK_SYNC)) begin
       peer.stray_words++;
       return;
     end
@@ -334,7 +347,8 @@ module afwd_peer #(
       start_due = 0;
       start_timer = 0;
       word.kind = KIND_CTRL;
-      word.data = seal_control(CTRL_START, peer.peer_seen, 16'(peer.held[0]), 16'(peer.held[1]));
+      word.data = seal_control(CTRL_START, peer.peer_seen, 16'(peer.held[0]) + freed_total[0],
+                               16'(peer.held[1]) + freed_total[1]);
       if (peer.hold_start && peer.peer_seen) begin
         peer.hold_start = 0;
         held_start = word.data;

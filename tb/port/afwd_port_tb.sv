@@ -100,6 +100,7 @@ module afwd_port_tb;
   logic         wake_transit_on;
   logic         wake_sprayer_on;
   logic [3:0]   scan_out;
+  logic         test_mode = 1'b0;
 
   // clock regions
   bit gate_port = 1'b0;
@@ -205,11 +206,19 @@ module afwd_port_tb;
     .wake_sprayer    (wake_sprayer),
     .wake_transit_on (wake_transit_on),
     .wake_sprayer_on (wake_sprayer_on),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_en         (1'b0),
     .scan_in         (4'h0),
     .scan_out        (scan_out)
   );
+
+  // Hide the port's control flits from the far node while mute_control is set, so that a START goes unanswered.
+  bit mute_control = 1'b0;
+  logic [127:0] peer_rx_data;
+  logic [2:0]   peer_rx_kind;
+
+  assign peer_rx_kind = mute_control && pcs_tx_kind == KIND_CTRL ? KIND_IDLE : pcs_tx_kind;
+  assign peer_rx_data = mute_control && pcs_tx_kind == KIND_CTRL ? '0 : pcs_tx_data;
 
   // far node
   afwd_peer #(
@@ -219,8 +228,8 @@ module afwd_port_tb;
     .rx_clk  (pcs_tx_clk),
     .tx_data (pcs_rx_data),
     .tx_kind (pcs_rx_kind),
-    .rx_data (pcs_tx_data),
-    .rx_kind (pcs_tx_kind)
+    .rx_data (peer_rx_data),
+    .rx_kind (peer_rx_kind)
   );
 
   // top side models
@@ -316,6 +325,20 @@ module afwd_port_tb;
     .pcs_tx_rst_n (pcs_tx_rst_n),
     .pcs_tx_data  (pcs_tx_data),
     .pcs_tx_kind  (pcs_tx_kind)
+  );
+
+  port_start_watch #(
+    .PORT (PORT)
+  ) u_start_watch (
+    .clock       (core_clk_aon),
+    .core_rst_n  (core_rst_n),
+    .link_up     (sts_link_up),
+    .pcs_rx_clk  (pcs_rx_clk),
+    .pcs_rx_data (pcs_rx_data),
+    .pcs_rx_kind (pcs_rx_kind),
+    .pcs_tx_clk  (pcs_tx_clk),
+    .pcs_tx_data (pcs_tx_data),
+    .pcs_tx_kind (pcs_tx_kind)
   );
 
   port_wake_meter u_wake_meter (

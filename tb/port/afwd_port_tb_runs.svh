@@ -487,22 +487,51 @@
     end
   endtask
 
+  // drop one packet so that sts_drops shows the core reset
+  task automatic make_drop();
+    int waited;
+    peer.push(peer.make_relay(UNROUTED_NODE, 2));
+    waited = 0;
+    while (sts_drops === 16'd0 && waited < 3000) begin
+      cycles(1);
+      waited++;
+    end
+    if (sts_drops === 16'd0)
+      fail("no drop counted before the core reset");
+  endtask
+
+  // count edges until the core reset clears sts_drops
+  task automatic core_reset_reach(output int reach);
+    reach = 0;
+    while (sts_drops !== 16'd0 && reach < 12) begin
+      @(negedge core_clk_aon);
+      reach++;
+    end
+  endtask
+
   // reset the core mid-traffic
   task automatic run_reset_core();
     int node;
+    int reach;
+    int reach_functional;
     peer_traffic(1, 1, 20, 2, 8);
     host_feed = 1;
     relay_feed = 1;
     drops_exact = 0;
     cycles(2500);
+    reach_functional = 12;
     for (int round = 0; round < 2; round++) begin
       node = round == 0 ? NODE_AFTER_RESET : NODE;
+      make_drop();
       note($sformatf("reset_core: core_rst_n asserted (round %0d)", round));
       open_window(CUT_CORE);
       #0.3;
       core_rst_n = 1'b0;
       board().clear_drop_counts();
-      cycles(10);
+      core_reset_reach(reach);
+      if (reach < reach_functional)
+        reach_functional = reach;
+      cycles(10 - reach);
       #0.2;
       core_rst_n = 1'b1;
       wait (top_reset_n === 1'b1);
@@ -517,6 +546,32 @@
       wait_link_up(4000, "after the core reset");
       cycles(2500);
     end
+
+    // Test mode bypasses the reset synchronizers, so the reset must act sooner. Release it in
+    // functional mode to keep the release synchronized.
+    make_drop();
+    note("reset_core: core_rst_n asserted in test mode");
+    test_mode = 1'b1;
+    cycles(4);
+    open_window(CUT_CORE);
+    #0.3;
+    core_rst_n = 1'b0;
+    board().clear_drop_counts();
+    core_reset_reach(reach);
+    note($sformatf("reset_core: sts_drops cleared %0d edges after the reset in test mode, %0d in functional mode",
+                   reach, reach_functional));
+    if (reach >= reach_functional)
+      fail($sformatf("the core reset took %0d edges in test mode and %0d in functional mode", reach,
+                     reach_functional));
+    cycles(10);
+    test_mode = 1'b0;
+    cycles(4);
+    #0.2;
+    core_rst_n = 1'b1;
+    wait (top_reset_n === 1'b1);
+    program_config(1'b0);
+    wait_link_up(4000, "after the core reset in test mode");
+    cycles(1500);
   endtask
 
   // reset pcs_rx mid-traffic
@@ -643,10 +698,34 @@
     relay_pad_permille = 0;
     if (u_tx_watch.words[KIND_A1] == 0)
       fail("no padded xin word reached the link as A1");
+    table_sweep();
+  endtask
+
+  // Relay to every destination under three tables, so that every bit of every DIRECT entry is seen
+  // at 0 and at 1.
+  task automatic table_sweep();
+    int entry_port;
+    peer_feed = 0;
+    host_feed = 0;
+    relay_feed = 0;
+    for (int pass = 0; pass < 3; pass++) begin
+      wait_delivered(6000);
+      note($sformatf("relay: table sweep pass %0d", pass));
+      for (int d = 0; d < NODES; d++) begin
+        entry_port = pass == 1 ? PORTS - 1 - d % PORTS : d % PORTS;
+        u_config.write_direct(d, pass < 2, entry_port);
+      end
+      cycles(20);
+      for (int d = 0; d < NODES; d++)
+        peer.push(peer.make_relay(d, 2));
+    end
+    wait_delivered(6000);
+    note($sformatf("relay: table sweep done, sts_drops %0d", sts_drops));
   endtask
 
   // restart the far node
   task automatic run_restart();
+    peer.take_in_sync = 1;
     peer_traffic(1, 1, 30, 6, 8);
     host_feed = 1;
     host_min_beats = 6;
@@ -847,6 +926,8 @@
     $finish;
   endtask
 
+  `include "afwd_port_tb_link_start.svh"
+
   // select the run
   initial begin
     $timeformat(-9, 1, "", 0);
@@ -865,6 +946,8 @@
       "restart":      run_restart();
       "inject_pause": run_inject_pause();
       "two_owners":   run_two_owners();
+      "link_start":   run_link_start();
+      "sync_frees":   run_sync_frees();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     drain("at the end of the run");

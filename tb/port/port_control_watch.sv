@@ -44,6 +44,7 @@ module port_control_watch
   int start_gap = 0;
   int worst_start_gap = 0;
   bit answer_due = 1'b0;
+  logic [2:0] peer_count = '0;
   int answer_wait = 0;
   int answers = 0;
 
@@ -96,16 +97,19 @@ module port_control_watch
       end
       answer_due = 0;
     end
+    if (pcs_tx_kind == KIND_CTRL && control_ok(pcs_tx_data))
+      peer_count = pcs_tx_data[42:40];
     if (pcs_tx_kind == KIND_CTRL && control_ok(pcs_tx_data) && pcs_tx_data[3:0] == CTRL_START) begin
       starting = 1;
       start_gap = 0;
     end
   end
 
-  // expect an update for every START(ack=1) that reaches an UP port
+  // Expect an update for every START(ack=1) that reaches an UP port with the far node's known count. The
+  // echo in the port's own control flits gives the count it knows.
   always @(posedge pcs_rx_clk) begin
     if (pcs_rx_kind == KIND_CTRL && control_ok(pcs_rx_data) && pcs_rx_data[3:0] == CTRL_START && pcs_rx_data[4] &&
-        link_up === 1'b1 && !answer_due) begin
+        pcs_rx_data[7:5] == peer_count && link_up === 1'b1 && !answer_due) begin
       answer_due = 1;
       answer_wait = 0;
       answers++;

@@ -369,10 +369,14 @@
 
   // Host streams and latencies over the window
   task automatic report_streams();
+    string per_port;
+    per_port = "";
+    foreach (u_sink.port_beats[t])
+      per_port = {per_port, $sformatf(" %0d", u_sink.port_beats[t])};
     note($sformatf("s_axis: %0d beats per 1000 cycles, tvalid held without tready in %0d of %0d cycles",
                    u_source.beats * 1000 / u_source.cycles, u_source.stalled, u_source.cycles));
-    note($sformatf("m_axis: %0d beats per 1000 cycles, tvalid low in %0d of %0d cycles, beats per tid %p",
-                   u_sink.window_beats * 1000 / u_sink.cycles, u_sink.idle_cycles, u_sink.cycles, u_sink.port_beats));
+    note($sformatf("m_axis: %0d beats per 1000 cycles, tvalid low in %0d of %0d cycles, beats per tid 0 to 7:%s",
+                   u_sink.window_beats * 1000 / u_sink.cycles, u_sink.idle_cycles, u_sink.cycles, per_port));
     note($sformatf("head-to-head latency at the pins: local mean %0.1f ns max %0.1f ns (%0d packets), relayed mean %0.1f ns max %0.1f ns (%0d packets, far cable included)",
                    board().latency_mean(0), board().latency_max[0], board().latency_count[0],
                    board().latency_mean(1), board().latency_max[1], board().latency_count[1]));
