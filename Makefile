@@ -1,0 +1,90 @@
+# Astern-FWD build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := build
+
+# sources
+PKG_RTL     := rtl/afwd_pkg.sv
+COMMON_RTL  := $(sort $(wildcard rtl/common/*.sv))
+MEM_RTL     := $(sort $(wildcard rtl/mem/*.sv))
+PORT_RTL    := $(sort $(wildcard rtl/port/*.sv))
+TOP_RTL     := $(sort $(wildcard rtl/top/*.sv))
+MODEL_RTL   := $(sort $(wildcard rtl/macros/*.sv))
+PORT_SOURCES := $(PKG_RTL) $(COMMON_RTL) $(PORT_RTL)
+TOP_SOURCES  := $(PKG_RTL) $(COMMON_RTL) $(MEM_RTL) $(PORT_RTL) $(TOP_RTL)
+
+.PHONY: help
+help:
+	@echo "make lint          lint both levels"
+	@echo "make bench         both benches in Verilator and in the four-state simulator"
+	@echo "make model         protocol models (outside CI)"
+	@echo "make synth         synthesis of both levels, cells per unit"
+	@echo "make place         floorplan, grid, scan and placement of both levels"
+	@echo "make early         sign-off's early checks on both levels"
+	@echo "make ci            what CI runs"
+	@echo "make signoff       every level from a clean checkout, and the sign-off"
+
+# file lists, written from the tree
+$(BUILD)/lists/port.f: $(PORT_SOURCES) | $(BUILD)/lists
+	@printf '%s\n' $(PORT_SOURCES) > $@
+$(BUILD)/lists/top.f: $(TOP_SOURCES) | $(BUILD)/lists
+	@printf '%s\n' $(TOP_SOURCES) > $@
+$(BUILD)/lists/top_box.f: $(TOP_SOURCES) | $(BUILD)/lists
+	@printf '%s\n' $(filter-out $(PORT_RTL),$(TOP_SOURCES)) rtl/port/afwd_port.sv > $@
+$(BUILD)/lists:
+	@mkdir -p $@
+
+# lint
+.PHONY: lint
+lint: $(BUILD)/lists/top.f
+	@echo "lint: afwd_top with every partition"
+	@$(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ps/1ps $(MODEL_RTL) $(TOP_SOURCES) --top-module afwd_top
+
+# synthesis, one level at a time; the top keeps the port partitions as instances
+export SDC_DIR := /opt/signoff
+
+$(BUILD)/afwd_port/synth/synth.v: $(BUILD)/lists/port.f constraints/afwd_port.func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,afwd_port,afwd_port,$(BUILD)/lists/port.f,constraints/afwd_port.func.sdc,)
+
+# The top is timed against the placed port's slow view, read last among the libraries.
+$(BUILD)/afwd_top/synth/synth.v: SYNTH_LIBS += $(BUILD)/afwd_port/abstract/afwd_port_slow.lib
+$(BUILD)/afwd_top/synth/synth.v: $(BUILD)/lists/top_box.f constraints/afwd_top.func.sdc tools/synth.tcl tools/tools.mk \
+  $(BUILD)/afwd_port/abstract/afwd_port_slow.lib
+	$(call synthesize,afwd_top,afwd_top,$(BUILD)/lists/top_box.f,constraints/afwd_top.func.sdc,afwd_port)
+
+.PHONY: synth
+synth: $(BUILD)/afwd_port/synth/synth.v $(BUILD)/afwd_top/synth/synth.v
+	@scripts/cell_report.sh $(BUILD)/afwd_port/synth/cells.txt 25000
+	@scripts/cell_report.sh $(BUILD)/afwd_top/synth/cells.txt 20000
+
+# protocol models
+.PHONY: model
+model:
+	@$(MAKE) -C model
+
+include tb/bench.mk
+include flow/flow.mk
+
+# placement of both levels, its checks and pictures
+.PHONY: place
+place: flow-place floorplan-check flow-pictures
+
+# sign-off's early checks on each placed level
+.PHONY: early
+early: flow-place
+	signoff run signoff/afwd_port.toml --early $(BUILD)/afwd_port/place/afwd_port.def --out $(BUILD)/signoff/early_port
+	signoff run signoff/afwd_top.toml --early $(BUILD)/afwd_top/place/afwd_top.def --out $(BUILD)/signoff/early_top
+
+# what CI runs at every landing
+SIGNOFF_JOBS ?= 8
+.PHONY: ci ci-function
+ci-function:
+	signoff run signoff/afwd_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_port
+	signoff run signoff/afwd_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
+
+ci: ci-function flow-afwd_port floorplan-check-bad early

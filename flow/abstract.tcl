@@ -1,0 +1,26 @@
+# Port views for the top
+
+source flow/kit.tcl
+read_db $build/$::env(FLOW_ABSTRACT_FROM)/$level.odb
+
+# The timing model would count an input's driving cell into every arc, so the views are written without them. Each
+# corner's view comes from a session of its own, because a session with several corners mixes their clock-to-output.
+set views $build/abstract
+file mkdir $views
+set source [open constraints/$level.func.sdc r]
+set target [open $views/$level.views.sdc w]
+foreach line [split [read $source] "\n"] {
+  if {![string match set_driving_cell* $line]} { puts $target $line }
+}
+close $source
+close $target
+read_sdc $views/$level.views.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# abstract and this corner's timing model
+set role [dict get {SS slow TT typical FF fast} $corner]
+if {$role eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}
+write_timing_model -library_name ${level}_$role $views/${level}_$role.lib

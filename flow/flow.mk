@@ -1,0 +1,126 @@
+# Layout stages through placement
+
+FLOW_ROOT ?= build
+FLOW_LEVELS := afwd_port afwd_top
+FLOW_STAGES := floorplan scan_swap pdn pins place
+
+comma := ,
+
+# The top reads the port's views, from the placed port until the routed port takes over.
+FLOW_PORT_VIEWS := $(FLOW_ROOT)/afwd_port/abstract
+FLOW_PORT_ABSTRACT_FROM ?= place
+
+# stage order
+flow_previous_scan_swap := floorplan
+flow_previous_pdn := scan_swap
+flow_previous_pins := pdn
+flow_previous_place := pins
+
+# inputs of each stage besides the database before it
+flow_inputs_floorplan = flow/floorplan.tcl flow/floorplan_$(subst afwd_,,$(1)).tcl \
+  $(if $(filter afwd_top,$(1)),flow/macros_top.tcl) \
+  $(FLOW_ROOT)/$(1)/synth/synth.v
+flow_inputs_scan_swap = flow/scan_swap.tcl
+flow_inputs_pdn = flow/pdn.tcl $(if $(filter afwd_top,$(1)),flow/pdn_top.tcl)
+flow_inputs_pins = flow/pins.tcl constraints/$(1).func.sdc $(if $(filter afwd_top,$(1)),flow/pins_top.tcl)
+flow_inputs_place = flow/place.tcl flow/scan_stitch.tcl constraints/$(1).func.sdc
+flow_inputs_abstract = flow/abstract.tcl constraints/$(1).func.sdc
+flow_views_afwd_top := $(FLOW_PORT_VIEWS)/afwd_port.lef $(FLOW_PORT_VIEWS)/afwd_port_slow.lib
+
+# corners of the stages that run once for each, the slow one first
+flow_corners_abstract := SS TT FF
+
+# what each stage writes
+flow_output = $(FLOW_ROOT)/$(1)/$(2)/$(1)$(if $(filter abstract,$(2)),_slow.lib,.odb)
+
+# run one stage script on one level
+# $(call flow_run,LEVEL,STAGE)
+define flow_run
+	@echo "flow: $(1) $(2)"
+	@mkdir -p $(FLOW_ROOT)/$(1)/$(2)
+	@start=$$(date +%s); \
+	for corner in $(or $(flow_corners_$(2)),SS); do \
+	  log=$(FLOW_ROOT)/$(1)/$(2)/$(2)$(if $(flow_corners_$(2)),_$$corner).log; \
+	  FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_ROOT)/$(1) FLOW_NETLIST=$(FLOW_ROOT)/$(1)/synth/synth.v FLOW_CORNER=$$corner \
+	    FLOW_PORT_VIEWS=$(FLOW_PORT_VIEWS) FLOW_ABSTRACT_FROM=$(FLOW_PORT_ABSTRACT_FROM) \
+	    $(PNR) flow/$(2).tcl > $$log 2>&1 \
+	    || { tail -20 $$log; echo "flow: $(1) $(2) failed"; exit 1; }; \
+	done; \
+	echo "flow: $(1) $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+# A stage runs again only when the content of its inputs changes. Its stamp holds their hashes and is rewritten
+# only when they differ.
+# $(call flow_stage,LEVEL,STAGE,DATABASE_BEFORE)
+define flow_stage
+$(FLOW_ROOT)/$(1)/$(2)/inputs.sha256: flow-force $(3) flow/kit.tcl $(call flow_inputs_$(2),$(1)) \
+  $(flow_views_$(1))
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out flow-force,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call flow_output,$(1),$(2)): $(FLOW_ROOT)/$(1)/$(2)/inputs.sha256
+	$$(call flow_run,$(1),$(2))
+endef
+
+$(foreach level,$(FLOW_LEVELS), \
+  $(eval $(call flow_stage,$(level),floorplan,)) \
+  $(foreach stage,$(filter-out floorplan,$(FLOW_STAGES)), \
+    $(eval $(call flow_stage,$(level),$(stage),$(call flow_output,$(level),$(flow_previous_$(stage)))))))
+
+# port views for the top
+$(eval $(call flow_stage,afwd_port,abstract,$(call flow_output,afwd_port,$(FLOW_PORT_ABSTRACT_FROM))))
+$(FLOW_PORT_VIEWS)/afwd_port.lef $(FLOW_PORT_VIEWS)/afwd_port_typical.lib $(FLOW_PORT_VIEWS)/afwd_port_fast.lib: \
+  $(FLOW_PORT_VIEWS)/afwd_port_slow.lib
+
+.PHONY: flow-force flow-place flow-afwd_port flow-afwd_top
+flow-force:
+flow-afwd_port: $(call flow_output,afwd_port,place)
+flow-afwd_top: $(call flow_output,afwd_top,place)
+flow-place: flow-afwd_port flow-afwd_top
+
+# floorplan and scan check of a placed level, a command that exits as the check does
+# $(call flow_check,LEVEL,PLACED_DEF,SETTINGS)
+flow_check = ( CHECK_LEVEL=$(1) CHECK_PLACED_DEF=$(2) CHECK_SIZED_DEF=$(FLOW_ROOT)/$(1)/scan_swap/$(1).def \
+  CHECK_SETTINGS=$(3) CHECK_PORT_LEF=$(FLOW_PORT_VIEWS)/afwd_port.lef $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+  | grep -v '^\[INFO'; exit $${PIPESTATUS[0]} )
+
+# a check that must fail on a bad input and name the fault
+# $(call flow_check_fails,LEVEL,PLACED_DEF,SETTINGS,MESSAGE)
+define flow_check_fails
+	@output=$$( $(call flow_check,$(1),$(2),$(3))); status=$$?; echo "$$output"; \
+	if [ $$status -eq 0 ] || ! grep -qF -- "$(4)" <<< "$$output"; then \
+	  echo "floorplan-check-bad: the check did not fail with '$(4)'"; exit 1; fi
+endef
+
+.PHONY: floorplan-check floorplan-check-bad
+floorplan-check: SHELL := /bin/bash
+floorplan-check: flow-place
+	@$(call flow_check,afwd_port,$(FLOW_ROOT)/afwd_port/place/afwd_port.def,$(FLOW_ROOT)/afwd_port/reports/place.rpt)
+	@$(call flow_check,afwd_top,$(FLOW_ROOT)/afwd_top/place/afwd_top.def,$(FLOW_ROOT)/afwd_top/reports/place.rpt)
+
+# The check must fail on each bad input under tests/cases/floorplan: a PCS pin moved to the inner edge, a flow that
+# routes the port up to M7, and a missing layout.
+floorplan-check-bad: SHELL := /bin/bash
+floorplan-check-bad: flow-afwd_port
+	@mkdir -p $(FLOW_ROOT)/afwd_port/check
+	@awk -f tests/cases/floorplan/pcs_pin_east.awk $(FLOW_ROOT)/afwd_port/place/afwd_port.def \
+	  > $(FLOW_ROOT)/afwd_port/check/pcs_pin_east.def
+	$(call flow_check_fails,afwd_port,$(FLOW_ROOT)/afwd_port/check/pcs_pin_east.def,$(FLOW_ROOT)/afwd_port/reports/place.rpt,FAIL$(comma) pcs_rx_data[0] is on the east edge)
+	$(call flow_check_fails,afwd_port,$(FLOW_ROOT)/afwd_port/place/afwd_port.def,tests/cases/floorplan/afwd_port_place_m7.rpt,FAIL$(comma) the flow routes up to 'M7')
+	$(call flow_check_fails,afwd_port,$(FLOW_ROOT)/afwd_port/check/missing.def,$(FLOW_ROOT)/afwd_port/reports/place.rpt,missing.def is missing)
+	@echo "floorplan-check-bad: every bad input failed as it should"
+
+# pictures of the placed levels
+# $(call flow_picture,LEVEL)
+define flow_picture
+runs/$(1)_placed.png: $(call flow_output,$(1),place) flow/picture.tcl
+	@echo "flow: picture of $(1)"
+	@FLOW_LEVEL=$(1) FLOW_PICTURE_DEF=$(FLOW_ROOT)/$(1)/place/$(1).def FLOW_PICTURE=$$@ FLOW_PORT_VIEWS=$(FLOW_PORT_VIEWS) \
+	  $(OPENROAD) flow/picture.tcl > $(FLOW_ROOT)/$(1)/place/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_ROOT)/$(1)/place/picture.log; exit 1; }
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture,$(level))))
+
+.PHONY: flow-pictures
+flow-pictures: runs/afwd_port_placed.png runs/afwd_top_placed.png

@@ -1,0 +1,52 @@
+# Top macros
+
+# Ports 0 to 3 stack on the west from south to north, 4 to 7 on the east, mirrored so that the PCS edge faces out.
+# Their origins sit on a 0.192 um step, which keeps their M4 and M6 pins on the top's tracks.
+foreach port {0 1 2 3 4 5 6 7} {
+  set row [expr {$port % 4}]
+  set y [snap [expr {$south + $row * ($port_height + $stack_gap)}] 0.192]
+  if {$port < 4} {
+    set x [snap $edge $site_width]
+    set orientation R0
+    set column_x [expr {$x + $port_width + $spine_gap}]
+  } else {
+    set x [snap [expr {$width - $edge - $port_width}] $site_width]
+    set orientation MY
+    set column_x [expr {$x - $spine_gap - $column}]
+  }
+  place_macro -macro_name u_port$port -location [list $x $y] -orientation $orientation
+
+  # Each bank's two register files face each other across its strip, the left one mirrored, because every pin of
+  # the macro is on its west edge. The banks are found by name under the port's transit controller.
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [regexp "^u_transit$port\[./\]" [$inst getName]]} {
+      lappend banks [$inst getName]
+    }
+  }
+  set banks [lsort $banks]
+  if {[llength $banks] != 4} { error "floorplan: u_transit$port holds [llength $banks] register files, not 4" }
+  set macro_y [snap [expr {$y + ($port_height - $regfile_height) / 2.0}] 0.048]
+  set cursor $column_x
+  foreach {left right} $banks {
+    set left_x [snap_up $cursor $site_width]
+    set right_x [snap_up [expr {$left_x + $regfile_width + $strip}] $site_width]
+    place_macro -macro_name $left -location [list $left_x $macro_y] -orientation MY
+    place_macro -macro_name $right -location [list $right_x $macro_y] -orientation R0
+    set cursor [expr {$right_x + $regfile_width}]
+  }
+}
+
+# The weight table stands at the south end of the spine, beside the sprayer and the stream pins.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+    set x [snap [expr {($width - [$weight_ram getWidth] / double($micron)) / 2.0}] $site_width]
+    set y [snap [expr {$south + 2.0}] 0.048]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  }
+}
+
+# fix the macros
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}

@@ -1,0 +1,50 @@
+# Scan flop swap
+
+source flow/kit.tcl
+read_db $build/floorplan/$level.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# find or make the scan enable net
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+
+# Replace each DFFHQN by the SDFH of the same drive and flavor under the same name, and tie its scan enable.
+# The scan input stays open until the chains are stitched by location after global placement.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavor]} continue
+  set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$flavor]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} { [$scan_inst findITerm $pin] connect $net }
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+
+# check that no plain flop is left
+set left 0
+foreach inst [$block getInsts] {
+  if {[regexp {^DFF} [[$inst getMaster] getName]]} { incr left }
+}
+set report [open $reports/scan_swap.rpt w]
+puts $report "scan_flops $swapped"
+puts $report "plain_flops $left"
+close $report
+puts "scan_swap: $swapped flops swapped, $left plain flops left"
+if {$left} { error "scan_swap: $left flops have no scan twin" }
+
+file mkdir $build/scan_swap
+write_db $build/scan_swap/$level.odb
+write_def $build/scan_swap/$level.def
