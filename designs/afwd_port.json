@@ -58,6 +58,7 @@
       "tb/port/port_transit.sv",
       "tb/port/port_tx_watch.sv",
       "tb/port/port_wake_meter.sv",
+      "tb/port/port_start_watch.sv",
       "tb/port/afwd_port_tb.sv"
     ],
     "inc": [
@@ -76,7 +77,9 @@
       "+test=relay",
       "+test=restart",
       "+test=inject_pause",
-      "+test=two_owners"
+      "+test=two_owners",
+      "+test=link_start",
+      "+test=sync_frees"
     ]
   },
   "spec": "doc/spec.rst",

@@ -14,4 +14,5 @@ tb/port/port_config_master.sv
 tb/port/port_tx_watch.sv
 tb/port/port_control_watch.sv
 tb/port/port_wake_meter.sv
+tb/port/port_start_watch.sv
 tb/port/afwd_port_tb.sv

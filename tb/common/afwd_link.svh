@@ -21,8 +21,7 @@ class afwd_link;
   bit send_held_start = 0;
   bit drop_start = 0;
 
-  // Take data words in SYNC as in UP, free body words of cut packets at once, and report held plus freed
-  // flits in START
+  // Take data words in SYNC as in UP, and free at once a body word with no open packet
   bit take_in_sync = 0;
 
   // Traffic generation

@@ -206,7 +206,7 @@
 
   // model tests of the link start under traffic
   task automatic run_link_start();
-    peer.take_in_sync = !$test$plusargs("no_take");
+    peer.take_in_sync = 1;
     peer_traffic(1, 1, 30, 6, 8);
     host_feed = 1;
     relay_feed = 1;

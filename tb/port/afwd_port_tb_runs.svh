@@ -487,6 +487,9 @@
     end
   endtask
 
+  // A reset synchronizer has at least two stages, which test mode bypasses.
+  localparam int RESET_SYNC_STAGES = 2;
+
   // drop one packet so that sts_drops shows the core reset
   task automatic make_drop();
     int waited;
@@ -547,7 +550,7 @@
       cycles(2500);
     end
 
-    // Test mode bypasses the reset synchronizers, so the reset must act sooner. Release it in
+    // Test mode bypasses the reset synchronizers, so the reset must act two edges sooner. Release it in
     // functional mode to keep the release synchronized.
     make_drop();
     note("reset_core: core_rst_n asserted in test mode");
@@ -560,7 +563,7 @@
     core_reset_reach(reach);
     note($sformatf("reset_core: sts_drops cleared %0d edges after the reset in test mode, %0d in functional mode",
                    reach, reach_functional));
-    if (reach >= reach_functional)
+    if (reach > reach_functional - RESET_SYNC_STAGES)
       fail($sformatf("the core reset took %0d edges in test mode and %0d in functional mode", reach,
                      reach_functional));
     cycles(10);
@@ -575,17 +578,32 @@
   endtask
 
   // reset pcs_rx mid-traffic
+  // count edges until a reset takes the link down
+  task automatic link_reset_reach(output int reach);
+    reach = 0;
+    while (sts_link_up !== 1'b0 && reach < 12) begin
+      @(negedge core_clk_aon);
+      reach++;
+    end
+  endtask
+
   task automatic run_reset_rx();
+    int reach;
+    int reach_functional;
     peer_traffic(1, 1, 20, 2, 8);
     host_feed = 1;
     relay_feed = 1;
     drops_exact = 0;
     cycles(2500);
+    reach_functional = 12;
     for (int round = 0; round < 2; round++) begin
       note($sformatf("reset_rx: pcs_rx_rst_n asserted (round %0d)", round));
       open_window(CUT_RX);
-      @(negedge pcs_rx_clk);
+      #0.1;
       pcs_rx_rst_n = 1'b0;
+      link_reset_reach(reach);
+      if (reach < reach_functional)
+        reach_functional = reach;
       repeat (8) @(negedge pcs_rx_clk);
       #0.3;
       pcs_rx_rst_n = 1'b1;
@@ -594,6 +612,27 @@
       wait_link_up(4000, "after the pcs_rx reset");
       cycles(2000);
     end
+
+    // Test mode bypasses the reset synchronizers, so the link must fall two edges sooner. Release the
+    // reset in functional mode to keep the release synchronized.
+    note("reset_rx: pcs_rx_rst_n asserted in test mode");
+    test_mode = 1'b1;
+    cycles(4);
+    open_window(CUT_RX);
+    #0.1;
+    pcs_rx_rst_n = 1'b0;
+    link_reset_reach(reach);
+    note($sformatf("reset_rx: link down %0d edges after the reset in test mode, %0d in functional mode", reach,
+                   reach_functional));
+    if (reach > reach_functional - RESET_SYNC_STAGES)
+      fail($sformatf("the pcs_rx reset took %0d edges in test mode and %0d in functional mode", reach,
+                     reach_functional));
+    repeat (8) @(negedge pcs_rx_clk);
+    test_mode = 1'b0;
+    cycles(4);
+    pcs_rx_rst_n = 1'b1;
+    wait_link_up(4000, "after the pcs_rx reset in test mode");
+    cycles(1500);
 
     note("reset_rx: pcs_rx reset on a stopped idle port");
     drain("before gating");
@@ -701,6 +740,17 @@
     table_sweep();
   endtask
 
+  // wait until the far node has sent everything and the port has passed it on
+  task automatic wait_peer_idle(input int limit);
+    int waited;
+    waited = 0;
+    while (!(peer.queued() == 0 && u_peer.sending[0] == null && u_peer.sending[1] == null &&
+             board().outstanding() == 0 && u_transit.outstanding() == 0) && waited < limit) begin
+      cycles(8);
+      waited += 8;
+    end
+  endtask
+
   // Relay to every destination under three tables, so that every bit of every DIRECT entry is seen
   // at 0 and at 1.
   task automatic table_sweep();
@@ -708,8 +758,8 @@
     peer_feed = 0;
     host_feed = 0;
     relay_feed = 0;
+    wait_peer_idle(6000);
     for (int pass = 0; pass < 3; pass++) begin
-      wait_delivered(6000);
       note($sformatf("relay: table sweep pass %0d", pass));
       for (int d = 0; d < NODES; d++) begin
         entry_port = pass == 1 ? PORTS - 1 - d % PORTS : d % PORTS;
@@ -718,8 +768,11 @@
       cycles(20);
       for (int d = 0; d < NODES; d++)
         peer.push(peer.make_relay(d, 2));
+      wait_peer_idle(6000);
+      if (board().outstanding() > 0)
+        fail($sformatf("table sweep pass %0d: %0d packets not delivered where the table sends them", pass,
+                       board().outstanding()));
     end
-    wait_delivered(6000);
     note($sformatf("relay: table sweep done, sts_drops %0d", sts_drops));
   endtask
 
