@@ -70,9 +70,14 @@ model:
 include tb/bench.mk
 include flow/flow.mk
 
-# placement of both levels, its checks and pictures
+# placement of both levels, its checks and pictures, and the README's small picture
 .PHONY: place
-place: flow-place floorplan-check flow-pictures
+place: flow-place floorplan-check flow-pictures runs/afwd_top_small.png
+
+runs/afwd_top_small.png: runs/afwd_top_placed.png
+	@FLOW_LEVEL=afwd_top FLOW_PICTURE_DEF=$(FLOW_ROOT)/afwd_top/place/afwd_top.def FLOW_PICTURE=$@ \
+	  FLOW_PORT_VIEWS=$(FLOW_PORT_VIEWS) FLOW_PICTURE_WIDTH=560 $(OPENROAD) flow/picture.tcl > $(FLOW_ROOT)/afwd_top/place/small_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_ROOT)/afwd_top/place/small_picture.log; exit 1; }
 
 # sign-off's early checks on each placed level
 .PHONY: early

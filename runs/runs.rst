@@ -1,0 +1,16 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
+specification's uncertainty, with ideal clocks until the clock tree exists. Area is standard-cell area. Overflow and
+DRC counts come from routing, which no run has reached yet. The pictures ``*_placed.png`` and ``afwd_top_small.png`` are
+written by ``flow/picture.tcl`` (``make place``).
+
+.. csv-table::
+   :header: run, level, stage reached, WNS ps, TNS ps, hold WNS ps, overflow, DRC, area um2, record
+
+   1, afwd_port, synthesis, , , , , , "5,724", r01_trial_synthesis
+   1, afwd_top, synthesis, , , , , , "24,572", r01_trial_synthesis
+   2, afwd_top, synthesis, , , , , , "about 21,500", r02_top_area_and_timing
+   3, afwd_port, placement, +40.9, 0, -6.8, not routed, not routed, "7,196", r03_placement
+   3, afwd_top, placement, +14.4, 0, -6.8, not routed, not routed, "127,021 (with the port abstracts and SRAMs)", r03_placement
