@@ -476,6 +476,47 @@ joined to the ports' M6 pins and to the SRAMs. Static IR drop is limited to 3% p
 2% in the top, with each SRAM counted at 2 mW. Each SRAM wrapper gates the macro's clock pins with its own read and
 write enables, so an idle macro draws no clock power.
 
+Constraints
+-----------
+
+Each level has one constraint file per mode, ``constraints/LEVEL.MODE.sdc``. Port delays count from the mean clock
+arrival at the registers. Every crossing between clocks and every asynchronous reset input is bounded to one core
+period without a hold check, and no clocks are grouped apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - pins
+     - outside the level
+   * - top, ``func``
+     - ``s_axis_*`` inputs, ``m_axis_*`` outputs
+     - 420 ps, 380 ps
+   * - top, ``func``
+     - PCS words of each port, both ways
+     - 640 ps on that port's PCS clock
+   * - top, ``func``
+     - ``apb_*``
+     - 5 ns
+   * - top, ``func``
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (static in this mode)
+     - 100 ps
+   * - top, ``shift``
+     - every pin, on ``scan_clk``
+     - 4 ns
+   * - port, ``func``
+     - PCS words, both ways
+     - 640 ps
+   * - port, ``func``
+     - every core-bus pin (registered at the port's edge on both sides)
+     - 566 ps, 60% of the period
+   * - port, ``shift``
+     - every pin, on ``scan_clk``
+     - 5 ns
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R``; outputs see 10 fF at the top and 4 fF at the port. Transitions are
+limited to 250 ps and fanout to 32. Derates are 5% early and late on cells and nets.
+
 Test
 ----
 
