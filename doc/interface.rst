@@ -138,7 +138,14 @@ Registers are 32 bits wide at byte addresses. Unused bits read as 0 and ignore w
 Any other address returns ``pslverr`` = 1 and read data 0, and has no effect.
 
 An APB transfer crosses to ``core_clk`` by a request and acknowledge toggle handshake, and ``pready`` stays low until
-the core side has done it. Accesses take effect in program order.
+the core side has done it. Accesses take effect in program order. After either side's reset the bridge takes no
+transfer for 127 core cycles (``pready`` stays low). A transfer that a core reset catches is withdrawn and performed
+again after the reset, on the reset registers. ``presetn`` abandons a transfer in progress, which may or may not have
+taken effect.
+
+Each reset input must stay asserted for at least four cycles of every clock that samples it: ``core_rst_n`` 4 core
+cycles, ``pcs_rx_rst_n_N`` and ``pcs_tx_rst_n_N`` 4 PCS cycles, ``presetn`` 4 ``pclk`` cycles. The ports' reset
+synchronizers run on ``core_clk_aon``, so a pulse on a stopped port is not missed.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,10 +155,13 @@ Outcomes where requests meet
 
    "APB and the sprayer on the weight SRAM", "The sprayer's header read has priority. An APB access takes the next free cycle; the sprayer reads at most every other cycle, so the access waits at most 2 core cycles there."
    "WEIGHT_LO then WEIGHT_HI", "A write of LO is held in a register and changes nothing else. A write of HI writes the whole shadow entry {HI, held LO}. Reads of LO or HI read the shadow entry from the SRAM."
-   "swap during a packet", "A packet uses the bank that was active when its header was read. A swap is applied between packets, before the next header read; SWAP[0] reads 1 until then."
+   "swap during a packet", "A packet uses the bank that was active when its header was read. A SWAP write wakes the sprayer, and its pready returns once the request has reached it. The banks flip in the first cycle without a header read, within a few core cycles whether or not traffic flows; SWAP[0] reads 1 until then. A WEIGHT access after SWAP[0] reads 0 goes to the new shadow bank."
    "partial update, then swap", "After a swap the shadow bank is the bank that was active, with its old entries. Software writes every shadow entry it uses before a swap; an entry it did not write keeps the weights it had two swaps earlier."
-   "config write during traffic", "A DIRECT or NODE_ID write takes effect for headers checked after it reaches the ports, a few cycles after pready. A packet whose decision is made keeps it."
+   "config write during traffic", "A DIRECT or NODE_ID write has reached every port before its pready returns, and takes effect for headers checked after that. A packet whose decision is made keeps it."
    "grant and debit of one port in one cycle", "Both take effect: the allotment becomes a + grant - flits."
+   "two freed chunks of one class in one cycle", "The transit counts frees and sends at most one crd_free pulse per class per cycle; the rest follow in later cycles."
+   "header with a good CRC and len 0", "Dropped and counted at the port, its credit freed; at the sprayer it is one beat, dropped and counted."
+   "class bit that differs from the kind", "The kind decides the class; the header's class bit is rewritten for relays and otherwise carried."
    "two classes arriving together", "One link delivers one word a cycle, so the classes alternate word by word. Each class keeps its packet order. Local packets of both classes leave on m_axis one whole packet after the other."
    "relays from several ports to one output", "Round robin among the inputs, at packet boundaries; one input keeps the output until its packet's last flit."
    "local beats from several ports", "Round robin among ports with a beat ready; the order between ports is free."
@@ -176,7 +186,7 @@ crosses the partition boundary: flow control uses credits and clock-on status.
    "inj_valid", in, 1, "a beat from the sprayer; only while the port's clock runs"
    "inj_data", in, 512, "the beat; in a head beat flit 0 is the rewritten header without CRC"
    "inj_head, inj_last", in, 1, "first and last beat of a packet"
-   "inj_credit", out, 1, "pulse: a beat left the injection queue (8 beats)"
+   "inj_credit", out, 1, "pulse: a beat left the injection queue (16 beats), or was discarded at a link restart"
    "xin_valid", in, 1, "a class 1 relay flit from the crossbar; only while the port's clock runs"
    "xin_data", in, 128, "the flit; a head is already rewritten"
    "xin_head, xin_last", in, 1, "first and last flit of the packet"
@@ -193,13 +203,14 @@ crosses the partition boundary: flow control uses credits and clock-on status.
    "crd_grant_valid", out, 1, "class 0 allotment granted to the sprayer; only while wake_sprayer_on"
    "crd_grant_count", out, 6, "flits granted, 1 to 32"
    "crd_free", in, 2, "pulse on bit c: the top freed 4 flits of arrival class c"
-   "sts_depth", out, 4, "injection queue beats held"
+   "sts_depth", out, 4, "injection queue depth in pairs of beats, rounded down (0 to 8)"
    "sts_idle", out, 1, "nothing held, owed or in flight in the port's core_clk logic"
    "sts_link_up", out, 1, "the link is UP"
    "sts_drops", out, 16, "dropped packets, saturating"
    "cfg_valid", in, 1, "aon: configuration write"
    "cfg_addr", in, 7, "aon: 0x00 to 0x3F DIRECT[d], 0x40 NODE_ID"
    "cfg_wdata", in, 8, "aon: DIRECT: [3] valid, [2:0] port; NODE_ID: [5:0]"
+   "cfg_port_index", in, 3, "static: this port's number, tied by the top"
    "wake_req", out, 1, "aon: the port's region must run"
    "wake_transit", out, 1, "received flits wait for the transit's clock"
    "wake_sprayer", out, 1, "a grant waits for the sprayer's clock"

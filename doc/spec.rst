@@ -114,14 +114,21 @@ always keeps 32 flits, one largest packet, and class 1 never waits for class 0 s
 The pool has one owner, the port's credit unit. Class 0 is spent by the sprayer at the top and class 1 by the port's
 own relay transmitter, across a registered boundary. If both debited the free count, both could see the same 32 free
 flits in one cycle and commit 288 flits to a 256-flit buffer. The port therefore moves flits from ``free`` into class
-0 by granting an allotment to the sprayer (``crd_grant``), at most 32 flits a grant and at most 64 flits unspent, and
-the sprayer spends only what it was granted. ``use0`` counts the unspent allotment, the flits in the injection queue
-and the flits outstanding at the far end.
+0 by granting an allotment to the sprayer (``crd_grant``), and the sprayer spends only what it was granted. ``use0``
+counts the unspent allotment, the flits in the injection queue and the flits outstanding at the far end.
+
+The port grants while its link is up, in multiples of 4 flits, at most 32 flits a grant, never more than ``free`` or
+than keeps ``use0`` within 224, and never while a class 1 packet waits for admission. At most 32 flits stay unspent at
+the sprayer, one largest packet, so unspent class 0 allotment never takes more than 32 flits from a class 1 stream.
+After a debit or a START the port waits 3 cycles before its next grant, because its limits are two register stages
+behind the counters.
 
 The receiver returns freed flits in control flits that carry running totals per class (modulo 2^16), protected by a
 CRC. The sender frees the difference between a total and the last total it saw, so a lost or corrupted control flit
 loses nothing: the next one carries the total. A receiver sends an update once 32 flits are owed, or 128 core cycles
-after anything became owed, and at least every 256 core cycles as a refresh. At full rate an update then follows
+after anything became owed, and every 256 core cycles as a refresh while its clock runs. Before a port lets its clock
+stop, it sends its final totals once more, so one lost update at the end of a burst is repaired. Credits outstanding at
+the far end do not keep a port awake. At full rate an update then follows
 every 32 data flits, so control takes about 3% of a link and data can fill 97% of it. A shorter timer would fire
 before 32 flits are owed (32 flits take 43 core cycles at 0.737 flits a cycle) and take 4% of the link.
 
@@ -158,10 +165,13 @@ credit. At 1.28 ns a flit the cap lasts 287 ns.
      - 65
    * - receive and decode at the sender, grant to the sprayer
      - 7.5
+   * - a whole packet is debited before its first flit goes out: 31 more flit times
+     - 39.7
    * - total
-     - 230
+     - 270
 
-230 ns is 180 flits, so the 224-flit cap leaves 44 flits (24%) of margin, and one class alone reaches full rate.
+270 ns is 211 flits, so the 224-flit cap leaves 13 flits (6%) of margin, and one class alone reaches full rate. The
+batching row counts 43 core cycles, the time that 32 flits take to arrive at 0.737 flits a cycle.
 
 Link start
 ~~~~~~~~~~
@@ -191,7 +201,8 @@ sets both counts to 0.
 The other rules are these.
 
 - A START received in SYNC records the peer's count, loads ``use0`` (its far part) and ``use1`` from the START's
-  fields, restarts the running totals, and is answered with a START.
+  fields, sets its record of the peer's last totals to 0, and is answered with a START. A node's own running totals
+  restart only at its own restart.
 - A START with ``ack`` set and a known count, received in UP, is answered with an update and changes nothing.
 - An update received in SYNC after the peer's START means that the peer's answer was lost. The node asks again with a
   START without ``ack``, and the link does not come up on the update.
@@ -295,8 +306,9 @@ Injection queue
 
 The injection queue holds 16 beats, two largest packets, and the sprayer masks a port without room for the whole
 packet. A local packet starts on the link only when all its beats are in the queue. A host that pauses
-``s_axis_tvalid`` within a packet could otherwise hold a half-sent class 0 packet on a link, and a relayed class 1
-packet behind it on the same link would then depend on that host's input stream. Because a packet must be complete
+``s_axis_tvalid`` within a packet could otherwise leave a half-sent class 0 packet on the link. At the next node that
+packet, a relay, holds a crossbar output until its last flit (outputs are granted at packet boundaries), and every
+other relay to that output, class 1 packets included, would then wait for the host. Because a packet must be complete
 before it is sent, one largest packet of room would leave the link idle while the next packet loads: an 8-beat
 packet drains in 43 core cycles, and the next one needs its eight beats and the pick in the meantime. Two packets of
 room keep the link busy. The port reports its queue depth to the sprayer in pairs of beats (0 to 8).
@@ -408,9 +420,14 @@ stopped.
 
 A gated port resumes within 6 core cycles of its receive write pointer moving: two ``core_clk_aon`` synchronizer
 stages (up to 3 cycles with the phase), the wake request register (1), the enable register (1), and the first gated
-edge, which reads the FIFO (1). Awake, the FIFO is read 3 cycles after the pointer moves at worst. The top bench
-reports the wake-up as the latency of a packet sent to a gated port, minus the same latency with the port awake,
-plus those 3 cycles.
+edge, which reads the FIFO (1). Awake, the FIFO is read 3 or 4 cycles after the pointer moves, by the phase, so the
+stopped clock adds 2 cycles. The port bench, which drives the port's gated clock itself, counts the wake-up from the
+pointer's write edge to the first gated edge. The top bench sees neither and reports the latency of a packet sent to a
+stopped port, minus the same latency with the port awake, plus 4 cycles, the awake worst case.
+
+A wake that arrives in the cycle in which a region's clock-on status has fallen but its enable is still on keeps the
+enable on, and the status rises again in the next cycle. A relay into a stopped port waits for that port's clock at
+the crossbar, about 2 cycles more than the 9 cycles of the relay pipeline.
 
 .. list-table::
    :header-rows: 1
