@@ -42,7 +42,13 @@ module afwd_ejection_gather (
   // beat data and flags
   always_ff @(posedge clk) begin
     if (take) begin
-      beat[128*count +: 128] <= in_data;
+      // Write each flit under a constant index. A variable part-select here turns into an
+      // over-wide indexed select in the Yosys netlist, which Verilator reads as zero.
+      for (int flit = 0; flit < 4; flit++) begin
+        if (count == 2'(flit)) begin
+          beat[128*flit +: 128] <= in_data;
+        end
+      end
       beat_last <= in_last;
       beat_abort <= in_abort | (beat_abort & (count != 2'd0));
     end
