@@ -206,15 +206,19 @@ The other rules are these.
 - A START with ``ack`` set and a known count, received in UP, is answered with an update and changes nothing.
 - An update received in SYNC after the peer's START means that the peer's answer was lost. The node asks again with a
   START without ``ack``, and the link does not come up on the update.
-- A START's fields carry the flits that the node holds plus those it freed since its last restart, because the
-  running totals restart only at a restart.
+- A START's fields carry the flits that the node holds, plus those it freed since its last restart, plus the padding
+  words still owed, because the running totals restart only at a restart.
 - Data waits until the node's own pending START has gone out. Data words received in any state are kept, except when
   the receive FIFO is cleared. A body word with no open packet is dropped and frees its credit.
 
 At a restart the receiver pads each class's open packet to its header length with A0 or A1 words of zero data, so
 everything downstream sees whole packets. Padding follows a cleared receive FIFO, a START without ``ack``, a fresh
 START, or a START received before the peer's START was seen. A transmit reset alone pads nothing, because the peer
-pads at its own restart. A padded local packet ends on ``m_axis`` with ``tlast`` and ``tuser`` set, and a padded relay
+pads at its own restart. A body word of a class that arrives while its packet is being padded takes the place of the
+next padding word, and its data is discarded. A body word that arrives after the padded packet is complete has no open
+packet, so it is dropped and its credit freed. A head of a class that is still being padded waits until that packet
+is complete. The START does not wait for the padding: its fields count the padding words still owed, so the counts
+are the same as if the padding had happened at once. A padded local packet ends on ``m_axis`` with ``tlast`` and ``tuser`` set, and a padded relay
 keeps its A1 marking to its destination. The transmitter discards the rest of a packet that it had started and keeps
 the packets that it had not started.
 

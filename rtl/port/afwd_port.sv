@@ -191,6 +191,9 @@ module afwd_port
   logic         pad_event;
   logic         pad_request;
   logic         pad_done;
+  logic [4:0]   pad_owed [2];
+  logic [1:0]   pad_made;
+  logic         received_pad;
   logic         rx_data_pending;
   logic         rx_check_busy;
 
@@ -224,6 +227,9 @@ module afwd_port
     .pad_event      (pad_event),
     .pad_request    (pad_request),
     .pad_done       (pad_done),
+    .pad_owed       (pad_owed),
+    .pad_made       (pad_made),
+    .received_pad   (received_pad),
     .fifo_reset_n   (rx_read_reset_n),
     .fifo_hold      (rx_fifo_hold),
     .data_pending   (rx_data_pending),
@@ -361,6 +367,9 @@ module afwd_port
     .pad_event       (pad_event),
     .pad_request     (pad_request),
     .pad_done        (pad_done),
+    .pad_owed        (pad_owed),
+    .pad_made        (pad_made),
+    .received_pad    (received_pad),
     .link_up         (link_up),
     .data_enable     (data_enable),
     .control_pending (control_pending),

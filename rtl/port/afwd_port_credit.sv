@@ -22,6 +22,9 @@ module afwd_port_credit
   output logic        pad_event,
   output logic        pad_request,
   input  logic        pad_done,
+  input  logic [4:0]  pad_owed [2],
+  input  logic [1:0]  pad_made,
+  input  logic        received_pad,
 
   // transmit side
   output logic        link_up,
@@ -194,6 +197,8 @@ module afwd_port_credit
   // count held flits and freed totals
   logic [USE_BITS-1:0] held_q [2];
   logic [15:0]         total_q [2];
+  logic [15:0]         start_count_q [2];
+  logic [USE_BITS-1:0] held_made_q [2];
   logic [3:0]          freed_now [2];
   logic [4:0]          owed_add;
 
@@ -218,6 +223,33 @@ module afwd_port_credit
         total_q[c] <= '0;
       end else begin
         total_q[c] <= total_q[c] + 16'(freed_now[c]);
+      end
+    end
+
+    // Keep held plus freed as one running sum, so that a START adds only the padding still owed.
+    // A padding word counts a cycle after rx check makes it. The held part, padding words on their
+    // way included, is kept beside it, because a restart reloads the sum with it.
+    logic                arrived_here;
+    logic [USE_BITS-1:0] held_made_next;
+
+    assign arrived_here = received_here && !received_pad;
+    assign held_made_next = held_made_q[c] + USE_BITS'(arrived_here) + USE_BITS'(pad_made[c]) - USE_BITS'({crd_free[c], 2'b00});
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_made_q[c] <= '0;
+      end else begin
+        held_made_q[c] <= held_made_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        start_count_q[c] <= '0;
+      end else if (restart) begin
+        start_count_q[c] <= 16'(held_made_next);
+      end else begin
+        start_count_q[c] <= start_count_q[c] + 16'(arrived_here) + 16'(dropped_here) + 16'(pad_made[c]);
       end
     end
   end
@@ -245,7 +277,9 @@ module afwd_port_credit
   logic       report;
 
   assign update_request = link_up && (owed_q[5] || ((owed_q != '0) && (owed_age_q == 7'd127)) || (refresh_age_q == 8'd255) || answer_update_q);
-  assign build_start = !stage_valid_q && start_request_q && (state_q != LINK_RESET) && !pad_request;
+  // A START may leave while padding is still under way, because it counts the padding words
+  // still owed as held. It waits only in the cycle that sets the owed packets.
+  assign build_start = !stage_valid_q && start_request_q && (state_q != LINK_RESET) && !pad_event;
   // an UPDATE never overtakes a START that is due
   assign build_update = !stage_valid_q && !start_request_q && update_request;
   assign report = build_start || build_update;
@@ -319,7 +353,7 @@ module afwd_port_credit
   logic [15:0] report_field [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_report
-    assign report_field[c] = build_start ? total_q[c] + 16'(held_q[c]) : total_q[c];
+    assign report_field[c] = build_start ? start_count_q[c] + 16'(pad_owed[c]) + 16'(pad_made[c]) : total_q[c];
   end
 
   assign stage_move = stage_valid_q && (!control_pending || control_take);
@@ -525,12 +559,17 @@ module afwd_port_credit
   // report idle when nothing is owed or held
   assign idle = link_up && (owed_q == '0) && !refresh_owed_q && !answer_update_q && !start_request_q && !stage_valid_q && !control_pending && !pad_request && (held_q[0] == '0) && (held_q[1] == '0) && (grant_units_q == '0) && !crd_grant_valid && !apply_start_q && !apply_update_q;
 
-  // local class 0 flits include every unspent one, and a START is applied between debits
+  // local class 0 flits include every unspent one, a START is applied between debits,
+  // the START sum equals its parts, and at most two padding words are on their way
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (local0_q >= 8'(unspent_q));
       assert (!(apply_start_q && crd_grant_valid));
       assert (!(grant_now && admit));
+      assert (start_count_q[0] == total_q[0] + 16'(held_made_q[0]));
+      assert (start_count_q[1] == total_q[1] + 16'(held_made_q[1]));
+      assert (held_made_q[0] - held_q[0] <= USE_BITS'(2));
+      assert (held_made_q[1] - held_q[1] <= USE_BITS'(2));
     end
   end
 

@@ -42,6 +42,9 @@ module afwd_port_rx_check
   input  logic         pad_event,
   input  logic         pad_request,
   output logic         pad_done,
+  output logic [4:0]   pad_owed [2],
+  output logic [1:0]   pad_made,
+  output logic         received_pad,
   input  logic         fifo_reset_n,
   output logic         fifo_hold,
 
@@ -135,17 +138,28 @@ module afwd_port_rx_check
 
   assign control_crc_match = control_crc == word_data[CTRL_CRC_LSB +: 8];
 
-  // Pad only the packets open when the restart is seen. The words behind the START
-  // that asks for it are control words, so packets opened later are never padded.
+  // stall the pipeline while the skid of the waiting word is full
+  logic skid_full;
+
+  assign skid_full = out_valid && !skid_accept[out_class];
+
+  // Pad only the packets open when the restart is seen, so packets opened later are never padded.
+  // A cut packet's own words can still arrive behind a START that was held up on the far side.
+  // Each such body word is replaced by the next padding word, and a head of a class still being
+  // padded waits, so no real word ever follows the padding and the padding keeps pace with them.
   logic [1:0] pad_owed_q;
   logic [1:0] pad_pending;
-  logic       pad_go;
+  logic       read_owed;
+  logic       read_hold;
+  logic       pad_take;
   logic       pad_class;
   logic       pad_last;
 
   assign pad_pending = pad_owed_q & packet_open_q;
-  assign pad_go = (pad_pending != 2'b00) && !read_data && !check_data_q && !check_drop_q && !stall;
-  assign pad_class = !pad_pending[0];
+  assign read_owed = read_data && pad_pending[read_class];
+  assign read_hold = read_owed && read_head;
+  assign pad_take = (pad_pending != 2'b00) && (!word_valid || read_owed) && !skid_full;
+  assign pad_class = read_owed ? read_class : !pad_pending[0];
   assign pad_last = remaining_q[pad_class] == REMAINING_BITS'(1);
 
   always_ff @(posedge clk) begin
@@ -158,36 +172,40 @@ module afwd_port_rx_check
     end
   end
 
-  // stall the pipeline while the skid of the waiting word is full
-  assign stall = out_valid && !skid_accept[out_class];
+  // hold the read word while it waits for padding, take it otherwise
+  logic read_take;
+
+  assign stall = skid_full || read_hold;
+  assign read_take = !skid_full && !read_owed;
 
   // track each class's open packet
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       packet_open_q <= 2'b00;
-    end else if (!stall && read_data && read_head) begin
-      packet_open_q[read_class] <= head_accept;
-    end else if (!stall && read_data && body_forward) begin
-      packet_open_q[read_class] <= !body_last;
-    end else if (pad_go) begin
+    end else if (pad_take) begin
       packet_open_q[pad_class] <= !pad_last;
+    end else if (read_take && read_data && read_head) begin
+      packet_open_q[read_class] <= head_accept;
+    end else if (read_take && read_data && body_forward) begin
+      packet_open_q[read_class] <= !body_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall && read_data && read_head) begin
+    if (pad_take) begin
+      remaining_q[pad_class] <= remaining_q[pad_class] - 1'b1;
+    end else if (read_take && read_data && read_head) begin
       remaining_q[read_class] <= {header_len, 2'b11};
       packet_local_q[read_class] <= header_local;
       packet_target_q[read_class] <= header_port;
-    end else if (!stall && read_data && body_forward) begin
+    end else if (read_take && read_data && body_forward) begin
       remaining_q[read_class] <= body_remaining - 1'b1;
-    end else if (pad_go) begin
-      remaining_q[pad_class] <= remaining_q[pad_class] - 1'b1;
     end
   end
 
-  // load the check stage
+  // load the check stage with the read word or a padding word
   logic check_forward;
+  logic check_pad_q;
 
   assign check_forward = read_head ? head_accept : body_forward;
 
@@ -196,15 +214,26 @@ module afwd_port_rx_check
       check_data_q <= 1'b0;
       check_drop_q <= 1'b0;
       check_control_q <= 1'b0;
-    end else if (!stall) begin
-      check_data_q <= read_data && check_forward;
-      check_drop_q <= read_data && !check_forward;
+      check_pad_q <= 1'b0;
+    end else if (!skid_full) begin
+      check_data_q <= pad_take || (read_take && read_data && check_forward);
+      check_drop_q <= read_take && read_data && !check_forward;
       check_control_q <= read_control;
+      check_pad_q <= pad_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall && word_valid) begin
+    if (pad_take) begin
+      check_class_q <= pad_class;
+      check_head_q <= 1'b0;
+      check_last_q <= pad_last;
+      check_local_q <= packet_local_q[pad_class];
+      check_target_q <= packet_target_q[pad_class];
+      check_abort_q <= 1'b1;
+      check_relay_q <= 1'b0;
+      check_data_word_q <= '0;
+    end else if (!skid_full && word_valid) begin
       check_class_q <= read_class;
       check_head_q <= read_head;
       check_last_q <= !read_head && body_last;
@@ -224,7 +253,7 @@ module afwd_port_rx_check
     if (!rst_n) begin
       count_drop_q <= 1'b0;
     end else begin
-      count_drop_q <= !stall && read_data && read_head && !head_accept;
+      count_drop_q <= read_take && read_data && read_head && !head_accept;
     end
   end
 
@@ -258,25 +287,21 @@ module afwd_port_rx_check
     rewritten[HDR_CRC_LSB +: 8] = relay_crc;
   end
 
-  // load the rewrite stage, padding fills idle cycles
+  // load the rewrite stage
+  logic out_pad_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (!stall) begin
-      out_valid <= check_data_q || pad_go;
+      out_pad_q <= 1'b0;
+    end else if (!skid_full) begin
+      out_valid <= check_data_q;
+      out_pad_q <= check_pad_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pad_go) begin
-      out_class <= pad_class;
-      out_head <= 1'b0;
-      out_last <= pad_last;
-      out_local <= packet_local_q[pad_class];
-      out_target <= packet_target_q[pad_class];
-      out_abort <= 1'b1;
-      out_data <= '0;
-    end else if (!stall && check_data_q) begin
+    if (!skid_full && check_data_q) begin
       out_class <= check_class_q;
       out_head <= check_head_q;
       out_last <= check_last_q;
@@ -292,14 +317,14 @@ module afwd_port_rx_check
     if (!rst_n) begin
       out_drop_q <= 1'b0;
       out_control_q <= 1'b0;
-    end else if (!stall) begin
+    end else if (!skid_full) begin
       out_drop_q <= check_drop_q;
       out_control_q <= check_control_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall && check_drop_q) begin
+    if (!skid_full && check_drop_q) begin
       out_drop_class_q <= check_class_q;
     end
   end
@@ -313,18 +338,18 @@ module afwd_port_rx_check
   assign check_control_known = (check_control_type == CTRL_START) || (check_control_type == CTRL_UPDATE);
 
   always_ff @(posedge clk) begin
-    if (!stall && check_control_q) begin
+    if (!skid_full && check_control_q) begin
       out_control_ok_q <= check_control_ok_q && check_control_known;
       out_control_bits_q <= {check_data_word_q[39:4], check_data_word_q[CTRL_ECHO_LSB +: CTRL_COUNT_BITS], check_control_type == CTRL_START};
     end
   end
 
   // signal events as their word leaves
-  assign received = out_valid && !stall;
+  assign received = out_valid && !skid_full;
   assign received_class = out_class;
-  assign dropped = out_drop_q && !stall;
+  assign dropped = out_drop_q && !skid_full;
   assign dropped_class = out_drop_class_q;
-  assign control_valid = out_control_q && !stall;
+  assign control_valid = out_control_q && !skid_full;
   assign control_crc_ok = out_control_ok_q;
   assign control_bits = out_control_bits_q;
 
@@ -343,9 +368,34 @@ module afwd_port_rx_check
     if (!rst_n) begin
       pad_done <= 1'b0;
     end else begin
-      pad_done <= pad_request && !pad_event && (pad_pending == 2'b00) && !out_valid;
+      pad_done <= pad_request && !pad_event && (pad_pending == 2'b00) && !check_pad_q && !out_pad_q;
     end
   end
+
+  // report padding words still owed and those just made
+  logic pad_made_q;
+  logic pad_made_class_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pad_made_q <= 1'b0;
+    end else begin
+      pad_made_q <= pad_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pad_take) begin
+      pad_made_class_q <= pad_class;
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_pad_owed
+    assign pad_owed[c] = pad_pending[c] ? remaining_q[c] : '0;
+    assign pad_made[c] = pad_made_q && (pad_made_class_q == c);
+  end
+
+  assign received_pad = out_pad_q;
 
   assign data_pending = read_data || check_data_q || out_valid || pad_request;
   assign busy = word_valid || check_data_q || check_drop_q || check_control_q || out_valid || out_drop_q || out_control_q || pad_request;
