@@ -33,3 +33,39 @@ records are in ``runs/``.
    S5, "A host that pauses within a packet can deadlock relays.", serious, "A local packet starts on the link only when all its beats are in the injection queue, which holds two largest packets.", "port ``inject_pause``, top ``mixed``"
    M1, "Found by the link model: a START that reports the flits held when it is sent, after frees in link start, lets a node count a credit twice.", serious, "A START carries the flits held plus those freed since the node's last restart.", "link model variant that must fail (``make -C model literal``); port ``sync_frees``"
    M2, "Found by the link model: after two restarts, a START answer from the first one brings a link up with counts that the peer never loaded.", serious, "Control flits carry the sender's restart count and an echo of the peer's; a link comes up only on an answer that echoes its own count.", "link model with two resets and its must-fail variant (``make -C model stale``); port ``link_start`` (fails: open)"
+
+Review of the changes
+---------------------
+
+The changes made after the first review (the 16-beat injection queue, one owner of the credit pool, running totals,
+the link start with restart counts and padding, the port's own index, the crossbar's input registers, the clock-on
+status and the wake sources) were reviewed in the same way, from the requirements, the plan and this specification
+alone. Findings V1 to V15 are faults with a failing case; V16 to V23 are points where the specification was silent.
+
+.. csv-table::
+   :header: no., failing case, severity, fix or reason for none, covered by
+   :widths: 5, 35, 8, 32, 20
+
+   V1, "A START sent while padding is still owed counts fewer flits than the receiver will hold, so the sender can commit 280 flits.", serious, "A START counts the padding words still owed; a word of the cut packet arriving during padding takes a padding word's place.", "port ``link_start``, ``sync_frees``"
+   V2, "Injection credits returned while the sprayer's clock is stopped are lost, and a port is never eligible again.", serious, "None needed in the design: the sprayer's region stays on until every port's injection room is back at 16. The specification now says so.", "top ``wake`` (isolated packets with gating on)"
+   V3, "64 flits of unspent class 0 allotment leave class 1 192 flits, so a relay-only link reaches about 92%.", moderate, "At most 32 flits stay unspent at the sprayer.", "port ``two_owners``, top ``full``"
+   V4, "The 256-cycle refresh and gating contradict each other.", moderate, "The refresh runs while the clock runs, and a port sends its final totals once more before its clock may stop.", "port update watch in every port run"
+   V5, "A relay into a stopped port takes 10 to 11 cycles, not 9.", moderate, "Not fixed: the relay decision does not wake the far port ahead of the crossbar. The 9-cycle figure holds with the far port awake, and the specification states the extra cycles.", "open"
+   V6, "The top bench's wake-up figure can read one cycle low.", moderate, "The port bench counts edges from the pointer's write edge to the first gated edge, which is the measurement; the top bench's figure is stated as an estimate.", "port ``wake`` (5 cycles)"
+   V7, "A relay aimed at a link that is not up blocks its arrival port's class 0 queue until a core reset.", moderate, "Not fixed: the receive path does not see the far link's state. Software must keep DIRECT entries on links that are up.", "open"
+   V8, "The 16-beat queue does not fit the planned port outline.", moderate, "The port is re-sized from its synthesis: 30,960 cells, 155 x 77.5 um.", "runs/r01_trial_synthesis.rst, runs/r03_placement.rst"
+   V9, "The interface gave an 8-beat queue and sts_depth in beats.", moderate, "Corrected: 16 beats, depth in pairs of beats rounded down.", "port bench depth check"
+   V10, "A pending swap could wait for ever with no traffic.", moderate, "None needed in the design: a SWAP write wakes the sprayer and the banks flip in the first cycle without a header read. The interface now says so.", "top ``weights``"
+   V11, "One reading of 'restarts the running totals' leaks credits.", moderate, "Stated: a received START resets only the record of the peer's totals.", "link model"
+   V12, "The credit-loop margin left out the whole-packet debit.", minor, "The loop table adds it: 211 flits against the 224 cap.", "top ``single_class`` (969 per mille)"
+   V13, "One corrupted START answer forces a restart that cuts a packet.", minor, "Not changed: an update in SYNC restarts the link, which the model checked. The cut packet is padded and marked.", "open"
+   V14, "cfg_port_index was missing from the port's pins.", minor, "Added to the interface.", "port bench"
+   V15, "The stated reason for the whole-packet rule was wrong.", minor, "Restated: a half-arrived relay holds a crossbar output.", "none needed"
+   V16, "Wake in the cycle after the status falls.", minor, "Stated: the enable stays on and the status rises again.", "top ``wake``"
+   V17, "The grant rule was not stated.", moderate, "Stated in the credit flow control.", "port ``two_owners``"
+   V18, "Two freed chunks of one class in one cycle.", minor, "Stated: one pulse per class per cycle, the rest later.", "top ``mixed``"
+   V19, "The APB handshake under one side's reset.", moderate, "Stated as built: 127 quiet cycles after either reset, a transfer caught by a core reset is performed again.", "top ``reset_core``"
+   V20, "No minimum reset widths.", moderate, "Stated: four cycles of every clock that samples the reset.", "bench reset runs"
+   V21, "Link-start details left open.", minor, "The link-start rules list them.", "link model"
+   V22, "Crossbar arbiter placement.", minor, "The first placed top meets 943 ps with the crossbar as placed.", "runs/r03_placement.rst"
+   V23, "Smaller gaps (len 0, class bit, arbiter order, config delay).", minor, "Stated in the interface specification.", "port ``errors``"

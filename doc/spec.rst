@@ -425,9 +425,11 @@ stopped.
 A gated port resumes within 6 core cycles of its receive write pointer moving: two ``core_clk_aon`` synchronizer
 stages (up to 3 cycles with the phase), the wake request register (1), the enable register (1), and the first gated
 edge, which reads the FIFO (1). Awake, the FIFO is read 3 or 4 cycles after the pointer moves, by the phase, so the
-stopped clock adds 2 cycles. The port bench, which drives the port's gated clock itself, counts the wake-up from the
-pointer's write edge to the first gated edge. The top bench sees neither and reports the latency of a packet sent to a
-stopped port, minus the same latency with the port awake, plus 4 cycles, the awake worst case.
+stopped clock adds 2 cycles. The port bench, which drives the port's gated clock itself, counts core edges from the
+pointer's write edge (one PCS cycle after the word is at the pins) to the first gated edge, which reads the FIFO. The
+top bench sees neither and reports the latency of a packet sent to a stopped port, minus the same latency with the
+port awake, plus 3 cycles. Where the awake read took 4 cycles in its phase, that figure reads one cycle low, so the top
+bench's figure is an estimate and the port bench's count is the measurement.
 
 A wake that arrives in the cycle in which a region's clock-on status has fallen but its enable is still on keeps the
 enable on, and the status rises again in the next cycle. A relay into a stopped port waits for that port's clock at
