@@ -69,6 +69,7 @@ model:
 
 include tb/bench.mk
 include flow/flow.mk
+include flow/checks.mk
 
 # placement of both levels, its checks and pictures, and the README's small picture
 .PHONY: place
@@ -80,16 +81,27 @@ runs/afwd_top_small.png: runs/afwd_top_placed.png
 	  || { tail -20 $(FLOW_ROOT)/afwd_top/place/small_picture.log; exit 1; }
 
 # sign-off's early checks on each placed level
-.PHONY: early
-early: flow-place
-	signoff run signoff/afwd_port.toml --early $(BUILD)/afwd_port/place/afwd_port.def --out $(BUILD)/signoff/early_port
-	signoff run signoff/afwd_top.toml --early $(BUILD)/afwd_top/place/afwd_top.def --out $(BUILD)/signoff/early_top
+SIGNOFF_JOBS ?= 6
+.PHONY: early early-port early-top early-top-synth
+early: early-port early-top
+early-port: flow-afwd_port
+	signoff run signoff/afwd_port.toml --early $(BUILD)/afwd_port/place/afwd_port.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_port
+early-top: flow-afwd_top
+	signoff run signoff/afwd_top.toml --early $(BUILD)/afwd_top/place/afwd_top.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_top
 
-# what CI runs at every landing
-SIGNOFF_JOBS ?= 8
-.PHONY: ci ci-function
-ci-function:
+# CI places only the port; the top's early checks read its synthesized netlist.
+early-top-synth: $(BUILD)/afwd_top/synth/synth.v
+	signoff run signoff/afwd_top.toml --early $(BUILD)/afwd_top/synth/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_top_synth
+
+# what CI runs at every landing: the function checks of both levels beside the port's flow and its checks
+.PHONY: ci ci-port-function ci-top-function ci-flow
+ci-port-function:
 	signoff run signoff/afwd_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_port
+ci-top-function:
 	signoff run signoff/afwd_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
+ci-flow:
+	$(MAKE) flow-check-port floorplan-check-bad early-port
+	$(MAKE) flow-check-bad early-top-synth
 
-ci: ci-function flow-afwd_port floorplan-check-bad early
+ci:
+	$(MAKE) -j 3 ci-port-function ci-top-function ci-flow

@@ -61,6 +61,11 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# The clock muxes pass the functional clocks in this mode, so scan_clk reaches only their unselected inputs. Its delay
+# only keeps the pin from counting as unconstrained.
+set_input_delay {*}$outside -max 100 [get_ports scan_clk]
+set_input_delay {*}$outside -min 0 [get_ports scan_clk]
+
 # pcs words of each port
 foreach port {0 1 2 3 4 5 6 7} {
   set outside [at_mean_arrival pcs_rx_clk_$port]

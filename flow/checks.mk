@@ -12,12 +12,14 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_netlist,$(level))))
 
 # Equivalence of the placed port with its RTL
-# Scan is held off by scan_en and test_mode, and scan_out, which the RTL ties low, is taken off both sides.
+# Scan is held off by scan_en and test_mode, and scan_out, which the RTL ties low, is taken off both sides. The three
+# resets are named because without them the checker found no relation between the registers (exit 2).
 PORT_CLOCKS := core_clk core_clk_aon pcs_rx_clk pcs_tx_clk
 PORT_TEST_CONSTANTS := scan_en: 0$(comma) test_mode: 0
 PORT_PLACED_NETLIST := $(FLOW_ROOT)/afwd_port/place/afwd_port.v
 
 .PHONY: equiv-port equiv-port-bad
+equiv-port equiv-port-bad: EQUIV_RESET := core_rst_n: 0$(comma) pcs_rx_rst_n: 0$(comma) pcs_tx_rst_n: 0
 equiv-port: $(PORT_PLACED_NETLIST) $(BUILD)/lists/port.f $(BUILD)/afwd_port/synth/synth.v
 	@echo "equiv-port: placed port against the RTL"
 	$(call equivalence,afwd_port,afwd_port,$(BUILD)/lists/port.f,$(PORT_CLOCKS),,$(PORT_TEST_CONSTANTS),place/afwd_port.v,scan_out,synth/hints,equiv_place)
@@ -75,7 +77,7 @@ flow-check-bad: flow-afwd_port flow-afwd_top $(wildcard $(CHECK_CASES)/*)
 	@awk -v fault=not_found -f $(CHECK_CASES)/stage_log.awk $(FLOW_ROOT)/afwd_port/place/place.log \
 	  > $(CHECK_WORK)/place_not_found.log
 	@awk -v fault=placement -f $(CHECK_CASES)/stage_log.awk $(FLOW_ROOT)/afwd_port/place/place.log \
-	  > $(CHECK_WORK)/place_failed.log
+	  > $(CHECK_WORK)/place_overlap.log
 	@awk -f $(CHECK_CASES)/cell_overlap.awk $(FLOW_ROOT)/afwd_port/place/afwd_port.def > $(CHECK_WORK)/cell_overlap.def
 	@awk -f $(CHECK_CASES)/supply_open.awk $(FLOW_ROOT)/afwd_port/place/afwd_port.def > $(CHECK_WORK)/supply_open.def
 	@awk -f $(CHECK_CASES)/macro_moves.awk $(FLOW_ROOT)/afwd_top/place/afwd_top.def > $(CHECK_WORK)/macro_moves.def
@@ -84,7 +86,7 @@ flow-check-bad: flow-afwd_port flow-afwd_top $(wildcard $(CHECK_CASES)/*)
 	$(call flow_check_must_fail,unclocked,afwd_port,CHECK_SETUP_REPORT=$(CHECK_CASES)/check_setup_unclocked.rpt,unclocked registers: There are 3 unclocked register/latch pins)
 	$(call flow_check_must_fail,missing_port,afwd_port,CHECK_SDC=$(CHECK_CASES)/missing_port.sdc,constraint matches nothing in $(CHECK_CASES)/missing_port.sdc: [WARNING STA-0366] port 'core_reset_n' not found.)
 	$(call flow_check_must_fail,log_not_found,afwd_port,CHECK_LOGS="$(filter-out %/place.log,$(call CHECK_STAGE_LOGS,afwd_port)) $(CHECK_WORK)/place_not_found.log",constraint matches nothing in $(CHECK_WORK)/place_not_found.log)
-	$(call flow_check_must_fail,log_placement,afwd_port,CHECK_LOGS="$(filter-out %/place.log,$(call CHECK_STAGE_LOGS,afwd_port)) $(CHECK_WORK)/place_failed.log",check_placement failed in $(CHECK_WORK)/place_failed.log)
+	$(call flow_check_must_fail,log_placement,afwd_port,CHECK_LOGS="$(filter-out %/place.log,$(call CHECK_STAGE_LOGS,afwd_port)) $(CHECK_WORK)/place_overlap.log",check_placement failed in $(CHECK_WORK)/place_overlap.log)
 	$(call flow_check_must_fail,cell_overlap,afwd_port,CHECK_DEF=$(CHECK_WORK)/cell_overlap.def,check_placement failed: DPL-0033)
 	$(call flow_check_must_fail,supply_open,afwd_port,CHECK_DEF=$(CHECK_WORK)/supply_open.def,supply pins are unconnected)
 	$(call flow_check_must_fail,macro_moves,afwd_top,CHECK_DEF=$(CHECK_WORK)/macro_moves.def,macro u_port0 lies outside the core;macros u_transit0.u_bank0.u_ram_high and u_transit0.u_bank0.u_ram_low overlap;macro u_sprayer.u_weight_ram.u_ram is off the grid)

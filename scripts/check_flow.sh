@@ -140,7 +140,7 @@ foreach inst $macros {
       [$box yMax] > [$core yMax]} {
     puts "check_flow: FAIL, macro $name lies outside the core at ([microns [$box xMin]], [microns [$box yMin]])"
   }
-  lassign [$inst getOrigin] x y
+  lassign [$inst getLocation] x y
   if {$x % $grid || $y % $grid || ($x - $row_x) % $site_width || $y % $step_y} {
     puts "check_flow: FAIL, macro $name is off the grid at ([microns $x], [microns $y])"
   }

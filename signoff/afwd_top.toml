@@ -30,7 +30,7 @@ gds = "build/afwd_port/final/final.gds"
 
 # Scan pins are static in functional mode.
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode", "scan_clk"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
