@@ -46,6 +46,9 @@ SYNTH_KEEP_MODULES ?= all
 SYNTH_DONT_USE     ?= *DFFHQx4_* *DFFLQx4_* *DFFASRHQNx1_* *SDFH* *SDFL*
 
 EQUIV_THREADS      ?= 4
+EQUIV_BUDGET_SECONDS ?= 1800
+EQUIV_RESET        ?=
+EQUIV_RESET_CYCLES ?= 8
 
 # Synthesize one level into build/LEVEL/synth (synth.v, cells.txt, results.txt, hints).
 # $(call synthesize,LEVEL,TOP,FILE_LIST,SDC,BLACKBOXES)
@@ -60,11 +63,15 @@ define synthesize
 	@grep -E 'FLOW-040|ERROR' build/$(1)/synth/synth.log
 endef
 
-# Prove build/LEVEL/NETLIST equal to the RTL of the file list.
-# $(call equivalence,LEVEL,TOP,FILE_LIST,CLOCKS,BLACKBOXES,CONSTANTS,NETLIST)
+# Prove build/LEVEL/NETLIST equal to the RTL of the file list. The removed outputs are taken off the reference and
+# off a copy of the netlist. HINTS and WORK are folders below build/LEVEL (synth/hints and equiv by default), and
+# EQUIV_RESET names the active levels of the resets (core_rst_n: 0), held for EQUIV_RESET_CYCLES ticks.
+# $(call equivalence,LEVEL,TOP,FILE_LIST,CLOCKS,BLACKBOXES,CONSTANTS,NETLIST,REMOVED_OUTPUTS,HINTS,WORK)
 define equivalence
 	@TOP=$(2) FILES=$(3) CLOCKS="$(4)" BLACKBOX="$(5)" CONSTANTS="$(6)" NETLIST=$(or $(7),synth/synth.v) \
-	  LEVEL_DIR=build/$(1) LIBS="$(SYNTH_LIBS)" THREADS=$(EQUIV_THREADS) $(EQUIV)
+	  REMOVE_PORTS="$(8)" HINTS=$(9) WORK=$(or $(10),equiv) RESET="$(EQUIV_RESET)" \
+	  RESET_CYCLES=$(EQUIV_RESET_CYCLES) BUDGET_SECONDS=$(EQUIV_BUDGET_SECONDS) LEVEL_DIR=build/$(1) \
+	  LIBS="$(SYNTH_LIBS)" THREADS=$(EQUIV_THREADS) $(EQUIV)
 endef
 
 # Build and run a testbench in Verilator and in the simulator. Each run must end with a line PASS.
