@@ -58,7 +58,7 @@ module afwd_port_credit
   } link_state_t;
 
   localparam int USE_BITS = 10;
-  localparam int UNSPENT_MAX = 64;
+  localparam int UNSPENT_MAX = 32;
 
   link_state_t state_q;
   link_state_t state_next;

@@ -25,7 +25,7 @@ module port_sprayer
   output logic         host_valid
 );
 
-  localparam int ALLOTMENT_MAX = 64;
+  localparam int ALLOTMENT_MAX = 32;
   localparam int GRANT_MAX = 32;
   localparam int INJ_ROOM = 16;
   localparam int SETTLE_CYCLES = 24;
