@@ -14,3 +14,4 @@ written by ``flow/picture.tcl`` (``make place``).
    2, afwd_top, synthesis, , , , , , "about 21,500", r02_top_area_and_timing
    3, afwd_port, placement, +40.9, 0, -6.8, not routed, not routed, "7,196", r03_placement
    3, afwd_top, placement, +14.4, 0, -6.8, not routed, not routed, "127,021 (with the port abstracts and SRAMs)", r03_placement
+   4, both, function checks and models, , , , , , , r04_function
