@@ -49,7 +49,7 @@
     "inc": ["tb/common", "tb/top"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=class_mix", "+test=ingress", "+test=single_class", "+test=mixed", "+test=weights", "+test=errors", "+test=full", "+test=wake", "+test=reset_core", "+test=reset_pcs"]
+    "plusargs": ["+test=workload", "+test=class_mix", "+test=ingress", "+test=single_class", "+test=mixed", "+test=weights", "+test=errors", "+test=full", "+test=wake", "+test=reset_core", "+test=reset_pcs", "+test=scan"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/common/afwd_ref_pkg.sv",

@@ -9,6 +9,7 @@ class afwd_link;
   int delay = 50;
   int eject_permille = 1000;
   bit eject_stall = 0;
+  bit eject_hold[2] = '{default: 0};
   int gap_permille = 0;
   bit interleave = 1;
   bit corrupt_tx_control = 0;

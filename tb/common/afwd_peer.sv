@@ -243,7 +243,7 @@ module afwd_peer #(
     receive_data(word);
   endfunction
 
-  // Free received flits at the ejection rate
+  // Free received flits at the ejection rate, skipping a class on hold
   function automatic void eject();
     int c;
     if (peer.state != LINK_UP || start_due || peer.eject_stall)
@@ -253,8 +253,10 @@ module afwd_peer #(
     if ($urandom_range(999) >= peer.eject_permille)
       return;
     c = eject_class;
-    if (peer.held[c] == 0)
+    if (peer.held[c] == 0 || peer.eject_hold[c])
       c = 1 - c;
+    if (peer.held[c] == 0 || peer.eject_hold[c])
+      return;
     peer.held[c]--;
     freed_total[c] = freed_total[c] + 16'd1;
     eject_class = 1 - c;

@@ -19,6 +19,10 @@ class afwd_scoreboard;
   int lost = 0;
   int dropped = 0;
 
+  // Source link of each packet seen at one sink, in order
+  int record_sink = -1;
+  int arrivals[$];
+
   // Head-to-head latency of link packets over a window, local (0) and relayed (1)
   bit measure = 0;
   realtime latency_sum[2] = '{default: 0};
@@ -169,6 +173,9 @@ class afwd_scoreboard;
     if (padding)
       padded++;
 
+    if (sink == record_sink)
+      arrivals.push_back(entry.packet.source);
+
     // Keep order within a source link and class
     key = entry.stream * 16 + sink;
     if (last_tag.exists(key) && last_tag[key] > tag)
@@ -221,6 +228,11 @@ class afwd_scoreboard;
       if (pending[tag].mode == EXPECT_EXACT || pending[tag].mode == EXPECT_PADDED)
         count++;
     return count;
+  endfunction
+
+  function void start_record(input int sink);
+    arrivals.delete();
+    record_sink = sink;
   endfunction
 
   function void clear_drop_counts();

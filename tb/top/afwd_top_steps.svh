@@ -407,6 +407,15 @@
       credit_probe();
     board().final_check();
     for (int p = 0; p < PORTS; p++)
+      if (watch_burst[p] > START_BURST_LIMIT)
+        fail($sformatf("port %0d sent %0d STARTs within 32 PCS cycles, limit %0d", p, watch_burst[p],
+                       START_BURST_LIMIT));
+    note($sformatf("most STARTs within 32 PCS cycles per port %p", watch_burst));
+    for (int p = 0; p < PORTS; p++)
+      if (watch_early[p] != 0)
+        fail($sformatf("port %0d sent %0d data words after its START(ack=0) and before its START(ack=1)", p,
+                       watch_early[p]));
+    for (int p = 0; p < PORTS; p++)
       note($sformatf("link %0d: %0d packets sent, %0d received, peak held %0d/%0d (total %0d), %0d restarts", p,
                      peers[p].packets_sent, peers[p].packets_received, peers[p].held_peak[0], peers[p].held_peak[1],
                      peers[p].held_total_peak, peers[p].restarts));
@@ -417,4 +426,204 @@
       $error("test %s failed", test_name);
     end
     $finish;
+  endtask
+
+  // Distinct port for every DIRECT entry, so that a wrong entry sends a relay elsewhere
+  function automatic logic [3:0] sweep_entry(input int dest);
+    return 4'(8 + (dest + dest / 8) % PORTS);
+  endfunction
+
+  // Write every DIRECT entry, then relay to every node through every port
+  task automatic direct_sweep();
+    afwd_config model;
+    model = dut_config();
+    drain(8000);
+    note("direct table: write all 64 entries with distinct ports");
+    for (int d = 0; d < NODES; d++) begin
+      u_apb.write(REG_DIRECT + 12'(4 * d), 32'(sweep_entry(d)));
+      model.direct[d] = sweep_entry(d);
+    end
+
+    note("direct table: relay to every node through every port");
+    for (int d = 0; d < NODES; d++) begin
+      if (d == model.node_id)
+        continue;
+      for (int p = 0; p < PORTS; p++)
+        peers[p].push(peers[p].make_relay(d, 2));
+    end
+    drain(8000);
+    check_drop_counters(1'b1);
+  endtask
+
+  // Round robin at one crossbar output: three inputs press on it, the winner must rotate
+  task automatic crossbar_order(input int output_port, input int count);
+    int inputs[3];
+    int left[PORTS];
+    int order[$];
+    int previous;
+    int expected;
+    int errors;
+    foreach (inputs[i])
+      inputs[i] = (output_port + 2 + i) % PORTS;
+    foreach (left[p])
+      left[p] = 0;
+    board().start_record(output_port);
+    foreach (inputs[i]) begin
+      for (int k = 0; k < count; k++)
+        peers[inputs[i]].push(peers[inputs[i]].make_relay(output_port + 1, 2));
+      left[inputs[i]] = count;
+    end
+    drain(4000);
+    board().record_sink = -1;
+    order = board().arrivals;
+    if (order.size() != 3 * count) begin
+      fail($sformatf("crossbar output %0d: %0d of %0d relays seen", output_port, order.size(), 3 * count));
+      return;
+    end
+
+    // Skip the first few while the queues build up, then every winner is the next waiting input
+    errors = 0;
+    foreach (order[i]) begin
+      if (i >= 4) begin
+        expected = -1;
+        for (int step = 1; step <= PORTS && expected < 0; step++)
+          if (left[(previous + step) % PORTS] > 0)
+            expected = (previous + step) % PORTS;
+        if (order[i] != expected) begin
+          if (errors < 3)
+            fail($sformatf("crossbar output %0d: relay %0d came from port %0d after port %0d, expected port %0d",
+                           output_port, i, order[i], previous, expected));
+          errors++;
+        end
+      end
+      left[order[i]]--;
+      previous = order[i];
+    end
+    note($sformatf("crossbar output %0d: order of inputs %p", output_port, order));
+  endtask
+
+  // Far end answers: restart each link from the peer and time the START(ack=1) at the pins
+  task automatic start_answers(input int limit);
+    int earlier;
+    int starts;
+    int waited;
+    realtime sent;
+    int cycles;
+    for (int p = 0; p < PORTS; p++) begin
+      earlier = peers[p].restarts;
+      peers[p].restart_request = 1;
+      waited = 0;
+      while (!(pcs_rx_kind[p] == KIND_CTRL && pcs_rx_data[p][3:0] == CTRL_START && !pcs_rx_data[p][4]) &&
+             waited < 2000) begin
+        @(posedge pcs_rx_clk[p]);
+        waited++;
+      end
+      sent = $realtime;
+      starts = watch_starts[p];
+      while (!(watch_starts[p] != starts && watch_ack[p]) && waited < 2000) begin
+        @(negedge pcs_tx_clk[p]);
+        if (watch_starts[p] != starts && !watch_ack[p])
+          starts = watch_starts[p];
+        waited++;
+      end
+      cycles = int'(($realtime - sent) / core_period + 0.5);
+      if (waited >= 2000)
+        fail($sformatf("port %0d: no START(ack=1) answer to the peer's restart", p));
+      else if (cycles > limit)
+        fail($sformatf("port %0d: START(ack=1) answered after %0d core cycles, limit %0d", p, cycles, limit));
+      else
+        note($sformatf("port %0d: START(ack=1) answered after %0d core cycles", p, cycles));
+      wait_restart(p, earlier);
+    end
+  endtask
+
+  // Every peer stalled: host packets alone must fill each link with class 0 up to its limit and no further
+  task automatic class0_fill();
+    int peak[PORTS];
+    note("class limits: every peer stops ejecting while host packets go to every port");
+    for (int p = 0; p < PORTS; p++) begin
+      peers[p].eject_stall = 1;
+      peers[p].held_peak[0] = peers[p].held[0];
+    end
+    host_dests.delete();
+    host_dests.push_back(1);
+    host_dests.push_back(2);
+    host_min_beats = 8;
+    host_max_beats = 8;
+    host_feed();
+    core_cycles(1500);
+    stop_traffic();
+    for (int p = 0; p < PORTS; p++) begin
+      peak[p] = peers[p].held_peak[0];
+      if (peak[p] < CLASS_MAX - 64)
+        fail($sformatf("class limits: port %0d sent only %0d class 0 flits into a stalled peer", p, peak[p]));
+      peers[p].eject_stall = 0;
+    end
+    note($sformatf("class limits: class 0 flits held per stalled peer %p", peak));
+    drain(8000);
+  endtask
+
+  // Peers hold class 1 but free class 0. Relays fill class 1 while the sprayer's unspent allotment takes the
+  // rest of the pool, then host packets with a weight on one port only spend that allotment, and class 1 must
+  // rise to its limit and no further.
+  task automatic class1_fill();
+    int peak[PORTS];
+    note("class limits: every peer holds class 1, relays press on each link");
+    for (int p = 0; p < PORTS; p++) begin
+      peers[p].eject_hold[1] = 1;
+      peers[p].held_peak[1] = peers[p].held[1];
+    end
+    for (int i = 0; i < 40; i++)
+      for (int p = 0; p < PORTS; p++)
+        peers[p].push(peers[p].make_relay((p + 1) % PORTS + 1, 2));
+    core_cycles(600);
+
+    note("class limits: host packets spend the allotment of every port");
+    for (int i = 0; i < 10; i++)
+      for (int p = 0; p < PORTS; p++)
+        u_source.push(host_packet(SINGLE_PORT_DEST + p, 2));
+    core_cycles(1000);
+    for (int p = 0; p < PORTS; p++) begin
+      peak[p] = peers[p].held_peak[1];
+      if (peak[p] < CLASS_MAX - 8)
+        fail($sformatf("class limits: port %0d sent only %0d class 1 flits into a peer that holds them", p,
+                       peak[p]));
+      peers[p].eject_hold[1] = 0;
+    end
+    note($sformatf("class limits: class 1 flits held per peer %p", peak));
+    drain(8000);
+  endtask
+
+  // Follow a local packet with another one a few cycles later, which must not wait for a clock to start
+  task automatic hold_check(input int port, input realtime awake);
+    afwd_packet first;
+    afwd_packet second;
+    int waited;
+    real extra;
+    first = peers[port].make_local(0, 2);
+    peers[port].push(first);
+    waited = 0;
+    while (!(peers[port].pin_tag[0] == first.tag && peers[port].pin_index[0] == first.num_flits()) &&
+           waited < 2000) begin
+      @(negedge pcs_rx_clk[port]);
+      waited++;
+    end
+    core_cycles(HOLD_GAP_CYCLES);
+    second = peers[port].make_local(0, 2);
+    peers[port].push(second);
+    while (second.delivered_time == 0 && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      fail($sformatf("wake: port %0d local packets not delivered", port));
+      return;
+    end
+    extra = (second.delivered_time - second.sent_time - awake) / core_period;
+    if (extra > HOLD_SLACK_CYCLES)
+      fail($sformatf("wake: port %0d packet %0d cycles after the last one took %0.1f cycles longer than awake",
+                     port, HOLD_GAP_CYCLES, extra));
+    else
+      note($sformatf("wake: port %0d packet %0d cycles after the last one took %0.1f cycles more than awake",
+                     port, HOLD_GAP_CYCLES, extra));
   endtask

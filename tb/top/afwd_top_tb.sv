@@ -17,6 +17,20 @@ module afwd_top_tb;
   localparam logic [11:0] REG_WEIGHT = 12'h400;
   localparam logic [31:0] ID_VALUE = 32'h4146_5701;
 
+  // Limits at the pins: START answer delay in core cycles, STARTs in any 32 PCS cycles
+  localparam int START_ANSWER_CYCLES = 24;
+  localparam int START_BURST_LIMIT = 4;
+
+  // Gap after a packet that the hold timers must cover, and the latency slack for clock phases
+  localparam int HOLD_GAP_CYCLES = 10;
+  localparam real HOLD_SLACK_CYCLES = 1.5;
+
+  // Host destinations 40 to 47 have a weight on port 0 to 7 alone
+  localparam int SINGLE_PORT_DEST = 40;
+
+  // DIRECT entry written just before the core reset
+  localparam int STALE_DEST = 28;
+
   // Regions in STATUS[25:8]
   localparam int REGION_PORT = 8;
   localparam int REGION_TRANSIT = 16;
@@ -59,6 +73,16 @@ module afwd_top_tb;
       #(0.31 + 0.09 * p);
       forever #(PCS_PERIOD / 2.0) pcs_tx_clk[p] = ~pcs_tx_clk[p];
     end
+  end
+
+  // Test mode moves every clock of the node to scan_clk, so the far nodes follow it there
+  logic test_mode = 1'b0;
+  logic [7:0] peer_tx_clk;
+  logic [7:0] peer_rx_clk;
+
+  for (genvar p = 0; p < 8; p++) begin : g_peer_clock
+    assign peer_tx_clk[p] = test_mode ? scan_clk : pcs_rx_clk[p];
+    assign peer_rx_clk[p] = test_mode ? scan_clk : pcs_tx_clk[p];
   end
 
   // Resets
@@ -184,7 +208,7 @@ module afwd_top_tb;
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
     .scan_clk(scan_clk),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(40'h0),
     .scan_out(scan_out)
@@ -193,8 +217,8 @@ module afwd_top_tb;
   // Far nodes, one per link
   for (genvar p = 0; p < 8; p++) begin : g_peer
     afwd_peer #(.LINK(p)) u_peer (
-      .tx_clk(pcs_rx_clk[p]),
-      .rx_clk(pcs_tx_clk[p]),
+      .tx_clk(peer_tx_clk[p]),
+      .rx_clk(peer_rx_clk[p]),
       .tx_data(pcs_rx_data[p]),
       .tx_kind(pcs_rx_kind[p]),
       .rx_data(pcs_tx_data[p]),
@@ -203,11 +227,20 @@ module afwd_top_tb;
   end
 
   // Transmit words at the pins of the node under test
+  int watch_starts[8];
+  int watch_burst[8];
+  logic watch_ack[8];
+  int watch_early[8];
+
   for (genvar p = 0; p < 8; p++) begin : g_watch
     afwd_tx_watch u_watch (
-      .clk(pcs_tx_clk[p]),
+      .clk(peer_rx_clk[p]),
       .data(pcs_tx_data[p]),
-      .kind(pcs_tx_kind[p])
+      .kind(pcs_tx_kind[p]),
+      .start_count(watch_starts[p]),
+      .start_burst(watch_burst[p]),
+      .start_ack(watch_ack[p]),
+      .early_data(watch_early[p])
     );
   end
 
@@ -271,6 +304,7 @@ module afwd_top_tb;
       "wake": test_wake();
       "reset_core": test_reset_core();
       "reset_pcs": test_reset_pcs();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -244,6 +244,11 @@
     else
       note("mixed: all relays left on port 3 during the host pause");
     u_source.pause_at_beat = -1;
+    drain(8000);
+
+    note("mixed: three inputs press on each crossbar output in turn");
+    for (int b = 0; b < PORTS; b++)
+      crossbar_order(b, 8);
   endtask
 
   // Partial shadow update and swap, weight reads during traffic
@@ -305,6 +310,7 @@
     if (!error)
       fail("write to 0x600 did not answer pslverr");
     stop_traffic();
+    direct_sweep();
   endtask
 
   // Drops and damaged flits
@@ -357,6 +363,8 @@
   task automatic test_full();
     probe_credits = 1;
     extra_weights[3] = 64'h09 << 16;
+    for (int p = 0; p < PORTS; p++)
+      extra_weights[SINGLE_PORT_DEST + p] = 64'h01 << (8 * p);
     bring_up(1'b0, 1, 2, 1'b0);
     note("full: peer 2 stops ejecting, class 0 from the host and class 1 relays press on port 2");
     peers[2].eject_stall = 1;
@@ -395,6 +403,9 @@
     else
       note($sformatf("full: class 0 reached %0d flits", peers[2].held_peak[0]));
     peers[2].eject_stall = 0;
+    drain(8000);
+    class0_fill();
+    class1_fill();
   endtask
 
   // Regional gating: wake-up time, traffic into stopped regions, reset of a stopped port
@@ -474,6 +485,11 @@
     end
     u_source.push(host_packet(6, 3));
     core_cycles(600);
+
+    note($sformatf("wake: a local packet %0d cycles after the previous one must find its regions running",
+                   HOLD_GAP_CYCLES));
+    for (int p = 0; p < PORTS; p++)
+      hold_check(p, awake[p]);
   endtask
 
   // Core reset and APB reset, each alone in mid-traffic
@@ -491,8 +507,11 @@
     host_feed();
     core_cycles(1200);
 
+    // Leave a DIRECT write as the last one before the reset, since the entry must still read invalid after it
     note("reset_core: core_rst_n alone");
     stop_traffic();
+    u_apb.write(REG_DIRECT + 12'(4 * STALE_DEST), 32'hB);
+    model.direct[STALE_DEST] = 4'hB;
     for (int p = 0; p < PORTS; p++)
       peers[p].purge();
     @(posedge core_clk);
@@ -549,6 +568,9 @@
     wait_links_up();
     board().allow_loss_all();
     check_drop_counters(1'b0);
+    note($sformatf("reset_core: relays to node %0d must be dropped, DIRECT is invalid after the reset", STALE_DEST));
+    for (int p = 0; p < PORTS; p++)
+      peers[p].push(peers[p].make_relay(STALE_DEST, 2));
     for (int p = 0; p < PORTS; p++)
       peer_traffic(p, 2, 1, 2);
     host_feed();
@@ -656,5 +678,32 @@
       if (board().is_pending(packet.tag))
         fail($sformatf("reset_pcs: cut %s not delivered", packet.describe()));
     end
-    stop_traffic();
+
+    note("reset_pcs: pcs_rx reset of port 0 while relays for it wait at the node");
+    earlier = peers[0].restarts;
+    board().allow_loss(0);
+    @(negedge pcs_rx_clk[0]);
+    pcs_rx_rst_n[0] = 1'b0;
+    for (int p = 1; p < PORTS; p++)
+      for (int i = 0; i < 2; i++)
+        peers[p].push(peers[p].make_relay(1, 2));
+    repeat (60) @(negedge pcs_rx_clk[0]);
+    pcs_rx_rst_n[0] = 1'b1;
+    wait_restart(0, earlier);
+    board().allow_loss(0);
+    drain(8000);
+
+    note("reset_pcs: each peer restarts its link, the node must answer at once");
+    start_answers(START_ANSWER_CYCLES);
+  endtask
+
+  // Test mode with scan_en low: the node runs on scan_clk alone while the PCS clock pins keep toggling
+  task automatic test_scan();
+    test_mode = 1'b1;
+    bring_up(1'b0, 1, 0, 1'b0);
+    note("scan: relays through every port with all clocks taken from scan_clk");
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 4; i++)
+        peers[p].push(peers[p].make_relay((p + 1) % PORTS + 1, 2 + i));
+    drain(8000);
   endtask
