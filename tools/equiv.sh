@@ -46,6 +46,16 @@ gatesyn ref --top "$TOP" "${lib_options[@]}" "${box_options[@]}" "${port_options
   -o "$level/$WORK/ref.v" --findings "$level/$WORK/ref.findings" $sources > "$level/$WORK/ref.log" 2>&1 \
   || { tail -20 "$level/$WORK/ref.log"; exit 1; }
 
+# Make x a don't-care where the reference holds one. An x of the RTL, such as a read past the end of an array, is
+# some fixed choice in the netlist, and under golden_x: free the netlist would have to match every value of it.
+golden_x=free
+x_findings=$(grep -E '^(x|undriven|full_case|parallel_case) ' "$level/$WORK/ref.findings" || true)
+if [ -n "$x_findings" ]; then
+  golden_x=dont_care
+  echo "equiv.sh: the reference holds x, so x is a don't-care:"
+  echo "$x_findings" | sed 's/^/  /'
+fi
+
 # copy of the netlist without the removed ports
 # Each removed output becomes a wire, so that the cells that drove it stay and the copy still reads. A port that is
 # not found in both the port list and the declarations stops the check.
@@ -116,7 +126,7 @@ quote_list() {
   echo "verilog_design2_top: '$TOP'"
   echo "liberty_files: $(quote_list $LIBS)"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: $(quote_list $CLOCKS)"
   echo "hints: ['$hints']"

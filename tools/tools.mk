@@ -46,7 +46,7 @@ SYNTH_KEEP_MODULES ?= all
 SYNTH_DONT_USE     ?= *DFFHQx4_* *DFFLQx4_* *DFFASRHQNx1_* *SDFH* *SDFL*
 
 EQUIV_THREADS      ?= 4
-EQUIV_BUDGET_SECONDS ?= 1800
+EQUIV_BUDGET_SECONDS ?= 600
 EQUIV_RESET        ?=
 EQUIV_RESET_CYCLES ?= 8
 
@@ -64,8 +64,9 @@ define synthesize
 endef
 
 # Prove build/LEVEL/NETLIST equal to the RTL of the file list. The removed outputs are taken off the reference and
-# off a copy of the netlist. HINTS and WORK are folders below build/LEVEL (synth/hints and equiv by default), and
-# EQUIV_RESET names the active levels of the resets (core_rst_n: 0), held for EQUIV_RESET_CYCLES ticks.
+# off a copy of the netlist. HINTS and WORK are folders below build/LEVEL (synth/hints and equiv by default).
+# EQUIV_RESET, empty by default, names the active levels of the resets (core_rst_n: 0), held for EQUIV_RESET_CYCLES
+# ticks. A named reset narrows the proof to the states that follow it.
 # $(call equivalence,LEVEL,TOP,FILE_LIST,CLOCKS,BLACKBOXES,CONSTANTS,NETLIST,REMOVED_OUTPUTS,HINTS,WORK)
 define equivalence
 	@TOP=$(2) FILES=$(3) CLOCKS="$(4)" BLACKBOX="$(5)" CONSTANTS="$(6)" NETLIST=$(or $(7),synth/synth.v) \
