@@ -100,7 +100,7 @@ ci-port-function:
 ci-top-function:
 	signoff run signoff/afwd_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
 ci-flow:
-	$(MAKE) flow-check-port floorplan-check-bad early-port
+	$(MAKE) flow-check-port floorplan-check-bad equiv-port equiv-port-bad early-port
 	$(MAKE) flow-check-bad early-top-synth
 
 ci:

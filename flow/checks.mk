@@ -12,14 +12,13 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_netlist,$(level))))
 
 # Equivalence of the placed port with its RTL
-# Scan is held off by scan_en and test_mode, and scan_out, which the RTL ties low, is taken off both sides. The three
-# resets are named because without them the checker found no relation between the registers (exit 2).
+# Scan is held off by scan_en and test_mode, and scan_out, which the RTL ties low, is taken off both sides. No reset
+# is named, so the proof covers every power-up state of the netlist.
 PORT_CLOCKS := core_clk core_clk_aon pcs_rx_clk pcs_tx_clk
 PORT_TEST_CONSTANTS := scan_en: 0$(comma) test_mode: 0
 PORT_PLACED_NETLIST := $(FLOW_ROOT)/afwd_port/place/afwd_port.v
 
 .PHONY: equiv-port equiv-port-bad
-equiv-port equiv-port-bad: EQUIV_RESET := core_rst_n: 0$(comma) pcs_rx_rst_n: 0$(comma) pcs_tx_rst_n: 0
 equiv-port: $(PORT_PLACED_NETLIST) $(BUILD)/lists/port.f $(BUILD)/afwd_port/synth/synth.v
 	@echo "equiv-port: placed port against the RTL"
 	$(call equivalence,afwd_port,afwd_port,$(BUILD)/lists/port.f,$(PORT_CLOCKS),,$(PORT_TEST_CONSTANTS),place/afwd_port.v,scan_out,synth/hints,equiv_place)
