@@ -20,7 +20,19 @@ module afwd_reset_sync (
     .q   (synced_rst_n)
   );
 
-  // bypass in test mode
-  assign rst_n = test_mode ? arst_n : synced_rst_n;
+  // Bypass in test mode through a fixed cell. As plain logic, synthesis merged the bypass into the logic
+  // behind it and left the raw reset reaching those registers with test_mode low.
+  logic test_mode_n;
+
+  assign test_mode_n = ~test_mode;
+
+  (* dont_touch = "true" *)
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (synced_rst_n),
+    .A2 (test_mode_n),
+    .B1 (arst_n),
+    .B2 (test_mode),
+    .Y  (rst_n)
+  );
 
 endmodule
