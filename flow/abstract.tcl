@@ -14,6 +14,10 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
+# A database with a clock tree is timed with propagated clocks, so the views carry the port's own clock latency.
+if {$::env(FLOW_ABSTRACT_FROM) ne "place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $views/$level.views.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement

@@ -124,3 +124,43 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture,$(level))))
 
 .PHONY: flow-pictures
 flow-pictures: runs/afwd_port_placed.png runs/afwd_top_placed.png
+
+# Layout stages behind placement, the port only until the top follows
+FLOW_LAYOUT_STAGES := cts route eco final
+PYTHON_EXE ?= python3
+
+flow_previous_cts := place
+flow_previous_route := cts
+flow_previous_eco := route
+flow_previous_final := eco
+
+flow_inputs_cts = flow/cts.tcl flow/corners.tcl constraints/$(1).func.sdc
+flow_inputs_route = flow/route.tcl flow/corners.tcl constraints/$(1).func.sdc
+flow_inputs_eco = flow/eco.tcl flow/corners.tcl constraints/$(1).func.sdc
+flow_inputs_final = flow/final.tcl flow/corners.tcl constraints/$(1).func.sdc
+
+$(foreach stage,$(FLOW_LAYOUT_STAGES), \
+  $(eval $(call flow_stage,afwd_port,$(stage),$(call flow_output,afwd_port,$(flow_previous_$(stage))))))
+
+# The final stage also writes final.def, the netlist and the parasitics beside its database.
+$(FLOW_ROOT)/afwd_port/final/final.def: $(call flow_output,afwd_port,final)
+
+# GDS of the final layout, which reruns only when the content of its inputs changes
+$(FLOW_ROOT)/afwd_port/gds/inputs.sha256: flow-force $(FLOW_ROOT)/afwd_port/final/final.def flow/gds.py
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out flow-force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_ROOT)/afwd_port/final/final.gds: $(FLOW_ROOT)/afwd_port/gds/inputs.sha256
+	@echo "flow: afwd_port gds"
+	@start=$$(date +%s); \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py $(FLOW_ROOT)/afwd_port/final/final.def $@ afwd_port \
+	  > $(FLOW_ROOT)/afwd_port/gds/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_ROOT)/afwd_port/gds/gds.log; echo "flow: afwd_port gds failed"; exit 1; }; \
+	echo "flow: afwd_port gds done in $$(( $$(date +%s) - start )) s"
+
+# views of the routed port for the top, each corner in a session of its own
+.PHONY: flow-afwd_port-final flow-afwd_port-views
+flow-afwd_port-final: $(FLOW_ROOT)/afwd_port/final/final.def $(FLOW_ROOT)/afwd_port/final/final.gds
+flow-afwd_port-views: flow-afwd_port-final
+	@$(MAKE) --no-print-directory FLOW_PORT_ABSTRACT_FROM=final $(FLOW_PORT_VIEWS)/afwd_port_slow.lib

@@ -1,6 +1,9 @@
 include = "signoff/afwd_port.limits.toml"
 design = "designs/afwd_port.json"
 
+# The gated core_clk pin and core_clk_aon come from one root at the top, with a fixed phase.
+related_clocks = [["core_clk", "core_clk_aon"]]
+
 [files]
 synth = "build/afwd_port/synth/synth.v"
 def = "build/afwd_port/final/final.def"
@@ -39,7 +42,7 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Scan is stitched in layout, and the inferred clock gates' test enables are joined to test_mode there.
+# Scan is stitched in layout, and the inferred clock gates' test enables are joined to scan_en there.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,70 @@
+# ASAP7 views at the slow and fast corners
+
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set platform $::env(FLOW_HOME)/platforms/asap7
+set top_layer [dict get {afwd_port M6 afwd_top M7} $level]
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+
+# The stages behind the tree repair setup at SS and hold at FF in one session, so both corners are loaded. The kit
+# has one set of wire values, which both corners share.
+define_corners slow fast
+foreach {name corner} {slow SS fast FF} {
+  foreach flavor {RVT LVT SLVT} {
+    read_liberty -corner $name $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $name $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
+    read_liberty -corner $name $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $name $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $name $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
+  }
+}
+
+# macros and port views of the top
+if {$level eq "afwd_top"} {
+  foreach macro {fakeregfile_128x64 fakeram7_128x64} {
+    read_lef $platform/lef/$macro.lef
+    foreach name {slow fast} { read_liberty -corner $name $platform/lib/NLDM/$macro.lib }
+  }
+  read_lef $::env(FLOW_PORT_VIEWS)/afwd_port.lef
+  read_liberty -corner slow $::env(FLOW_PORT_VIEWS)/afwd_port_slow.lib
+  read_liberty -corner fast $::env(FLOW_PORT_VIEWS)/afwd_port_fast.lib
+}
+
+# same cell limits as the stages before the tree
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# Report the worst slack of each corner and check, and the latency and skew of each clock, as lines "name value".
+proc timing_summary {stage} {
+  global reports
+  set lines {}
+  foreach corner {slow fast} {
+    lappend lines "${corner}_wns_ps [format %.1f [worst_slack -max -corner $corner]]"
+    lappend lines "${corner}_tns_ps [format %.1f [total_negative_slack -max -corner $corner]]"
+    lappend lines "${corner}_hold_wns_ps [format %.1f [worst_slack -min -corner $corner]]"
+    lappend lines "${corner}_hold_tns_ps [format %.1f [total_negative_slack -min -corner $corner]]"
+  }
+  lappend lines "design_area_um2 [sta::format_area [rsz::design_area] 1]"
+  set report [open $reports/$stage.rpt w]
+  foreach line $lines {
+    puts $report $line
+    puts "$stage: $line"
+  }
+  close $report
+
+  foreach corner {slow fast} {
+    report_clock_latency -corner $corner -digits 1 > $reports/${stage}_latency_$corner.rpt
+    report_clock_skew -corner $corner -digits 1 > $reports/${stage}_skew_$corner.rpt
+  }
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $reports/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -digits 1 > $reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+}

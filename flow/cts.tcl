@@ -1,0 +1,76 @@
+# Clock tree
+
+source flow/corners.tcl
+read_db $build/place/$level.odb
+read_sdc constraints/$level.func.sdc
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+
+# join the inferred gates' test enables to scan_en
+# Synthesis ties SE of each inferred gate low, which would stop the shift clock behind every gate whose enable is
+# low. These gates stand for register enables, so they follow scan_en rather than test_mode, which keeps the function
+# while test_mode alone is high. The wrapped gates keep their own test enable.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *clockgate* [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+set joined 0
+foreach inst $gates {
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  if {$net eq $scan_enable} continue
+  $enable disconnect
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]
+          && [llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+  }
+  $enable connect $scan_enable
+  incr joined
+}
+puts "cts: $joined clock gate test enables joined to scan_en"
+
+# buffer scan_en
+# scan_en stays free of case analysis for the rest of the flow, as in placement, so repair buffers its net to the
+# new loads and the shift paths are timed with the functional ones.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+
+# clock tree
+# Clock wires are estimated on M5, where the tree's upper levels run, rather than at the platform's mean value.
+# The skew bound keeps the port's registers close to their mean arrival, which the port budgets count from.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -max_skew 30
+report_cts -out_file $reports/cts_tree.rpt
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+unset_case_analysis [get_ports scan_en]
+
+# repair at both corners
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# supply pins of the new cells
+global_connect
+
+estimate_parasitics -placement
+timing_summary cts
+
+file mkdir $build/cts
+write_db $build/cts/$level.odb
+write_def $build/cts/$level.def

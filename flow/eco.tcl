@@ -1,0 +1,75 @@
+# Timing ECO on the routed layout
+
+source flow/corners.tcl
+read_db $build/route/$level.odb
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+
+# list each instance with its master, to tell whether the round changed anything
+proc layout_cells {block} {
+  lsort [lmap inst [$block getInsts] { list [$inst getName] [[$inst getMaster] getName] }]
+}
+
+# time the routed wires
+file mkdir $build/eco
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/before.spef
+read_spef $build/eco/before.spef
+
+set before [layout_cells $block]
+global_route -start_incremental
+
+# repair hold in scan shift
+# Shift times every register on one clock, so it has hold paths that the functional mode leaves out: the FIFO
+# crossings and the PCS outputs against the mean arrival of the whole tree. This repair only adds delay on them, and
+# the functional constraints then replace the shift ones for the rest of the round.
+set ::clock_tree_built 1
+read_sdc constraints/$level.shift.sdc
+repair_timing -hold -hold_margin 5
+timing_summary eco_shift
+set_mode func
+read_sdc constraints/$level.func.sdc
+unset_case_analysis [get_ports scan_en]
+
+# buffer the inputs that meet logic
+# Sign-off wants each switching input to drive only buffers or inverters, and repair may have joined gates to the
+# input nets. The new buffers are kept from later repair.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [string match *clk* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+  if {![llength [lsearch -all -inline -regexp -not $loads {^(BUF|INV)}]]} continue
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name input_buffer \
+    -net_name input_buffer_net]
+  set_dont_touch $buffer
+  puts "eco: buffer [get_full_name $buffer] after [$bterm getName]"
+}
+
+# repair slew, setup and hold on the routed wires
+# The slew margin covers the wires of the new cells, which are estimated until they are routed.
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+
+detailed_placement
+global_connect
+global_route -end_incremental
+
+# route the changed nets, unless the round changed nothing
+if {[layout_cells $block] ne $before} {
+  puts "eco: cells changed, routing again"
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+} else {
+  puts "eco: no cell changed"
+}
+
+write_db $build/eco/$level.odb
+write_def $build/eco/$level.def
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/$level.spef
+read_spef $build/eco/$level.spef
+timing_summary eco

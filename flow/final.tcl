@@ -1,0 +1,35 @@
+# Final layout
+
+source flow/corners.tcl
+read_db $build/eco/$level.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+source $platform/setRC.tcl
+
+# fill
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# database and DEF
+# Both are written before extraction, which drops the router's patches.
+set final $build/final
+file mkdir $final
+write_db $final/$level.odb
+write_def $final/final.def
+
+# netlist without supply pins, taps and fill, which have no function in the libraries
+set physical_cells {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical_cells [$master getName] }
+  }
+}
+write_verilog -remove_cells $physical_cells $final/$level.v
+
+# parasitics and timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/$level.spef
+read_spef $final/$level.spef
+timing_summary final

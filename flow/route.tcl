@@ -1,0 +1,59 @@
+# Routing
+
+source flow/corners.tcl
+read_db $build/cts/$level.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# routing layers
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# global route
+global_route -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+timing_summary global_route
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+global_connect
+
+# antennas
+# The kit's LEF has no antenna rules, so the check is expected to find nothing. A finding is repaired with bridges,
+# because the kit has no diode cell.
+set antennas [check_antennas -report_file $reports/route_antennas.rpt]
+if {$antennas} { repair_antennas -jumper_only }
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+file mkdir $build/route
+write_db $build/route/$level.odb
+write_def $build/route/$level.def
+
+# router markers
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set drc [open $reports/route_drc.rpt r]
+  foreach line [split [read $drc] "\n"] {
+    if {[string match "violation type*" [string trimleft $line]]} { incr markers }
+  }
+  close $drc
+}
+puts "route: router_markers $markers"
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route/$level.spef
+read_spef $build/route/$level.spef
+timing_summary route
+set report [open $reports/route.rpt a]
+puts $report "router_markers $markers"
+close $report
