@@ -27,7 +27,7 @@ help:
 	@echo "make place         floorplan, grid, scan and placement of both levels"
 	@echo "make early         sign-off's early checks on both levels"
 	@echo "make ci            what CI runs"
-	@echo "make signoff       every level from a clean checkout, and the sign-off"
+	@echo "make signoff       the port from a clean checkout to GDS, and its sign-off (the top stops at placement)"
 
 # file lists, written from the tree
 $(BUILD)/lists/port.f: $(PORT_SOURCES) | $(BUILD)/lists
@@ -92,6 +92,12 @@ early-top: flow-afwd_top
 # CI places only the port; the top's early checks read its synthesized netlist.
 early-top-synth: $(BUILD)/afwd_top/synth/synth.v
 	signoff run signoff/afwd_top.toml --early $(BUILD)/afwd_top/synth/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_top_synth
+
+# the sign-off: the port is built to GDS and judged; the top's layout stops at placement for now
+.PHONY: signoff signoff-port
+signoff: signoff-port
+signoff-port: flow-afwd_port-final
+	signoff run signoff/afwd_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/afwd_port
 
 # what CI runs at every landing: the function checks of both levels beside the port's flow and its checks
 .PHONY: ci ci-port-function ci-top-function ci-flow
