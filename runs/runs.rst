@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty, with ideal clocks until the clock tree exists. Area is standard-cell area. Overflow and
-DRC counts come from routing, which no run has reached yet. The pictures ``*_placed.png`` and ``afwd_top_small.png`` are
+DRC counts come from the router and the sign-off. The pictures ``*_placed.png`` and ``afwd_top_small.png`` are
 written by ``flow/picture.tcl`` (``make place``).
 
 .. csv-table::
@@ -15,3 +15,4 @@ written by ``flow/picture.tcl`` (``make place``).
    3, afwd_port, placement, +40.9, 0, -6.8, not routed, not routed, "7,196", r03_placement
    3, afwd_top, placement, +14.4, 0, -6.8, not routed, not routed, "127,021 (with the port abstracts and SRAMs)", r03_placement
    4, both, function checks and models, , , , , , , r04_function
+   5, afwd_port, GDS and sign-off, +32.5, 0, +8.7, none, 0, "7,543", r05_port_to_gds
