@@ -48,6 +48,20 @@ foreach bterm [$block getBTerms] {
   puts "eco: buffer [get_full_name $buffer] after [$bterm getName]"
 }
 
+# buffer the outputs that logic drives
+# A scan output can come straight from the last flop of its chain, which sign-off counts as logic at a port.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getMaster] getName : ""} }]
+  set drivers [lsearch -all -inline -not $drivers ""]
+  if {[llength $drivers] == 1 && [string match {BUF*} [lindex $drivers 0]] && [llength [$net getITerms]] == 1} continue
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name output_buffer \
+    -net_name output_buffer_net]
+  set_dont_touch $buffer
+  puts "eco: buffer [get_full_name $buffer] before [$bterm getName]"
+}
+
 # repair slew, setup and hold on the routed wires
 # The slew margin covers the wires of the new cells, which are estimated until they are routed.
 repair_design -slew_margin 10
