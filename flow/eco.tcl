@@ -53,8 +53,10 @@ foreach bterm [$block getBTerms] {
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
   set net [$bterm getNet]
-  set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [[$iterm getInst] getMaster] getName : ""} }]
-  set drivers [lsearch -all -inline -not $drivers ""]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [[[$iterm getInst] getMaster] getName] }
+  }
   if {[llength $drivers] == 1 && [string match {BUF*} [lindex $drivers 0]] && [llength [$net getITerms]] == 1} continue
   set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name output_buffer \
     -net_name output_buffer_net]
