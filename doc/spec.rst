@@ -544,6 +544,9 @@ Test
 ----
 
 In ``shift``, ``test_mode`` selects ``scan_clk`` at the root of every clock, holds every clock gate open through its
-test enable, and bypasses the reset synchronizers. Flops are replaced by scan flops after the floorplan, and chains
+test enable, and bypasses the reset synchronizers. The regional gates and the SRAM gates take ``test_mode`` as their
+test enable. The gates that synthesis infers for enabled registers take ``scan_en``, which is also high in shift: with
+``test_mode`` they would stand open whenever the design runs on ``scan_clk`` with ``scan_en`` low, which turns every
+enabled register into a free-running one. Flops are replaced by scan flops after the floorplan, and chains
 are stitched by location after the first global placement: four per port and eight at the top. A chain stays within
 one clock-tree branch or crosses it through a lockup latch, and no chain ends on a synchronizer's first stage.
