@@ -39,3 +39,34 @@ every inferred gate open; in shift both are high, so every gate is open there as
 margin added about 4,100 hold buffers (cell area 7,104 to 7,543 um2). The port's own ``core_clk`` tree is 227 to
 242 ps, over the plan's 150 ps share, which leaves about 310 ps of the 595 ps insertion limit for the top's trunk
 and gate.
+
+After both fixes the port was rebuilt from its RTL to GDS (``make signoff-port``) and judged whole with
+``--record``: **SIGNOFF PASS afwd_port**, 26 groups passed, in 19 minutes at 8 jobs. Its figures are in
+``runs/signoff.csv``.
+
+.. csv-table:: Sign-off figures of the port, from the passing run
+   :header: figure, value
+
+   setup slack, +29.9 ps
+   hold slack, +7.1 ps
+   clock latency at the port's registers, 222 ps
+   clock skew, 146 ps (sign-off's own measure; the tree builder reports 15 ps on core_clk)
+   clock slew at typical, 27.9 ps
+   static IR drop, 0.70% (4.9 mV) against the port's 1%
+   power in the workload, 11.5 mW
+   utilization, 64.8%
+   router violations, 0
+   synthesized cells, "31,198"
+
+Excerpt of the sign-off report::
+
+   PASS  electrical   19 of 19 items passed, 187 s
+   PASS  crossings    6 of 6 items passed, 214 s
+   PASS  lvs          7 of 7 items passed, 251 s
+   PASS  equiv        5 of 5 items passed, 353 s
+   PASS  gatesim      24 of 24 items passed, 1056 s
+   PASS  drc          3 of 3 items passed, 1064 s
+   PASS  mutants      2 of 2 items passed, 1153 s
+   SIGNOFF PASS afwd_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The ECO stage buffered 177 outputs whose driver was not a buffer; setup slack went from 32.5 to 29.9 ps.
