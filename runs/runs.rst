@@ -15,5 +15,5 @@ written by ``flow/picture.tcl`` (``make place``).
    3, afwd_port, placement, +40.9, 0, -6.8, not routed, not routed, "7,196", r03_placement
    3, afwd_top, placement, +14.4, 0, -6.8, not routed, not routed, "127,021 (with the port abstracts and SRAMs)", r03_placement
    4, both, function checks and models, , , , , , , r04_function
-   5, afwd_port, GDS and sign-off (two crossings and one port buffer failed), +32.5, 0, +8.7, none, 0, "7,543", r05_port_to_gds
+   5, afwd_port, "GDS and sign-off (the reset crossing, then one unbuffered output, failed)", +32.5, 0, +8.7, none, 0, "7,543", r05_port_to_gds
    6, afwd_port, GDS and sign-off: SIGNOFF PASS, +29.9, 0, +7.1, none, 0, "7,577", r05_port_to_gds
