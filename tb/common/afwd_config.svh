@@ -23,7 +23,7 @@ class afwd_config;
     end
   endfunction
 
-  // Route of a packet arriving on a port (contract rules for the rx check)
+  // Route of a packet arriving on a port (the specification's rules for the receive check)
   function int rx_route(input logic [127:0] header, input int arrival_class, input int port, output int target);
     int dest;
     target = -1;

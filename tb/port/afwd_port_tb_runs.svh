@@ -22,7 +22,7 @@
   // A packet older than this at a restart was already late, not in flight.
   localparam real IN_FLIGHT_NS = 3000.0;
 
-  // wait helpers
+  // waits
   task automatic cycles(input int count);
     repeat (count) @(posedge core_clk_aon);
   endtask
