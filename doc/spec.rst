@@ -91,7 +91,8 @@ source, length, class and a header CRC. Each PCS word carries a 3-bit kind.
      - A0, A1
      - padded body of class 0 or 1, part of a packet that a link restart cut short
 
-The kind is protected by the PCS's own coding and is taken as error-free. Bit errors in a header or a control flit are
+IDLE words may stand between the words of a packet, because a sender may pause within one. The kind is protected by
+the PCS's own coding and is taken as error-free. Bit errors in a header or a control flit are
 caught by a CRC.
 
 Class 0 carries every packet's first hop. The sprayer picks the first-hop port, and when the peer on that port is not

@@ -11,7 +11,7 @@ protocol models (``make model``) on the RTL of commit ``7102def``.
    link data per mille (workload), 969, 969 (lowest of 16 directions)
    wake-up, 5 core cycles (counted from the pointer's write edge), 6 (estimate from latencies)
    ingress, , 1000 beats per 1000 cycles
-   mutants caught, "29 of 30, 17 of 20 in control logic (bars 26 and 14): pass", "22 of 30, 11 of 20: fail"
+   mutants caught, "29 of 30, 17 of 20 in control logic (bars 26 and 14): pass", "22 of 30 and 11 of 20 at first; 26 and 18 after better tests: pass"
 
 Both benches also pass in the four-state simulator (``make bench``, seeds 1 to 3 at the port, 1 at the top).
 
@@ -36,6 +36,8 @@ What the runs decided:
 - The port bench's ``link_start`` run, derived from the link model's counterexamples, found that padding took only
   idle read slots, so later words of a cut packet joined the padding and the START waited up to 300 ns. Fixed in
   commit ``f720d3e``; the first START now leaves 7 to 9 ns after a restart.
-- The top's 17 surviving mutants cluster in the port credit unit's START timing, the DIRECT table's write enables, the
-  crossbar's round robin, the clock regions' hold timers and a PCS clock mux select in test mode. Better tests for
-  them are being added; until they catch enough, the top's mutant check stands in signoff/pending.
+- The top's 17 surviving mutants clustered in the port credit unit's START timing, the DIRECT table's write enables,
+  the crossbar's round robin, the clock regions' hold timers and a PCS clock mux select in test mode. New checks (a
+  DIRECT sweep through every port, crossbar rotation, class limits, START timing at the pins, a run on scan_clk, a
+  relay cut behind crossbar contention, padding into a stopped transit) brought the count to 26 of 30 and 18 of 20.
+  Survivors 12, 19, 20, 27, 102 and 107 remain; the bench's README explains those that no pin can show.

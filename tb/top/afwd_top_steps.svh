@@ -627,3 +627,131 @@
       note($sformatf("wake: port %0d packet %0d cycles after the last one took %0.1f cycles more than awake",
                      port, HOLD_GAP_CYCLES, extra));
   endtask
+
+  // Cut a relay with a pcs_rx reset while three other inputs hold its crossbar output, so that its padded
+  // tail waits in the crossbar's input register and must still leave as A1 words
+  task automatic cut_contended_relay(input int port, input int output_port);
+    afwd_packet packet;
+    int rivals[$];
+    int earlier;
+    note($sformatf("reset_pcs: pcs_rx reset of port %0d inside a relay that waits for crossbar output %0d", port,
+                   output_port));
+    for (int p = 0; p < PORTS; p++)
+      peers[p].generate_traffic = 0;
+    for (int p = port + 1; rivals.size() < 3; p++)
+      if (p % PORTS != output_port && p % PORTS != port)
+        rivals.push_back(p % PORTS);
+    foreach (rivals[i])
+      while (peers[rivals[i]].queued() != 0)
+        core_cycles(4);
+    while (peers[port].queued() != 0)
+      core_cycles(4);
+    core_cycles(60);
+
+    // Load the output with the rivals' relays first
+    foreach (rivals[i])
+      for (int k = 0; k < 2; k++)
+        peers[rivals[i]].push(peers[rivals[i]].make_relay(output_port + 1, 8));
+    core_cycles(20);
+    packet = peers[port].make_relay(output_port + 1, 8);
+    peers[port].push(packet);
+    while (peers[port].pin_tag[0] != packet.tag || peers[port].pin_index[0] < 10)
+      @(negedge pcs_rx_clk[port]);
+
+    earlier = peers[port].restarts;
+    pcs_rx_rst_n[port] = 1'b0;
+    board().allow_loss(port);
+    board().require_padded(packet.tag);
+    repeat (40) @(negedge pcs_rx_clk[port]);
+    pcs_rx_rst_n[port] = 1'b1;
+    wait_restart(port, earlier);
+    board().allow_loss(port);
+    board().require_padded(packet.tag);
+    core_cycles(600);
+    if (board().is_pending(packet.tag))
+      fail($sformatf("reset_pcs: cut %s not delivered", packet.describe()));
+    else
+      note($sformatf("reset_pcs: cut relay from port %0d delivered on port %0d", port, output_port));
+  endtask
+
+  // Back-to-back packets into a port whose regions are stopped, so that its receive skid fills while the transit
+  // clock starts
+  task automatic stopped_burst(input int port);
+    bit stopped;
+    int waited;
+    afwd_packet burst[$];
+    wait_region_off(REGION_TRANSIT + port, stopped);
+    if (stopped)
+      wait_region_off(REGION_PORT + port, stopped);
+    if (!stopped) begin
+      fail($sformatf("wake: port %0d regions never stopped before the burst", port));
+      return;
+    end
+    note($sformatf("wake: burst of back-to-back packets into stopped port %0d", port));
+    for (int i = 0; i < 8; i++) begin
+      if (i % 3 == 1)
+        burst.push_back(peers[port].make_relay((port + 1 + i / 3) % PORTS + 1, 2));
+      else
+        burst.push_back(peers[port].make_local(0, 2 + i % 2));
+      peers[port].push(burst[$]);
+    end
+    waited = 0;
+    foreach (burst[i])
+      while (board().is_pending(burst[i].tag) && waited < 2000) begin
+        core_cycles(4);
+        waited += 4;
+      end
+    if (waited >= 2000)
+      fail($sformatf("wake: burst into port %0d not delivered", port));
+  endtask
+
+  // A line that goes quiet with a relay and a class 1 local open, followed by a pcs_rx reset once the port's
+  // regions have stopped. The padding then meets a stopped transit, so the receive skid fills while the relay's
+  // last padded word waits and the first one of the local is behind it.
+  task automatic quiet_cut(input int port, input int first, input int last);
+    afwd_packet packets[2];
+    int earlier;
+    int waited;
+    bit stopped;
+    for (int words = first; words <= last; words++) begin
+      wait_region_off(REGION_TRANSIT + port, stopped);
+      if (!stopped) begin
+        fail($sformatf("wake: transit %0d region never stopped before the cut", port));
+        return;
+      end
+      note($sformatf("wake: port %0d line quiet after %0d words of a relay and 3 of a local, then a pcs_rx reset",
+                     port, words));
+      packets[0] = peers[port].make_relay((port + 1) % PORTS + 1, 2);
+      packets[1] = peers[port].make_local(1, 2);
+      peers[port].push(packets[0]);
+      while (peers[port].pin_tag[0] != packets[0].tag || peers[port].pin_index[0] < words)
+        @(negedge pcs_rx_clk[port]);
+      peers[port].push(packets[1]);
+      while (peers[port].pin_tag[1] != packets[1].tag || peers[port].pin_index[1] < 3)
+        @(negedge pcs_rx_clk[port]);
+      @(negedge pcs_rx_clk[port]);
+      line_quiet[port] = 1'b1;
+      board().allow_loss(port);
+      foreach (packets[c])
+        board().require_padded(packets[c].tag);
+      core_cycles(60);
+
+      earlier = peers[port].restarts;
+      pcs_rx_rst_n[port] = 1'b0;
+      repeat (8) @(negedge pcs_rx_clk[port]);
+      line_quiet[port] = 1'b0;
+      pcs_rx_rst_n[port] = 1'b1;
+      wait_restart(port, earlier);
+      board().allow_loss(port);
+      foreach (packets[c])
+        board().require_padded(packets[c].tag);
+      waited = 0;
+      foreach (packets[c])
+        while (board().is_pending(packets[c].tag) && waited < 1000) begin
+          core_cycles(4);
+          waited += 4;
+        end
+      if (waited >= 1000)
+        fail($sformatf("wake: cut packets on port %0d not delivered", port));
+    end
+  endtask

@@ -215,15 +215,26 @@ module afwd_top_tb;
   );
 
   // Far nodes, one per link
+  logic [127:0] peer_tx_data [8];
+  logic [2:0]   peer_tx_kind [8];
+
   for (genvar p = 0; p < 8; p++) begin : g_peer
     afwd_peer #(.LINK(p)) u_peer (
       .tx_clk(peer_tx_clk[p]),
       .rx_clk(peer_rx_clk[p]),
-      .tx_data(pcs_rx_data[p]),
-      .tx_kind(pcs_rx_kind[p]),
+      .tx_data(peer_tx_data[p]),
+      .tx_kind(peer_tx_kind[p]),
       .rx_data(pcs_tx_data[p]),
       .rx_kind(pcs_tx_kind[p])
     );
+  end
+
+  // A quiet line delivers IDLE words in place of whatever the far node sends
+  logic [7:0] line_quiet = '0;
+
+  for (genvar p = 0; p < 8; p++) begin : g_line
+    assign pcs_rx_data[p] = line_quiet[p] ? '0 : peer_tx_data[p];
+    assign pcs_rx_kind[p] = line_quiet[p] ? KIND_IDLE : peer_tx_kind[p];
   end
 
   // Transmit words at the pins of the node under test

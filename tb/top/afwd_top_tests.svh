@@ -486,6 +486,9 @@
     u_source.push(host_packet(6, 3));
     core_cycles(600);
 
+    stopped_burst(2);
+    quiet_cut(2, 3, 6);
+
     note($sformatf("wake: a local packet %0d cycles after the previous one must find its regions running",
                    HOLD_GAP_CYCLES));
     for (int p = 0; p < PORTS; p++)
@@ -691,6 +694,8 @@
     pcs_rx_rst_n[0] = 1'b1;
     wait_restart(0, earlier);
     board().allow_loss(0);
+    drain(8000);
+    cut_contended_relay(2, 6);
     drain(8000);
 
     note("reset_pcs: each peer restarts its link, the node must answer at once");
