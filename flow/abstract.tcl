@@ -20,7 +20,11 @@ if {$::env(FLOW_ABSTRACT_FROM) ne "place"} {
 }
 read_sdc $views/$level.views.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$::env(FLOW_ABSTRACT_FROM) eq "final"} {
+  read_spef $build/final/$level.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # abstract and this corner's timing model
 set role [dict get {SS slow TT typical FF fast} $corner]

@@ -68,3 +68,27 @@ proc timing_summary {stage} {
     -format full_clock_expanded -digits 1 > $reports/${stage}_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 }
+
+# Write the slow clock arrival at the top's macro clock pins, its regional gates and its own registers, one line each.
+proc clock_pins_summary {stage} {
+  global reports
+  set report [open $reports/${stage}_clock_pins.rpt w]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    if {[string match {afwd_port*} $master] || [string match {fake*} $master]} {
+      puts $report "[get_full_name $pin] [format %.1f $arrival]"
+    } else {
+      lappend arrivals $arrival
+    }
+  }
+  foreach pin [get_pins -hierarchical */u_gate/u_icg/CLK] {
+    puts $report "[get_full_name $pin] [format %.1f [get_property $pin arrival_max_rise]]"
+  }
+  set arrivals [lsort -real $arrivals]
+  puts $report "registers [llength $arrivals] min [format %.1f [lindex $arrivals 0]] max [format %.1f [lindex $arrivals end]]"
+  close $report
+}

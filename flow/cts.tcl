@@ -48,9 +48,11 @@ repair_design
 # clock tree
 # Clock wires are estimated on M5, where the tree's upper levels run, rather than at the platform's mean value.
 # The skew bound keeps the port's registers close to their mean arrival, which the port budgets count from.
+# The top's tree is built from SLVT buffers, since its trunk and the ports' own trees add up to the insertion limit.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -max_skew 30
+set flavor [dict get {afwd_port L afwd_top SL} $level]
+clock_tree_synthesis -buf_list [lmap size {4 8 12} { string cat BUFx$size _ASAP7_75t_$flavor }] \
+  -root_buf BUFx12_ASAP7_75t_$flavor -max_skew 30
 report_cts -out_file $reports/cts_tree.rpt
 
 # port budgets from the built tree
@@ -70,6 +72,7 @@ global_connect
 
 estimate_parasitics -placement
 timing_summary cts
+if {$level eq "afwd_top"} { clock_pins_summary cts }
 
 file mkdir $build/cts
 write_db $build/cts/$level.odb

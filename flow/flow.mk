@@ -6,9 +6,12 @@ FLOW_STAGES := floorplan scan_swap pdn pins place
 
 comma := ,
 
-# The top reads the port's views, from the placed port until the routed port takes over.
+# The top reads the routed port's views.
 FLOW_PORT_VIEWS := $(FLOW_ROOT)/afwd_port/abstract
-FLOW_PORT_ABSTRACT_FROM ?= place
+FLOW_PORT_ABSTRACT_FROM ?= final
+
+# Each level runs at a fixed thread count, since the router and the placer repeat exactly only at the same count.
+$(FLOW_ROOT)/afwd_top/%: PNR_THREADS = 8
 
 # stage order
 flow_previous_scan_swap := floorplan
@@ -23,9 +26,11 @@ flow_inputs_floorplan = flow/floorplan.tcl flow/floorplan_$(subst afwd_,,$(1)).t
 flow_inputs_scan_swap = flow/scan_swap.tcl
 flow_inputs_pdn = flow/pdn.tcl $(if $(filter afwd_top,$(1)),flow/pdn_top.tcl)
 flow_inputs_pins = flow/pins.tcl constraints/$(1).func.sdc $(if $(filter afwd_top,$(1)),flow/pins_top.tcl)
-flow_inputs_place = flow/place.tcl flow/scan_stitch.tcl constraints/$(1).func.sdc
+flow_inputs_place = flow/place.tcl flow/scan_stitch.tcl constraints/$(1).func.sdc \
+  $(if $(filter afwd_top,$(1)),flow/clock_gates_top.tcl)
 flow_inputs_abstract = flow/abstract.tcl constraints/$(1).func.sdc
-flow_views_afwd_top := $(FLOW_PORT_VIEWS)/afwd_port.lef $(FLOW_PORT_VIEWS)/afwd_port_slow.lib
+flow_views_afwd_top := $(FLOW_PORT_VIEWS)/afwd_port.lef $(FLOW_PORT_VIEWS)/afwd_port_slow.lib \
+  $(FLOW_PORT_VIEWS)/afwd_port_typical.lib $(FLOW_PORT_VIEWS)/afwd_port_fast.lib
 
 # corners of the stages that run once for each, the slow one first
 flow_corners_abstract := SS TT FF
@@ -68,8 +73,9 @@ $(foreach level,$(FLOW_LEVELS), \
   $(foreach stage,$(filter-out floorplan,$(FLOW_STAGES)), \
     $(eval $(call flow_stage,$(level),$(stage),$(call flow_output,$(level),$(flow_previous_$(stage)))))))
 
-# port views for the top
+# port views for the top, and the top's own views for the chip
 $(eval $(call flow_stage,afwd_port,abstract,$(call flow_output,afwd_port,$(FLOW_PORT_ABSTRACT_FROM))))
+$(eval $(call flow_stage,afwd_top,abstract,$(call flow_output,afwd_top,final)))
 $(FLOW_PORT_VIEWS)/afwd_port.lef $(FLOW_PORT_VIEWS)/afwd_port_typical.lib $(FLOW_PORT_VIEWS)/afwd_port_fast.lib: \
   $(FLOW_PORT_VIEWS)/afwd_port_slow.lib
 
@@ -125,7 +131,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture,$(level))))
 .PHONY: flow-pictures
 flow-pictures: runs/afwd_port_placed.png runs/afwd_top_placed.png
 
-# Layout stages behind placement, the port only until the top follows
+# Layout stages behind placement
 FLOW_LAYOUT_STAGES := cts route eco final
 PYTHON_EXE ?= python3
 
@@ -136,31 +142,42 @@ flow_previous_final := eco
 
 flow_inputs_cts = flow/cts.tcl flow/corners.tcl constraints/$(1).func.sdc
 flow_inputs_route = flow/route.tcl flow/corners.tcl constraints/$(1).func.sdc
-flow_inputs_eco = flow/eco.tcl flow/corners.tcl constraints/$(1).func.sdc
+flow_inputs_eco = flow/eco.tcl flow/corners.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
 flow_inputs_final = flow/final.tcl flow/corners.tcl constraints/$(1).func.sdc
 
-$(foreach stage,$(FLOW_LAYOUT_STAGES), \
-  $(eval $(call flow_stage,afwd_port,$(stage),$(call flow_output,afwd_port,$(flow_previous_$(stage))))))
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_LAYOUT_STAGES), \
+  $(eval $(call flow_stage,$(level),$(stage),$(call flow_output,$(level),$(flow_previous_$(stage)))))))
 
 # The final stage also writes final.def, the netlist and the parasitics beside its database.
-$(FLOW_ROOT)/afwd_port/final/final.def: $(call flow_output,afwd_port,final)
+$(foreach level,$(FLOW_LEVELS),$(eval $(FLOW_ROOT)/$(level)/final/final.def: $(call flow_output,$(level),final)))
+
+# The top's GDS takes the port's layout, and the SRAMs stay empty cells with their LEF pins.
+flow_gds_inputs_afwd_top := $(FLOW_ROOT)/afwd_port/final/final.gds $(FLOW_PORT_VIEWS)/afwd_port.lef
+flow_gds_options_afwd_top := --lef $(KIT_LEF_DIR)/fakeram7_128x64.lef --lef $(KIT_LEF_DIR)/fakeregfile_128x64.lef \
+  --lef $(FLOW_PORT_VIEWS)/afwd_port.lef --gds $(FLOW_ROOT)/afwd_port/final/final.gds --empty 'fake*'
 
 # GDS of the final layout, which reruns only when the content of its inputs changes
-$(FLOW_ROOT)/afwd_port/gds/inputs.sha256: flow-force $(FLOW_ROOT)/afwd_port/final/final.def flow/gds.py
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out flow-force,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# $(call flow_gds,LEVEL)
+define flow_gds
+$(FLOW_ROOT)/$(1)/gds/inputs.sha256: flow-force $(FLOW_ROOT)/$(1)/final/final.def flow/gds.py $(flow_gds_inputs_$(1))
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out flow-force,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(FLOW_ROOT)/afwd_port/final/final.gds: $(FLOW_ROOT)/afwd_port/gds/inputs.sha256
-	@echo "flow: afwd_port gds"
-	@start=$$(date +%s); \
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py $(FLOW_ROOT)/afwd_port/final/final.def $@ afwd_port \
-	  > $(FLOW_ROOT)/afwd_port/gds/gds.log 2>&1 \
-	  || { tail -20 $(FLOW_ROOT)/afwd_port/gds/gds.log; echo "flow: afwd_port gds failed"; exit 1; }; \
-	echo "flow: afwd_port gds done in $$(( $$(date +%s) - start )) s"
+$(FLOW_ROOT)/$(1)/final/final.gds: $(FLOW_ROOT)/$(1)/gds/inputs.sha256
+	@echo "flow: $(1) gds"
+	@start=$$$$(date +%s); \
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py $(FLOW_ROOT)/$(1)/final/final.def $$@ $(1) $(flow_gds_options_$(1)) \
+	  > $(FLOW_ROOT)/$(1)/gds/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_ROOT)/$(1)/gds/gds.log; echo "flow: $(1) gds failed"; exit 1; }; \
+	echo "flow: $(1) gds done in $$$$(( $$$$(date +%s) - start )) s"
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds,$(level))))
 
 # views of the routed port for the top, each corner in a session of its own
-.PHONY: flow-afwd_port-final flow-afwd_port-views
+.PHONY: flow-afwd_port-final flow-afwd_port-views flow-afwd_top-final flow-afwd_top-views
 flow-afwd_port-final: $(FLOW_ROOT)/afwd_port/final/final.def $(FLOW_ROOT)/afwd_port/final/final.gds
+flow-afwd_top-final: $(FLOW_ROOT)/afwd_top/final/final.def $(FLOW_ROOT)/afwd_top/final/final.gds
+flow-afwd_top-views: flow-afwd_top-final $(FLOW_ROOT)/afwd_top/abstract/afwd_top_slow.lib
 flow-afwd_port-views: flow-afwd_port-final
 	@$(MAKE) --no-print-directory FLOW_PORT_ABSTRACT_FROM=final $(FLOW_PORT_VIEWS)/afwd_port_slow.lib

@@ -35,7 +35,7 @@ if {$level eq "afwd_top"} {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
   read_lef $::env(FLOW_PORT_VIEWS)/afwd_port.lef
-  read_liberty $::env(FLOW_PORT_VIEWS)/afwd_port_slow.lib
+  read_liberty $::env(FLOW_PORT_VIEWS)/afwd_port_[dict get {SS slow TT typical FF fast} $corner].lib
 }
 
 # Keep repair away from the weak cells, which crowd the pins, and from the flop that has no scan twin.

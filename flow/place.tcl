@@ -15,6 +15,9 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # global placement
 global_placement -timing_driven -density 0.68
 
+# regional clock gates
+if {$level eq "afwd_top"} { source flow/clock_gates_top.tcl }
+
 # scan chains
 source flow/scan_stitch.tcl
 
