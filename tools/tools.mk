@@ -14,6 +14,10 @@ EQUIV         := $(TOOLS_DIR)/equiv.sh
 OPENROAD      := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(PNR_THREADS)
 KLAYOUT       := klayout
 
+# The top's detailed route keeps starting anew on a time budget while that gains, where a route of the router's own
+# rounds stops with markers left at the ports' core bus edges.
+FLOW_ROUTE_OPTIONS_afwd_top := -droute_time_limit 1800
+
 # kit views
 FLOW_HOME     ?= /opt/orfs/flow
 KIT_DIR       := $(FLOW_HOME)/platforms/asap7
