@@ -17,11 +17,12 @@ proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-6) * $grid}
 }
 
-# Ports stand 4 um from the outer edge, 4 um apart in their stacks and 8 um from the spine. Each transit column holds
+# Ports stand 4 um from the outer edge, 4 um apart in their stacks and 12 um from the spine, the widest channel that
+# the floorplan allows, because every wire of a port's core bus turns into the spine there. Each transit column holds
 # two facing pairs of register files with a 10 um controller strip between the macros of each pair.
 set edge 4.0
 set stack_gap 4.0
-set spine_gap 8.0
+set spine_gap 12.0
 set south 12.0
 set north 12.0
 set strip 10.0
@@ -29,11 +30,12 @@ set column [expr {4 * $regfile_width + 2 * $strip}]
 set height [expr {$south + 4 * $port_height + 3 * $stack_gap + $north}]
 set height [expr {ceil($height / $row_height) * $row_height}]
 
-# The centre of the spine is sized for 55% use of the free area, and holds the crossbar, clock control and APB.
+# The centre of the spine is sized for 55% use of the free area, and holds the crossbar, clock control and APB. It is
+# at least 50 um wide, since the crossbar's buses from all eight ports meet there.
 set target 0.55
 set sides [expr {2 * ($edge + $port_width + $spine_gap + $column)}]
 set needed [expr {[standard_cell_area $block] / $target + [macro_area $block]}]
-set centre [expr {max(38.0, ($needed - $sides * $height) / $height)}]
+set centre [expr {max(50.0, ($needed - $sides * $height) / $height)}]
 set width [expr {ceil(($sides + $centre) / $site_width) * $site_width}]
 set centre [expr {$width - $sides}]
 puts "floorplan: outline [format %.3f $width] x [format %.3f $height] um, spine centre [format %.1f $centre] um"

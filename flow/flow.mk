@@ -48,6 +48,7 @@ define flow_run
 	  log=$(FLOW_ROOT)/$(1)/$(2)/$(2)$(if $(flow_corners_$(2)),_$$corner).log; \
 	  FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_ROOT)/$(1) FLOW_NETLIST=$(FLOW_ROOT)/$(1)/synth/synth.v FLOW_CORNER=$$corner \
 	    FLOW_PORT_VIEWS=$(FLOW_PORT_VIEWS) FLOW_ABSTRACT_FROM=$(FLOW_PORT_ABSTRACT_FROM) \
+	    FLOW_ROUTE_OPTIONS="$(FLOW_ROUTE_OPTIONS_$(1))" \
 	    $(PNR) flow/$(2).tcl > $$log 2>&1 \
 	    || { tail -20 $$log; echo "flow: $(1) $(2) failed"; exit 1; }; \
 	done; \
@@ -141,7 +142,7 @@ flow_previous_eco := route
 flow_previous_final := eco
 
 flow_inputs_cts = flow/cts.tcl flow/corners.tcl constraints/$(1).func.sdc
-flow_inputs_route = flow/route.tcl flow/corners.tcl constraints/$(1).func.sdc
+flow_inputs_route = flow/route.tcl flow/corners.tcl constraints/$(1).func.sdc $(if $(filter afwd_top,$(1)),tools/tools.mk)
 flow_inputs_eco = flow/eco.tcl flow/corners.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
 flow_inputs_final = flow/final.tcl flow/corners.tcl constraints/$(1).func.sdc
 

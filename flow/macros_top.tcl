@@ -2,6 +2,17 @@
 
 # Ports 0 to 3 stack on the west from south to north, 4 to 7 on the east, mirrored so that the PCS edge faces out.
 # Their origins sit on a 0.192 um step, which keeps their M4 and M6 pins on the top's tracks.
+# Place a register file's pin edge just beside an M5 track. Its pins are M4 stubs between the macro's own M4 supply
+# stripes, and where the nearest M5 track outside the edge stood 20 to 45 nm off it, the router's first vias broke the
+# spacing to those stripes at every pin. Sites are 54 nm and M5 tracks 48 nm apart, so the position repeats every 8
+# sites: offset 7 puts a track 10 nm outside the pin edge of a mirrored macro, offset 3 one 6 nm outside that of an
+# unmirrored one.
+proc regfile_x {value offset} {
+  set site [expr {int(ceil($value / 0.054 - 1e-6))}]
+  while {$site % 8 != $offset} { incr site }
+  expr {$site * 0.054}
+}
+
 foreach port {0 1 2 3 4 5 6 7} {
   set row [expr {$port % 4}]
   set y [snap [expr {$south + $row * ($port_height + $stack_gap)}] 0.192]
@@ -16,6 +27,12 @@ foreach port {0 1 2 3 4 5 6 7} {
   }
   place_macro -macro_name u_port$port -location [list $x $y] -orientation $orientation
 
+  # Keep logic off the first 3 um beside the core bus edge, where the wires of 856 pins turn into the spine.
+  set edge_x [expr {$port < 4 ? $x + $port_width : $x - 3.0}]
+  set blockage [odb::dbBlockage_create $block [expr {round($edge_x * $micron)}] [expr {round($y * $micron)}] \
+    [expr {round(($edge_x + 3.0) * $micron)}] [expr {round(($y + $port_height) * $micron)}]]
+  $blockage setSoft
+
   # Each bank's two register files face each other across its strip, the left one mirrored, because every pin of
   # the macro is on its west edge. The banks are found by name under the port's transit controller.
   set banks {}
@@ -29,8 +46,8 @@ foreach port {0 1 2 3 4 5 6 7} {
   set macro_y [snap [expr {$y + ($port_height - $regfile_height) / 2.0}] 0.048]
   set cursor $column_x
   foreach {left right} $banks {
-    set left_x [snap_up $cursor $site_width]
-    set right_x [snap_up [expr {$left_x + $regfile_width + $strip}] $site_width]
+    set left_x [regfile_x $cursor 7]
+    set right_x [regfile_x [expr {$left_x + $regfile_width + $strip}] 3]
     place_macro -macro_name $left -location [list $left_x $macro_y] -orientation MY
     place_macro -macro_name $right -location [list $right_x $macro_y] -orientation R0
     set cursor [expr {$right_x + $regfile_width}]

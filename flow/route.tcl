@@ -25,6 +25,14 @@ detailed_placement
 global_route -end_incremental
 global_connect
 
+# stop before detailed routing on a crowded die
+# The detailed router takes hours to fail where global routing leaves too many crowded places, so such a layout
+# stops here with the places listed.
+if {![check_routability -report_file $reports/route_crowded.rpt]} {
+  write_db $build/route/${level}_crowded.odb
+  error "route: the global routes leave crowded places, listed in $reports/route_crowded.rpt"
+}
+
 # antennas
 # The kit's LEF has no antenna rules, so the check is expected to find nothing. A finding is repaired with bridges,
 # because the kit has no diode cell.
@@ -32,11 +40,9 @@ set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 if {$antennas} { repair_antennas -jumper_only }
 
 # detailed route
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-
-file mkdir $build/route
-write_db $build/route/$level.odb
-write_def $build/route/$level.def
+# The router's own options for a level, if any, come from the make variable FLOW_ROUTE_OPTIONS_LEVEL.
+set route_options [expr {[info exists ::env(FLOW_ROUTE_OPTIONS)] ? $::env(FLOW_ROUTE_OPTIONS) : ""}]
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_options
 
 # router markers
 set markers 0
@@ -48,6 +54,15 @@ if {[file exists $reports/route_drc.rpt]} {
   close $drc
 }
 puts "route: router_markers $markers"
+
+# stop on markers, with the layout kept for a look
+file mkdir $build/route
+if {$markers} {
+  write_db $build/route/${level}_markers.odb
+  error "route: $markers router markers are left, listed in $reports/route_drc.rpt"
+}
+write_db $build/route/$level.odb
+write_def $build/route/$level.def
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
