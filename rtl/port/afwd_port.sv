@@ -158,6 +158,7 @@ module afwd_port
   afwd_port_rx_fifo u_rx_fifo (
     .pcs_rx_clk   (pcs_rx_clk),
     .write_rst_n  (rx_write_reset_n),
+    .scan_en      (scan_en),
     .pcs_rx_data  (pcs_rx_data),
     .pcs_rx_kind  (pcs_rx_kind),
     .core_clk     (core_clk),

@@ -6,6 +6,7 @@ module afwd_port_rx_fifo
   // PCS side
   input  logic         pcs_rx_clk,
   input  logic         write_rst_n,
+  input  logic         scan_en,
   input  logic [127:0] pcs_rx_data,
   input  logic [2:0]   pcs_rx_kind,
 
@@ -47,11 +48,31 @@ module afwd_port_rx_fifo
   assign write_enable = write_rst_n && (input_kind_q != KIND_IDLE);
   assign write_pointer_next = write_pointer_q + 1'b1;
 
-  always_ff @(posedge pcs_rx_clk) begin
-    if (write_enable) begin
-      memory_kind_q[write_pointer_q[ADDR_BITS-1:0]] <= input_kind_q;
-      memory_data_q[write_pointer_q[ADDR_BITS-1:0]] <= input_data_q;
+  // Gate each entry's clock with its own write. An idle link sends a word every PCS cycle, and the storage would
+  // otherwise take every edge of a clock that never stops. The gates stand for write enables, so they open for scan
+  // shift only and keep their function while test mode alone is on.
+  for (genvar entry = 0; entry < PCS_FIFO_DEPTH; entry++) begin : g_entry
+    logic         entry_write;
+    logic         entry_clk;
+    logic [2:0]   kind_q;
+    logic [127:0] data_q;
+
+    assign entry_write = write_enable && (write_pointer_q[ADDR_BITS-1:0] == ADDR_BITS'(entry));
+
+    afwd_clock_gate u_gate (
+      .clk         (pcs_rx_clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      kind_q <= input_kind_q;
+      data_q <= input_data_q;
     end
+
+    assign memory_kind_q[entry] = kind_q;
+    assign memory_data_q[entry] = data_q;
   end
 
   always_ff @(posedge pcs_rx_clk) begin

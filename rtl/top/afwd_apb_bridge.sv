@@ -92,6 +92,13 @@ module afwd_apb_bridge (
   always_ff @(posedge pclk) begin
     if (done) begin
       prdata <= core_rdata;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      pslverr <= 1'b0;
+    end else if (done) begin
       pslverr <= core_error;
     end
   end

@@ -119,12 +119,22 @@ module afwd_ejection (
     end
   end
 
+  // The sideband resets with the valid, so that no stream control pin is unknown after reset.
   always_ff @(posedge clk) begin
-    if (load) begin
-      stream_data_n <= ~beat_next;
+    if (!rst_n) begin
+      stream_id_n <= '1;
+      stream_last_n <= 1'b1;
+      stream_user_n <= 1'b1;
+    end else if (load) begin
       stream_id_n <= ~choice_index;
       stream_last_n <= ~last_next;
       stream_user_n <= ~user_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      stream_data_n <= ~beat_next;
     end
   end
 
