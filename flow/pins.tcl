@@ -29,9 +29,11 @@ if {$level eq "afwd_port"} {
   }
   puts "pins: [llength $outer] on the outer edge, [llength $inner] on the inner edge"
 
+  # Pins stand three tracks apart, so that the top's router can step each wire off its pin between the neighbours'
+  # vias. At two tracks apart the top's routes left markers all along the core bus edges of the middle ports.
   set_io_pin_constraint -pin_names $outer -region left:*
   set_io_pin_constraint -pin_names $inner -region right:*
-  place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
+  place_pins -hor_layers {M4 M6} -ver_layers {M5} -corner_avoidance 1 -min_distance 3 -min_distance_in_tracks
 } else {
   source flow/pins_top.tcl
 }
