@@ -68,8 +68,11 @@ model:
 	@$(MAKE) -C model
 
 include tb/bench.mk
+include tb/own_sim.mk
 include flow/flow.mk
 include flow/checks.mk
+include scripts/checks.mk
+include scripts/power.mk
 
 # placement of both levels, its checks and pictures, and the README's small picture
 .PHONY: place
