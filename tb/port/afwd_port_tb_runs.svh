@@ -883,6 +883,31 @@
     end
   endtask
 
+  // hold the link up with nothing to send
+  // Every region is gated as at the top with GATE_EN set, so the port's clock runs only for the control flits.
+  localparam int IDLE_SETTLE_CYCLES = 500;
+  localparam int IDLE_WINDOW_CYCLES = 4096;
+
+  task automatic run_idle();
+    int running_cycles;
+    gate_port = 1;
+    gate_transit = 1;
+    gate_sprayer = 1;
+    note("idle: link up, no packets, every region gated");
+    cycles(IDLE_SETTLE_CYCLES);
+
+    running_cycles = 0;
+    $display("FIGURE idle_start_ns %0d", int'($realtime));
+    repeat (IDLE_WINDOW_CYCLES) begin
+      cycles(1);
+      if (port_running)
+        running_cycles++;
+    end
+    $display("FIGURE idle_end_ns %0d", int'($realtime));
+    note($sformatf("idle: port clock ran in %0d of %0d cycles, %0d updates seen", running_cycles,
+                   IDLE_WINDOW_CYCLES, u_control_watch.updates));
+  endtask
+
   // check kept packets
   function automatic void check_kept();
     int unexcused;
@@ -1001,6 +1026,7 @@
       "two_owners":   run_two_owners();
       "link_start":   run_link_start();
       "sync_frees":   run_sync_frees();
+      "idle":         run_idle();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     drain("at the end of the run");

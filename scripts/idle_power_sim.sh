@@ -1,0 +1,89 @@
+#!/usr/bin/env bash
+# Gate-level activity windows
+set -euo pipefail
+
+design=$1
+out=$2
+shift 2
+netlists=("$@")
+root=$(pwd)
+threads=${THREADS:-4}
+models=${MODELS:?cell models file}
+extra=${EXTRA_SOURCES:-}
+
+# bench sources from the design description
+mapfile -t bench < <(python3 - "$design" <<'PY'
+import json, sys
+bench = json.load(open(sys.argv[1]))["bench"]
+print(bench["top"])
+for path in bench["inc"]:
+    print("-I" + path)
+for path in bench["files"]:
+    print(path)
+PY
+)
+top=${bench[0]}
+for path in "${netlists[@]}" "$models" $extra; do
+    [[ -r $path ]] || { echo "power sim: cannot read $path"; exit 1; }
+done
+
+# build
+mkdir -p "$out"
+echo "power sim: building $top around ${netlists[*]}"
+start=$(date +%s)
+verilator --cc --exe --build --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MULTIDRIVEN --trace-saif --trace-underscore --x-initial unique --x-assign unique \
+    --prefix Vbench --top-module "$top" -o bench --Mdir "$out/obj" -j "$threads" \
+    --output-split 20000 --output-split-cfuncs 1000 \
+    -CFLAGS "-include $root/tb/power/power_print.h" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 VK_PCH_I_FAST= VK_PCH_I_SLOW=" \
+    "$root/tb/power/power_main.cpp" rtl/afwd_pkg.sv $extra "$models" "${netlists[@]}" "${bench[@]:1}" \
+    > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "power sim: build failed"; exit 1; }
+echo "power sim: built in $(( $(date +%s) - start )) s"
+
+# one window
+# A window opens at the given occurrence of its start text in the bench's output and closes at that of its end
+# text. STOP_AFTER_WINDOW=1 ends the run there, which saves the rest of a long run at the top.
+run_window() {
+    local name=$1 args=$2 from=$3 from_count=$4 to=$5 to_count=$6
+    local log="$out/$name.log"
+    local began status=0
+    began=$(date +%s)
+    # shellcheck disable=SC2086
+    "$out/obj/bench" +verilator+seed+1 +verilator+rand+reset+2 $args "+power_saif=$out/$name.saif" \
+        "+power_from=$from" "+power_from_count=$from_count" "+power_to=$to" "+power_to_count=$to_count" \
+        "+power_stop=${STOP_AFTER_WINDOW:-0}" > "$log" 2>&1 || status=$?
+    echo "power sim: $name run took $(( $(date +%s) - began )) s" | tee -a "$log"
+    return $status
+}
+
+# both windows side by side
+# Each window takes its plusargs (FULL_ARGS, IDLE_ARGS) and its marks (*_FROM, *_TO, *_FROM_COUNT, *_TO_COUNT).
+rm -f "$out"/full.saif "$out"/idle.saif
+run_window full "${FULL_ARGS:?}" "${FULL_FROM:?}" "${FULL_FROM_COUNT:-1}" "${FULL_TO:?}" "${FULL_TO_COUNT:-1}" &
+full_job=$!
+run_window idle "${IDLE_ARGS:?}" "${IDLE_FROM:?}" "${IDLE_FROM_COUNT:-1}" "${IDLE_TO:?}" "${IDLE_TO_COUNT:-1}" &
+idle_job=$!
+failed=0
+wait $full_job || failed=1
+wait $idle_job || failed=1
+
+# judge the runs
+for name in full idle; do
+    log="$out/$name.log"
+    grep -h 'POWER window' "$log" | sed "s/^/power sim: $name: /"
+    if grep -q -E 'BENCH FAIL|%Error|\$error|Assertion failed' "$log"; then
+        grep -m5 -E 'BENCH FAIL|%Error|\$error|Assertion failed' "$log"
+        echo "power sim: $name run failed at gate level"
+        failed=1
+    elif ! grep -q 'POWER window closed' "$log" || [[ ! -s $out/$name.saif ]]; then
+        tail -5 "$log"
+        echo "power sim: $name run wrote no complete window"
+        failed=1
+    elif [[ ${STOP_AFTER_WINDOW:-0} != 1 ]] && ! grep -qx 'BENCH PASS' "$log"; then
+        tail -5 "$log"
+        echo "power sim: $name run did not end with BENCH PASS"
+        failed=1
+    fi
+done
+[[ $failed == 0 ]] || exit 1
+echo "power sim: windows written to $out/full.saif and $out/idle.saif"
