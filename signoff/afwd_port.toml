@@ -67,7 +67,7 @@ reason = "FIFO pointers cross in Gray code through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rx_fifo.memory_data_q*", "u_rx_fifo.memory_kind_q*", "u_tx_fifo.memory_data_q*", "u_tx_fifo.memory_kind_q*"]
+from = ["u_rx_fifo.g_entry*.data_q*", "u_rx_fifo.g_entry*.kind_q*", "u_tx_fifo.memory_data_q*", "u_tx_fifo.memory_kind_q*"]
 reason = "FIFO words are held until the synchronized write pointer shows them to the read side"
 
 # resets

@@ -52,3 +52,55 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Scan is stitched in layout, and the inferred clock gates' test enables are joined to scan_en there.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains, lockup latches and the clock gates' test enables are added after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the shifted bit for half a cycle where a scan chain crosses to another clock branch"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tkeep*"]
+reason = "every ejected beat is a whole 64-byte beat, so tkeep is all ones"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep*", "s_axis_tlast"]
+reason = "a packet is framed by the length in its header, so the stream's tkeep and tlast are not read"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_bridge.request_toggle", "u_apb.u_registers.acknowledge_toggle", "u_apb.u_registers.core_ready", "u_apb.u_bridge.bridge_ready"]
+reason = "the request and acknowledge toggles and each side's ready cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_bridge.command_addr", "u_apb.u_bridge.command_wdata", "u_apb.u_bridge.command_write"]
+reason = "the command is held from its request toggle until the acknowledge comes back"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_registers.core_rdata", "u_apb.u_registers.core_error"]
+reason = "read data and error are held from the acknowledge until the next request, and the bridge loads them on the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "pcs_rx_rst_n_*", "pcs_tx_rst_n_*"]
+to = ["u_port*.core_rst_n", "u_port*.pcs_rx_rst_n", "u_port*.pcs_tx_rst_n"]
+modes = ["func"]
+reason = "each port releases its resets through its own two-flop synchronizers, which the port's sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func"]
+reason = "the core and APB resets are released through two-flop synchronizers"
