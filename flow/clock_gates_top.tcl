@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set shift [expr {2 * [$block getDefUnits]}]
+set clearance [expr {4 * [$block getDefUnits]}]
 
 # find the register and memory clock pins behind a gated net, through the gates inside the region
 proc region_sinks {net} {
@@ -50,9 +51,9 @@ foreach gate [$block getInsts] {
   set x [expr {$x / [llength $sinks]}]
   set y [expr {$y / [llength $sinks]}]
 
-  # step off a partition's edge towards the spine
+  # step off a partition's edge towards the spine, past the blockage beside it
   if {[llength $partition_pins]} {
-    set x [expr {$x < $core_middle ? $x + $shift : $x - $shift}]
+    set x [expr {$x < $core_middle ? $x + $clearance : $x - $clearance}]
   }
 
   $gate setLocation $x $y

@@ -11,11 +11,15 @@ proc layout_cells {block} {
   lsort [lmap inst [$block getInsts] { list [$inst getName] [[$inst getMaster] getName] }]
 }
 
-# time the routed wires
+# time the routed wires, or the global routes where shorts stop extraction
 file mkdir $build/eco
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco/before.spef
-read_spef $build/eco/before.spef
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "eco: no extraction ($message), timing on estimated wires"
+  if {[catch {estimate_parasitics -global_routing}]} { estimate_parasitics -placement }
+} else {
+  write_spef $build/eco/before.spef
+  read_spef $build/eco/before.spef
+}
 
 set before [layout_cells $block]
 global_route -start_incremental
@@ -74,10 +78,19 @@ detailed_placement
 global_connect
 global_route -end_incremental
 
-# route the changed nets, unless the round changed nothing
-if {[layout_cells $block] ne $before} {
-  puts "eco: cells changed, routing again"
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+# route the changed nets and the route's markers, unless the round changed nothing and none are left
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+  set drc [open $reports/route_drc.rpt r]
+  foreach line [split [read $drc] "\n"] {
+    if {[string match "violation type*" [string trimleft $line]]} { incr markers }
+  }
+  close $drc
+}
+if {[layout_cells $block] ne $before || $markers} {
+  puts "eco: cells changed or $markers markers left, routing again"
+  set route_options [expr {[info exists ::env(FLOW_ROUTE_OPTIONS)] ? $::env(FLOW_ROUTE_OPTIONS) : ""}]
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_options
 } else {
   puts "eco: no cell changed"
 }
@@ -85,7 +98,11 @@ if {[layout_cells $block] ne $before} {
 write_db $build/eco/$level.odb
 write_def $build/eco/$level.def
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco/$level.spef
-read_spef $build/eco/$level.spef
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "eco: no extraction ($message), timing on estimated wires"
+  if {[catch {estimate_parasitics -global_routing}]} { estimate_parasitics -placement }
+} else {
+  write_spef $build/eco/$level.spef
+  read_spef $build/eco/$level.spef
+}
 timing_summary eco

@@ -29,7 +29,12 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_cells $final/$level.v
 
 # parasitics and timing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/$level.spef
-read_spef $final/$level.spef
+# Shorts stop extraction, and the final layout then has no parasitics of its own; the sign-off extracts again.
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  puts "final: no extraction ($message)"
+  estimate_parasitics -placement
+} else {
+  write_spef $final/$level.spef
+  read_spef $final/$level.spef
+}
 timing_summary final

@@ -143,7 +143,8 @@ flow_previous_final := eco
 
 flow_inputs_cts = flow/cts.tcl flow/corners.tcl constraints/$(1).func.sdc
 flow_inputs_route = flow/route.tcl flow/corners.tcl constraints/$(1).func.sdc $(if $(filter afwd_top,$(1)),tools/tools.mk)
-flow_inputs_eco = flow/eco.tcl flow/corners.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
+flow_inputs_eco = flow/eco.tcl flow/corners.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+  $(if $(filter afwd_top,$(1)),tools/tools.mk)
 flow_inputs_final = flow/final.tcl flow/corners.tcl constraints/$(1).func.sdc
 
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_LAYOUT_STAGES), \

@@ -27,11 +27,12 @@ foreach port {0 1 2 3 4 5 6 7} {
   }
   place_macro -macro_name u_port$port -location [list $x $y] -orientation $orientation
 
-  # Keep logic off the first 3 um beside the core bus edge, where the wires of 856 pins turn into the spine.
-  set edge_x [expr {$port < 4 ? $x + $port_width : $x - 3.0}]
-  set blockage [odb::dbBlockage_create $block [expr {round($edge_x * $micron)}] [expr {round($y * $micron)}] \
-    [expr {round(($edge_x + 3.0) * $micron)}] [expr {round(($y + $port_height) * $micron)}]]
-  $blockage setSoft
+  # Keep every cell off 3 um beside the core bus edge, where the wires of 856 pins turn into the spine. A soft
+  # blockage was not enough: repair put about 150 buffers at each edge's pins, and the router left its markers there.
+  # The rows stop 1 um short of a macro, and the blockage starts past their end caps.
+  set edge_x [expr {$port < 4 ? $x + $port_width + 1.2 : $x - 4.2}]
+  odb::dbBlockage_create $block [expr {round($edge_x * $micron)}] [expr {round($y * $micron)}] \
+    [expr {round(($edge_x + 3.0) * $micron)}] [expr {round(($y + $port_height) * $micron)}]
 
   # Each bank's two register files face each other across its strip, the left one mirrored, because every pin of
   # the macro is on its west edge. The banks are found by name under the port's transit controller.

@@ -55,19 +55,21 @@ if {[file exists $reports/route_drc.rpt]} {
 }
 puts "route: router_markers $markers"
 
-# stop on markers, with the layout kept for a look
 file mkdir $build/route
-if {$markers} {
-  write_db $build/route/${level}_markers.odb
-  error "route: $markers router markers are left, listed in $reports/route_drc.rpt"
-}
 write_db $build/route/$level.odb
 write_def $build/route/$level.def
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route/$level.spef
-read_spef $build/route/$level.spef
+# Extraction refuses a layout with shorts, so a route with markers is timed on its global routes and goes on to the
+# ECO stage, whose routing continues from it. The markers stand in the reports and in the sign-off.
+if {$markers} {
+  puts "route: $markers router markers are left, timing on the global routes"
+  estimate_parasitics -global_routing
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/route/$level.spef
+  read_spef $build/route/$level.spef
+}
 timing_summary route
 set report [open $reports/route.rpt a]
 puts $report "router_markers $markers"
