@@ -40,6 +40,13 @@ if {$level eq "afwd_top"} {
 # same cell limits as the stages before the tree
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
+# Free the kit's hold buffers at the top. Its hold repair, mostly on scan links between flops of neighbouring leaves,
+# had put 25,000 plain buffers into the spine, 1,500 of them in the register files' strips where the router left its
+# markers; one delay cell stands for three or four of them.
+if {$level eq "afwd_top"} {
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+}
+
 # Report the worst slack of each corner and check, and the latency and skew of each clock, as lines "name value".
 proc timing_summary {stage} {
   global reports

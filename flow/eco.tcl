@@ -87,12 +87,52 @@ if {[file exists $reports/route_drc.rpt]} {
   }
   close $drc
 }
+set route_options [expr {[info exists ::env(FLOW_ROUTE_OPTIONS)] ? $::env(FLOW_ROUTE_OPTIONS) : ""}]
+file delete $reports/eco_drc.rpt
 if {[layout_cells $block] ne $before || $markers} {
   puts "eco: cells changed or $markers markers left, routing again"
-  set route_options [expr {[info exists ::env(FLOW_ROUTE_OPTIONS)] ? $::env(FLOW_ROUTE_OPTIONS) : ""}]
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_options
 } else {
   puts "eco: no cell changed"
+}
+
+# reroute the nets at the router's markers
+# Where markers are left, the wires of every net that one names are taken out and the nets routed again around the
+# rest, up to six times while the count falls.
+proc marker_nets {report} {
+  set names {}
+  if {![file exists $report]} { return $names }
+  set drc [open $report r]
+  foreach line [split [read $drc] "\n"] {
+    if {![string match "srcs:*" [string trimleft $line]]} continue
+    foreach source [lrange [string trimleft $line] 1 end] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { lappend names $name }
+    }
+  }
+  close $drc
+  return [lsort -unique $names]
+}
+proc marker_count {report} {
+  if {![file exists $report]} { return 0 }
+  set drc [open $report r]
+  set count [llength [regexp -all -inline -line {^\s*violation type} [read $drc]]]
+  close $drc
+  return $count
+}
+set left [marker_count $reports/eco_drc.rpt]
+for {set round 1} {$round <= 6 && $left > 0} {incr round} {
+  set names [marker_nets $reports/eco_drc.rpt]
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_options
+  set count [marker_count $reports/eco_drc.rpt]
+  puts "eco: round $round rerouted [llength $names] nets at $left markers, $count left"
+  if {$count >= $left} break
+  set left $count
 }
 
 write_db $build/eco/$level.odb
