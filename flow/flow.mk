@@ -28,12 +28,13 @@ flow_inputs_pdn = flow/pdn.tcl $(if $(filter afwd_top,$(1)),flow/pdn_top.tcl)
 flow_inputs_pins = flow/pins.tcl constraints/$(1).func.sdc $(if $(filter afwd_top,$(1)),flow/pins_top.tcl)
 flow_inputs_place = flow/place.tcl flow/scan_stitch.tcl constraints/$(1).func.sdc \
   $(if $(filter afwd_top,$(1)),flow/clock_gates_top.tcl)
-flow_inputs_abstract = flow/abstract.tcl constraints/$(1).func.sdc
+flow_inputs_abstract = flow/abstract.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
 flow_views_afwd_top := $(FLOW_PORT_VIEWS)/afwd_port.lef $(FLOW_PORT_VIEWS)/afwd_port_slow.lib \
   $(FLOW_PORT_VIEWS)/afwd_port_typical.lib $(FLOW_PORT_VIEWS)/afwd_port_fast.lib
 
 # corners of the stages that run once for each, the slow one first
 flow_corners_abstract := SS TT FF
+flow_modes_abstract := func shift
 
 # what each stage writes
 flow_output = $(FLOW_ROOT)/$(1)/$(2)/$(1)$(if $(filter abstract,$(2)),_slow.lib,.odb)
@@ -44,14 +45,16 @@ define flow_run
 	@echo "flow: $(1) $(2)"
 	@mkdir -p $(FLOW_ROOT)/$(1)/$(2)
 	@start=$$(date +%s); \
-	for corner in $(or $(flow_corners_$(2)),SS); do \
-	  log=$(FLOW_ROOT)/$(1)/$(2)/$(2)$(if $(flow_corners_$(2)),_$$corner).log; \
+	for corner in $(or $(flow_corners_$(2)),SS); do for mode in $(or $(flow_modes_$(2)),func); do \
+	  log=$(FLOW_ROOT)/$(1)/$(2)/$(2)$(if $(flow_corners_$(2)),_CORNER)$(if $(flow_modes_$(2)),_MODE).log; \
+	  log=$${log/CORNER/$$corner}; log=$${log/MODE/$$mode}; \
 	  FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_ROOT)/$(1) FLOW_NETLIST=$(FLOW_ROOT)/$(1)/synth/synth.v FLOW_CORNER=$$corner \
+	    FLOW_MODE=$$mode \
 	    FLOW_PORT_VIEWS=$(FLOW_PORT_VIEWS) FLOW_ABSTRACT_FROM=$(FLOW_PORT_ABSTRACT_FROM) \
 	    FLOW_ROUTE_OPTIONS="$(FLOW_ROUTE_OPTIONS_$(1))" \
 	    $(PNR) flow/$(2).tcl > $$log 2>&1 \
 	    || { tail -20 $$log; echo "flow: $(1) $(2) failed"; exit 1; }; \
-	done; \
+	done; done; \
 	echo "flow: $(1) $(2) done in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -129,8 +132,20 @@ runs/$(1)_placed.png: $(call flow_output,$(1),place) flow/picture.tcl
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_picture,$(level))))
 
-.PHONY: flow-pictures
+# pictures of the routed levels, with their wires
+# $(call flow_routed_picture,LEVEL)
+define flow_routed_picture
+runs/$(1)_routed.png: $(FLOW_ROOT)/$(1)/final/final.def flow/picture.tcl
+	@echo "flow: routed picture of $(1)"
+	@FLOW_LEVEL=$(1) FLOW_PICTURE_DEF=$(FLOW_ROOT)/$(1)/final/final.def FLOW_PICTURE=$$@ FLOW_PICTURE_WIRES=1 \
+	  FLOW_PORT_VIEWS=$(FLOW_PORT_VIEWS) $(OPENROAD) flow/picture.tcl > $(FLOW_ROOT)/$(1)/final/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_ROOT)/$(1)/final/picture.log; exit 1; }
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_routed_picture,$(level))))
+
+.PHONY: flow-pictures flow-routed-pictures
 flow-pictures: runs/afwd_port_placed.png runs/afwd_top_placed.png
+flow-routed-pictures: runs/afwd_port_routed.png runs/afwd_top_routed.png
 
 # Layout stages behind placement
 FLOW_LAYOUT_STAGES := cts route eco final

@@ -13,8 +13,10 @@ if {$level eq "afwd_top"} {
 }
 read_def $::env(FLOW_PICTURE_DEF)
 
-# Show cells, macros and pins, and hide the wiring layers, which would cover them.
-gui::set_display_controls "Layers/*" visible false
+# Show cells, macros and pins, and hide the wiring layers of a placed level, which would cover them.
+if {![info exists ::env(FLOW_PICTURE_WIRES)]} {
+  gui::set_display_controls "Layers/*" visible false
+}
 set width 1600
 if {[info exists ::env(FLOW_PICTURE_WIDTH)]} {
   set width $::env(FLOW_PICTURE_WIDTH)
