@@ -27,7 +27,12 @@ help:
 	@echo "make place         floorplan, grid, scan and placement of both levels"
 	@echo "make early         sign-off's early checks on both levels"
 	@echo "make ci            what CI runs"
-	@echo "make signoff       the port from a clean checkout to GDS, and its sign-off (the top stops at placement)"
+	@echo "make signoff       both levels from a clean checkout to GDS, and their sign-off, the port first"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make own-checks    flat timing, clock insertion, SLVT share, utilization, channels and IR over both levels"
+	@echo "make scan-flush    a pattern through every scan chain of both levels"
+	@echo "make x-after-reset the four-state check of the control outputs after reset"
+	@echo "make idle-power-port, make idle-power-top   idle against full-load standard-cell power"
 
 # file lists, written from the tree
 $(BUILD)/lists/port.f: $(PORT_SOURCES) | $(BUILD)/lists
@@ -96,19 +101,38 @@ early-top: flow-afwd_top
 early-top-synth: $(BUILD)/afwd_top/synth/synth.v
 	signoff run signoff/afwd_top.toml --early $(BUILD)/afwd_top/synth/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_top_synth
 
-# the sign-off: the port is built to GDS and judged; the top's layout stops at placement for now
-.PHONY: signoff signoff-port
-signoff: signoff-port
+# the sign-off: each level is built to GDS and judged, the port first, since the top needs the port's passing run
+.PHONY: signoff signoff-port signoff-top
+signoff: signoff-top
 signoff-port: flow-afwd_port-final
 	signoff run signoff/afwd_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/afwd_port
+signoff-top: signoff-port flow-afwd_top-final
+	signoff run signoff/afwd_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/afwd_top
+
+# hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: flow-afwd_port-views flow-afwd_top-views
+	@mkdir -p $(HANDOFF)/afwd_port $(HANDOFF)/afwd_top
+	@for level in afwd_port afwd_top; do \
+	  cp $(BUILD)/$$level/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/final/final.def $(HANDOFF)/$$level/$$level.def; \
+	  cp $(BUILD)/$$level/final/$$level.v $(HANDOFF)/$$level/$$level.v; \
+	  if [ -f $(BUILD)/$$level/final/$$level.spef ]; then cp $(BUILD)/$$level/final/$$level.spef $(HANDOFF)/$$level/; \
+	  else echo "handoff: $$level has no extracted parasitics (its routing has shorts)"; fi; \
+	  cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$$level*.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls $(HANDOFF)/*
 
 # what CI runs at every landing: the function checks of both levels beside the port's flow and its checks
 .PHONY: ci ci-port-function ci-top-function ci-flow
 ci-port-function:
-	signoff run signoff/afwd_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_port
+	signoff run signoff/afwd_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_port
 ci-top-function:
-	signoff run signoff/afwd_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/afwd_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
 ci-flow:
+	$(MAKE) x-after-reset x-after-reset-bad
 	$(MAKE) flow-check-port floorplan-check-bad equiv-port equiv-port-bad early-port
 	$(MAKE) flow-check-bad early-top-synth
 

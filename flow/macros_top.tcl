@@ -45,7 +45,9 @@ foreach port {0 1 2 3 4 5 6 7} {
   set banks [lsort $banks]
   if {[llength $banks] != 4} { error "floorplan: u_transit$port holds [llength $banks] register files, not 4" }
   set macro_y [snap [expr {$y + ($port_height - $regfile_height) / 2.0}] 0.048]
-  set cursor $column_x
+  # The first register file of a west column starts at or before its channel's 12 um, since snapping to the track
+  # offset moves a macro by up to 8 sites.
+  set cursor [expr {$port < 4 ? $column_x - 8 * $site_width : $column_x}]
   foreach {left right} $banks {
     set left_x [regfile_x $cursor 7]
     set right_x [regfile_x [expr {$left_x + $regfile_width + $strip}] 3]

@@ -104,6 +104,26 @@ def run(arguments):
             gaps.append((f"{lower} to {upper}", boxes[upper][1] - boxes[lower][3], True))
         gaps.append((f"{ports[-1]} to the north core edge", core_top - boxes[ports[-1]][3], True))
 
+    # judge the channel between each port's core bus edge and the nearest macro of the spine in its row
+    for side, ports in columns.items():
+        for port in ports:
+            left, bottom, right, top = boxes[port]
+            facing = [other for name, other in boxes.items() if name not in PORTS
+                      and other[1] < top and other[3] > bottom
+                      and (other[0] >= right if side == "west" else other[2] <= left)]
+            if not facing:
+                raise CheckError(f"{port} faces no macro of the spine")
+            gap = min(other[0] - right if side == "west" else left - other[2] for other in facing)
+            gaps.append((f"{port} to the spine's macros", gap, True))
+
+    # judge the controller strip between the two register files of each bank
+    for name, (left, bottom, right, top) in sorted(boxes.items()):
+        if not name.endswith("u_ram_high") or name.replace("u_ram_high", "u_ram_low") not in boxes:
+            continue
+        other = boxes[name.replace("u_ram_high", "u_ram_low")]
+        gap = max(other[0] - right, left - other[2])
+        gaps.append((f"{name} to its u_ram_low", gap, True))
+
     # report each SRAM's nearest neighbour
     for name, (left, bottom, right, top) in sorted(boxes.items()):
         if name in PORTS:
