@@ -1,7 +1,8 @@
 # Regional gate enables
 
 # Report for each regional gate the clock arrival at the gate, at its enable register and over the region's
-# registers, with the setup slack at the gate's enable, at the slow corner, on the extracted wires of the final layout.
+# registers, with the setup slack at the gate's enable, at the slow corner, on the stage's extracted wires where it
+# has them.
 set level afwd_top
 set ::env(FLOW_LEVEL) $level
 set ::env(FLOW_BUILD) $::env(REGION_BUILD)
@@ -10,9 +11,10 @@ set stage $::env(REGION_STAGE)
 read_db $::env(REGION_BUILD)/$stage/$level.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
-if {$stage eq "final"} {
-  read_spef $::env(REGION_BUILD)/final/$level.spef
+if {[file exists $::env(REGION_BUILD)/$stage/$level.spef]} {
+  read_spef $::env(REGION_BUILD)/$stage/$level.spef
 } else {
+  puts "region enables: no extracted wires for $stage, timed on placement estimates"
   source $platform/setRC.tcl
   estimate_parasitics -placement
 }
