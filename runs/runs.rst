@@ -17,3 +17,5 @@ written by ``flow/picture.tcl`` (``make place``).
    4, both, function checks and models, , , , , , , r04_function
    5, afwd_port, "GDS and sign-off (the reset crossing, then one unbuffered output, failed)", +32.5, 0, +8.7, none, 0, "7,543", r05_port_to_gds
    6, afwd_port, GDS and sign-off: SIGNOFF PASS, +29.9, 0, +7.1, none, 0, "7,577", r05_port_to_gds
+   7, afwd_top, "clock tree and five detailed routes (markers 11,478 down to 2,126, not closed)", +5.9, 0, +5.0, "none at global route, markers in detail", not run, "128,645 (with macros)", r07_top_clock_tree_and_route
+   8, afwd_port, "RTL changes from the own checks; GDS and sign-off: SIGNOFF PASS", +6.9, 0, +7.9, none, 0, "7,545", r08_last_rtl_changes
