@@ -561,8 +561,21 @@ module afwd_port_credit
 
   // local class 0 flits include every unspent one, a START is applied between debits,
   // the START sum equals its parts, and at most two padding words are on their way
+  // Check only after the first reset. In a simulation from a random state the synchronized reset can read high
+  // for its first two edges, before the reset pin has reached it.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (local0_q >= 8'(unspent_q));
       assert (!(apply_start_q && crd_grant_valid));
       assert (!(grant_now && admit));
@@ -572,5 +585,6 @@ module afwd_port_credit
       assert (held_made_q[1] - held_q[1] <= USE_BITS'(2));
     end
   end
+`endif
 
 endmodule

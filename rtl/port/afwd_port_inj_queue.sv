@@ -142,10 +142,24 @@ module afwd_port_inj_queue
   assign busy = (held_beats_q != '0) || inj_credit || spend_valid;
 
   // the sprayer never sends beyond the queue
+  // Check only after the first reset. In a simulation from a random state the synchronized reset can read high
+  // for its first two edges, before the reset pin has reached it.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(inj_valid && (held_beats_q == BEAT_POINTER_BITS'(INJ_BEATS))));
     end
   end
+`endif
 
 endmodule

@@ -170,11 +170,25 @@ module afwd_port_rx_skid
   // a class never holds more than its skid
   // The compare is constant where RX_SKID fills its count width (RX_SKID = 3), so lint is told to expect it.
   /* verilator lint_off CMPCONST */
+  // Check only after the first reset. In a simulation from a random state the synchronized reset can read high
+  // for its first two edges, before the reset pin has reached it.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (32'(stored_q[0]) <= RX_SKID && 32'(stored_q[1]) <= RX_SKID);
     end
   end
+`endif
   /* verilator lint_on CMPCONST */
 
 endmodule

@@ -71,10 +71,24 @@ module afwd_port_xin_buffer
   assign busy = flit_valid || xin_credit;
 
   // the crossbar never sends beyond its credits
+  // Check only after the first reset. In a simulation from a random state the synchronized reset can read high
+  // for its first two edges, before the reset pin has reached it.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(xin_valid && (count_q == COUNT_BITS'(XIN_DEPTH))));
     end
   end
+`endif
 
 endmodule
