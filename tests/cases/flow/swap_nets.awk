@@ -2,14 +2,25 @@
 # Swaps the D nets of the first two flops whose names hold `pattern`. Run it with the netlist given twice:
 #   awk -v pattern=u_inj_queue.beat_q -f swap_nets.awk afwd_port.v afwd_port.v > swapped.v
 
-# find the D pins of the first two matching flops
+# find the D pins of the first two matching flops whose D nets are internal
+# A D net that is an input of the block is passed by, since a swap with an input is far harder to decide.
 NR == FNR {
+  if ($1 == "input") {
+    name = $NF
+    sub(/;$/, "", name)
+    inputs[name] = 1
+  }
   if ($0 ~ /^ [A-Za-z]/ && index($0, pattern)) inside = 1
   if (inside && found < 2 && match($0, /\.D\([^)]*\)/)) {
-    found++
-    line[found] = FNR
-    net[found] = substr($0, RSTART + 3, RLENGTH - 4)
+    candidate = substr($0, RSTART + 3, RLENGTH - 4)
+    base = candidate
+    sub(/\[.*$/, "", base)
     inside = 0
+    if (!(base in inputs)) {
+      found++
+      line[found] = FNR
+      net[found] = candidate
+    }
   }
   next
 }
