@@ -53,7 +53,40 @@ therefore left on the tree as built, not disconnected before it and joined after
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+The whole sign-off of the top (``signoff run signoff/afwd_top.toml -j 8 --record``, started on the final layout of
+commit ``2142124``) printed these groups in the first 90 minutes::
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  bench        33 of 33 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  coverage     3 of 3 items passed
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 91 shorts: net31348 to net81317, net86018 to net86437 to u_crossbar._04906_, ...
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  drc          3 of 8 items passed
+           fail rule/M4.S.2: 22 of 'Min. horizontal spacing between M4 : 40nm' at (255.88, 196.43) in afwd_top, ...
+           fail rule/M5.S.2: 30 of 'Min. vertical spacing between M5 : 40nm' at (253.88, 194.68) in afwd_top, ...
+
+Coverage reached 99.7% of lines and 99.1% of branches. The mutants caught were 27 of 30 and 18 of 20 in control logic.
+The bench gave 969 per mille of link data in the workload, 854 in the class mix, 1,000 ingress beats per 1,000
+cycles and a wake-up of 6 core cycles. The timing reports of the run (``build/signoff/afwd_top/timing``) were written
+by then: in func mode setup +203 ps at SS and hold +9.8 ps at TT on the port views, and in shift mode hold -581 ps at
+SS on ``u_apb.u_bridge.command_write`` into ``u_apb.u_registers.weight_write``, the same path as the flat check.
+
+An earlier whole run on the same layout, stopped after 45 minutes when the port's assertions were changed, had failed
+gate-level simulation in 22 of 24 runs: an assertion in the port's credit unit fired at the first edges of every run
+from a random or all-ones state, before the reset pin had reached the port's synchronized reset. The port's
+assertions now wait for a first reset in simulation (commit ``2142124``), the port passed its sign-off again on the
+same GDS, and gate-level simulation then passed 24 of 24.
+
+The run's remaining groups (size, grid, routing, antenna, power, IR, parasitics, slack, corners, clocks, electrical,
+the constraint checks, levels and goals) had not printed when this record was written; their misses that are known
+from the layout (size, routing, shift hold) stand in ``signoff/pending``.
 
 Own checks
 ----------
@@ -71,7 +104,7 @@ The own checks ran on the final layouts of both levels and on the sign-off's ext
    ``make top-channels``, pass, "11.5 to 11.7 um from each port to the spine's macros, 4.0 um between stacked ports, 10 um controller strips, no wire above M7"
    ``make scan-flush``, pass, "4 of 4 port chains (3,458 and 3,459 flops), 40 of 40 top chains (7,560 shift cycles)"
    ``make x-after-reset``, pass, "no control output unknown at either level over 2,000 core cycles"
-   ``make ir-drop-levels``, IRRESULT, IRFIGURE
+   ``make ir-drop-levels``, not run, "needs the top's IR from its sign-off, which had not reported; the port alone drops 0.77% on VDD"
 
 The per-region table of the clock tree is ``runs/r09_clock_regions.csv``, written by ``make clock-insertion`` and
 copied here. The enable register of each region is clocked with the region (run 7), and the gates' own arrivals are

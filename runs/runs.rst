@@ -19,3 +19,4 @@ written by ``flow/picture.tcl`` (``make place``).
    6, afwd_port, GDS and sign-off: SIGNOFF PASS, +29.9, 0, +7.1, none, 0, "7,577", r05_port_to_gds
    7, afwd_top, "clock tree and five detailed routes (markers 11,478 down to 2,126, not closed)", +5.9, 0, +5.0, "none at global route, markers in detail", not run, "128,645 (with macros)", r07_top_clock_tree_and_route
    8, afwd_port, "RTL changes from the own checks; GDS and sign-off: SIGNOFF PASS", +6.9, 0, +7.9, none, 0, "7,545", r08_last_rtl_changes
+   9, afwd_top, "GDS (550 router markers) and a whole sign-off: LVS and DRC fail at the markers", "+203 (port views); flat -1.9", 0, "+9.8 (TT); shift -581", "none at global route, 550 markers", "22 DRC markers and more in 5 rules (350 of 1,750 windows)", "129,289 (with macros)", r09_top_to_gds
