@@ -115,21 +115,7 @@ module afwd_port_reset_tb;
     .scan_out        (scan_out)
   );
 
-  // report each output the first time it is unknown
-  int  unknown_count = 0;
-  bit  checking = 1'b0;
-  bit  seen [string];
-  int  samples = 0;
-
-  function automatic void check(string name, logic [127:0] value, int width);
-    logic [127:0] mask;
-    mask = (width == 128) ? '1 : ((128'd1 << width) - 1);
-    if ($isunknown(value & mask) && !seen.exists(name)) begin
-      seen[name] = 1'b1;
-      unknown_count++;
-      $display("x after reset: %s is unknown (%0h) at %0t ps", name, value & mask, $time);
-    end
-  endfunction
+  `include "reset_check.svh"
 
   // core side, every core cycle
   always @(negedge core_clk) begin
