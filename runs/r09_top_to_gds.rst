@@ -71,12 +71,22 @@ commit ``2142124``) printed these groups in the first 90 minutes::
    FAIL  drc          3 of 8 items passed
            fail rule/M4.S.2: 22 of 'Min. horizontal spacing between M4 : 40nm' at (255.88, 196.43) in afwd_top, ...
            fail rule/M5.S.2: 30 of 'Min. vertical spacing between M5 : 40nm' at (253.88, 194.68) in afwd_top, ...
+   PASS  electrical   19 of 19 items passed
+   PASS  parasitics   3 of 3 items passed
+   FAIL  slack        31 of 36 items passed
+           fail hold/shift/SS: -0.58088 ns (at least 0), u_apb.u_bridge.command_write$_DFFE_PP_/QN to
+                u_apb.u_registers.weight_write$_DFFE_PP_/D; 490 of 69792 endpoints miss, by 221.3 ns in all
+           fail output_hold/shift/FF: -0.047196 ns (at least 0), u_port4/pcs_tx_data[0] to pcs_tx_data_4[0]
+   PASS  corners      11 of 11 items passed
+   PASS  power        21 of 21 items passed
 
 Coverage reached 99.7% of lines and 99.1% of branches. The mutants caught were 27 of 30 and 18 of 20 in control logic.
 The bench gave 969 per mille of link data in the workload, 854 in the class mix, 1,000 ingress beats per 1,000
-cycles and a wake-up of 6 core cycles. The timing reports of the run (``build/signoff/afwd_top/timing``) were written
-by then: in func mode setup +203 ps at SS and hold +9.8 ps at TT on the port views, and in shift mode hold -581 ps at
-SS on ``u_apb.u_bridge.command_write`` into ``u_apb.u_registers.weight_write``, the same path as the flat check.
+cycles and a wake-up of 6 core cycles. In func mode the top meets setup (+203 ps at SS) and hold (+9.8 ps at TT) on
+the port views at every corner. In shift mode hold fails at every corner on the APB bridge into the core-side
+registers, the same paths as the flat check, and on the PCS transmit outputs of port 4 (-47 ps at FF). The ECO
+stage's shift repair had reported shift hold met on the flow's timing; why the flow and the sign-off differ on these
+paths is not found yet.
 
 An earlier whole run on the same layout, stopped after 45 minutes when the port's assertions were changed, had failed
 gate-level simulation in 22 of 24 runs: an assertion in the port's credit unit fired at the first edges of every run
@@ -84,9 +94,9 @@ from a random or all-ones state, before the reset pin had reached the port's syn
 assertions now wait for a first reset in simulation (commit ``2142124``), the port passed its sign-off again on the
 same GDS, and gate-level simulation then passed 24 of 24.
 
-The run's remaining groups (size, grid, routing, antenna, power, IR, parasitics, slack, corners, clocks, electrical,
-the constraint checks, levels and goals) had not printed when this record was written; their misses that are known
-from the layout (size, routing, shift hold) stand in ``signoff/pending``.
+The run's remaining groups (size, grid, routing, antenna, IR, clocks, the constraint checks, levels and goals) had
+not printed when this record was written, about 115 minutes into the run; the misses that are known from the layout
+(size and routing) stand in ``signoff/pending`` with the printed ones.
 
 Own checks
 ----------
