@@ -10,8 +10,8 @@ comma := ,
 FLOW_PORT_VIEWS := $(FLOW_ROOT)/afwd_port/abstract
 FLOW_PORT_ABSTRACT_FROM ?= final
 
-# Each level runs at a fixed thread count, since the router and the placer repeat exactly only at the same count.
-$(FLOW_ROOT)/afwd_top/%: PNR_THREADS = 8
+# Both levels run at the fixed thread count of PNR_THREADS (4), since the router and the placer repeat exactly only
+# at the same count.
 
 # stage order
 flow_previous_scan_swap := floorplan
@@ -50,7 +50,8 @@ define flow_run
 	  log=$${log/CORNER/$$corner}; log=$${log/MODE/$$mode}; \
 	  FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW_ROOT)/$(1) FLOW_NETLIST=$(FLOW_ROOT)/$(1)/synth/synth.v FLOW_CORNER=$$corner \
 	    FLOW_MODE=$$mode \
-	    FLOW_PORT_VIEWS=$(FLOW_PORT_VIEWS) FLOW_ABSTRACT_FROM=$(FLOW_PORT_ABSTRACT_FROM) \
+	    FLOW_PORT_VIEWS=$(FLOW_PORT_VIEWS) FLOW_PORT_REPORTS=$(FLOW_ROOT)/afwd_port/reports \
+	    FLOW_ABSTRACT_FROM=$(FLOW_PORT_ABSTRACT_FROM) \
 	    FLOW_ROUTE_OPTIONS="$(FLOW_ROUTE_OPTIONS_$(1))" \
 	    $(PNR) flow/$(2).tcl > $$log 2>&1 \
 	    || { tail -20 $$log; echo "flow: $(1) $(2) failed"; exit 1; }; \
@@ -149,21 +150,29 @@ flow-routed-pictures: runs/afwd_port_routed.png runs/afwd_top_routed.png
 
 # Layout stages behind placement
 FLOW_LAYOUT_STAGES := cts route eco final
+# The top balances its scan clock branches between the tree and the route.
+flow_layout_stages_afwd_port := $(FLOW_LAYOUT_STAGES)
+flow_layout_stages_afwd_top := cts shift_balance route eco final
 PYTHON_EXE ?= python3
 
 flow_previous_cts := place
 flow_previous_route := cts
 flow_previous_eco := route
 flow_previous_final := eco
+flow_previous_shift_balance := cts
+flow_previous_route_afwd_top := shift_balance
 
 flow_inputs_cts = flow/cts.tcl flow/corners.tcl constraints/$(1).func.sdc
+flow_inputs_shift_balance = flow/shift_balance.tcl flow/corners.tcl constraints/$(1).shift.sdc \
+  $(FLOW_ROOT)/afwd_port/reports/final_latency_slow.rpt
 flow_inputs_route = flow/route.tcl flow/corners.tcl constraints/$(1).func.sdc $(if $(filter afwd_top,$(1)),tools/tools.mk)
 flow_inputs_eco = flow/eco.tcl flow/corners.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc \
   $(if $(filter afwd_top,$(1)),tools/tools.mk)
 flow_inputs_final = flow/final.tcl flow/corners.tcl constraints/$(1).func.sdc
 
-$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_LAYOUT_STAGES), \
-  $(eval $(call flow_stage,$(level),$(stage),$(call flow_output,$(level),$(flow_previous_$(stage)))))))
+flow_previous = $(or $(flow_previous_$(2)_$(1)),$(flow_previous_$(2)))
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(flow_layout_stages_$(level)), \
+  $(eval $(call flow_stage,$(level),$(stage),$(call flow_output,$(level),$(call flow_previous,$(level),$(stage)))))))
 
 # The final stage also writes final.def, the netlist and the parasitics beside its database.
 $(foreach level,$(FLOW_LEVELS),$(eval $(FLOW_ROOT)/$(level)/final/final.def: $(call flow_output,$(level),final)))

@@ -1,7 +1,8 @@
 # Routing
 
 source flow/corners.tcl
-read_db $build/cts/$level.odb
+# the top routes from the scan clock balance behind its tree
+read_db $build/[expr {$level eq "afwd_top" ? "shift_balance" : "cts"}]/$level.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 unset_case_analysis [get_ports scan_en]
