@@ -98,7 +98,8 @@ if {[layout_cells $block] ne $before || $markers} {
 
 # reroute the nets at the router's markers
 # Where markers are left, the wires of every net that one names are taken out and the nets routed again around the
-# rest, up to six times while the count falls.
+# rest. Each round is a trial, taken back with its wiring when the count does not fall, since a round can also add
+# markers elsewhere.
 proc marker_nets {report} {
   set names {}
   if {![file exists $report]} { return $names }
@@ -122,17 +123,43 @@ proc marker_count {report} {
 set left [marker_count $reports/eco_drc.rpt]
 for {set round 1} {$round <= 6 && $left > 0} {incr round} {
   set names [marker_nets $reports/eco_drc.rpt]
+  begin_trial
   global_route -start_incremental
   foreach name $names {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1 {*}$route_options
-  set count [marker_count $reports/eco_drc.rpt]
+  detailed_route -output_drc $reports/eco_round.rpt -droute_end_iter 64 -verbose 1 {*}$route_options
+  set count [marker_count $reports/eco_round.rpt]
+  if {$count >= $left} {
+    end_trial -undo
+    puts "eco: round $round rerouted [llength $names] nets at $left markers, $count left, taken back"
+    break
+  }
+  end_trial -keep
+  file rename -force $reports/eco_round.rpt $reports/eco_drc.rpt
   puts "eco: round $round rerouted [llength $names] nets at $left markers, $count left"
-  if {$count >= $left} break
   set left $count
+}
+
+# mend the markers that are left
+# The router's own mending pass takes the last markers one place at a time. It is called again while the count falls.
+for {set round 1} {$round <= 6 && $left > 0} {incr round} {
+  begin_trial
+  set count [finish_route]
+  if {$count >= $left} {
+    end_trial -undo
+    puts "eco: mending round $round left $count of $left markers, taken back"
+    break
+  }
+  end_trial -keep
+  puts "eco: mending round $round left $count of $left markers"
+  set left $count
+}
+if {[file exists $reports/eco_drc.rpt] && [marker_count $reports/eco_drc.rpt] > 0} {
+  detailed_route -check_only -output_drc $reports/eco_drc.rpt
+  puts "eco: router_markers [marker_count $reports/eco_drc.rpt]"
 }
 
 write_db $build/eco/$level.odb

@@ -13,6 +13,12 @@ unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # global placement
+# The crossbar's output multiplexers gather the eight ports' buses in the spine's centre. Packed at the target density
+# there, their pins asked for more tracks than the router found, and about 190 markers stayed in a 20 um square. A site
+# of padding on each side of every crossbar cell spreads them.
+if {$level eq "afwd_top"} {
+  set_placement_padding -instances [get_cells -hierarchical u_crossbar.*] -left 1 -right 1
+}
 global_placement -timing_driven -density 0.68
 
 # regional clock gates
