@@ -2,7 +2,7 @@ Run 9: the top to GDS and its first whole sign-off
 ===================================================
 
 The top was taken from its RTL through synthesis, placement, the clock tree, routing, the ECO stage, fill and the
-GDS merge with the routed port (``make flow-afwd_top-final``, about 20 minutes at 8 threads), then judged whole by
+GDS merge with the routed port (``make flow-afwd_top-final``, about 20 minutes at 4 threads), then judged whole by
 the sign-off. The route does not close: the ECO stage leaves 550 router markers, and the sign-off fails on them.
 
 Layout
