@@ -71,6 +71,37 @@ foreach bterm [$block getBTerms] {
 # repair slew, setup and hold on the routed wires
 # The slew margin covers the wires of the new cells, which are estimated until they are routed.
 repair_design -slew_margin 10
+
+# strengthen the test_mode network of the top
+# Case analysis holds test_mode in both modes, so the repairs see no transition on its wires, where the sign-off still
+# limits slew: a weak inverter there drove 317 ps into two hold cells. The buffers and inverters that spread test_mode
+# take a size that drives such wires; the hold cells that repair put among them stay.
+if {$level eq "afwd_top"} {
+  set frontier [list [[$block findBTerm test_mode] getNet]]
+  set resized 0
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|HB)[0-9]*x(p?)([0-9]+)f?(_ASAP7_75t_[A-Z]+)$} $master -> kind fraction size flavor]} continue
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+        if {$kind eq "HB"} continue
+        set strength [expr {$fraction eq "p" ? 0 : $size}]
+        set strong [expr {$kind eq "INV" ? "INVx3$flavor" : "BUFx4$flavor"}]
+        if {$strength < ($kind eq "INV" ? 3 : 4) && ![$inst isDoNotTouch] && [replace_cell [$inst getName] $strong]} {
+          incr resized
+        }
+      }
+    }
+    set frontier $next
+  }
+  puts "eco: $resized cells of the test_mode network resized"
+}
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 
@@ -157,6 +188,14 @@ for {set round 1} {$round <= 6 && $left > 0} {incr round} {
   puts "eco: mending round $round left $count of $left markers"
   set left $count
 }
+# repair timing on the extracted wires of a clean route
+# The repairs above time the routed layout on estimated wires, since extraction refuses the markers. Once none is
+# left, setup and hold are repaired again on extracted wires, and rounds that make things worse are taken back.
+if {$left == 0} {
+  repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 5 \
+    -route_args [list -droute_end_iter 64 {*}$route_options]
+}
+
 if {[file exists $reports/eco_drc.rpt] && [marker_count $reports/eco_drc.rpt] > 0} {
   detailed_route -check_only -output_drc $reports/eco_drc.rpt
   puts "eco: router_markers [marker_count $reports/eco_drc.rpt]"

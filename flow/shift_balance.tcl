@@ -222,6 +222,31 @@ for {set port 0} {$port < 8} {incr port} {
 puts $report [format "largest lead over the core after the balance %.1f ps" [excess]]
 close $report
 
+# hold the scan clock's network
+# In the functional constraints scan_clk is no clock, so the later stages' repairs would size and buffer its network
+# as data: the route stage had turned the new tree's buffers into small ones and added its own, which undid 50 ps of
+# the balance. Every cell and net from the port to the muxes' scan inputs is kept as built.
+set frontier [list $scan_net]
+set kept 0
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      $inst setDoNotTouch 1
+      incr kept
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+      }
+    }
+  }
+  set frontier $next
+}
+puts "shift_balance: $kept cells of the scan clock's network kept as built"
+
 # place the new cells
 detailed_placement
 check_placement -verbose
