@@ -29,6 +29,15 @@ link_design $top
 # Each hardened part was extracted on its own, so its SPEF is read below each of its instances.
 read_spef $spef
 foreach {part file} $part_spefs { read_spef -path $part $file }
+puts "parasitics from $spef"
+
+# count the drivers without parasitics
+with_output_to_variable parasitics_text { report_parasitic_annotation }
+puts $parasitics_text
+if {![regexp {Found (\d+) unannotated drivers} $parasitics_text -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $parasitics_text -> partial]} {
+    error "no count in the parasitics annotation report"
+}
 
 # constraints
 read_sdc $sdc
@@ -90,6 +99,9 @@ puts "macros [llength $macros], [format %.6f [expr {$macro_total * 1e3}]] mW"
 # results
 set stream [open $out w]
 puts $stream "pins $pin_count"
+puts $stream "spef $spef"
+puts $stream "drivers_unannotated $unannotated"
+puts $stream "drivers_partial $partial"
 dict for {origin count} $origins { puts $stream "pins_$origin $count" }
 foreach {name period source} $clocks {
     set object [get_ports -quiet $source]

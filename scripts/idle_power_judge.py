@@ -15,6 +15,8 @@ def read_results(path):
                 continue
             if fields[0] == "clock":
                 results["clocks"].append((fields[1], float(fields[2]), float(fields[3])))
+            elif fields[0] == "spef":
+                results["spef"] = fields[1]
             else:
                 results[fields[0]] = float(fields[1])
     for key in ("pins", "total_w", "macro_w"):
@@ -76,6 +78,11 @@ def main():
     for name, results in windows.items():
         print(f"  {name:<8}{results['duration_ns']:>12.1f}{results['pins']:>10.0f}"
               f"{results['annotated_pct']:>10.1f}%{results['cell_mw']:>11.4f}{results['macro_w'] * 1e3:>11.4f}")
+    for name, results in windows.items():
+        if "spef" in results:
+            print(f"  {name} window parasitics from {results['spef']}, "
+                  f"{results.get('drivers_unannotated', 0):.0f} drivers without them, "
+                  f"{results.get('drivers_partial', 0):.0f} with part of them")
     if windows["full"]["cell_mw"] <= 0.0:
         failures.append("full-load standard-cell power is not positive")
         ratio = float("inf")

@@ -10,6 +10,15 @@ root=$(pwd)
 threads=${THREADS:-4}
 models=${MODELS:?cell models file}
 extra=${EXTRA_SOURCES:-}
+hier=${HIER_CONFIG:-}
+build_limit=${BUILD_LIMIT_S:-3600}
+run_limit=${RUN_LIMIT_S:-3600}
+
+# cap the memory of every build and run
+if [[ -n ${MEMORY_KB:-} ]]; then
+    ulimit -v "$MEMORY_KB"
+    echo "power sim: virtual memory limited to $MEMORY_KB kB"
+fi
 
 # bench sources from the design description
 mapfile -t bench < <(python3 - "$design" <<'PY'
@@ -23,21 +32,68 @@ for path in bench["files"]:
 PY
 )
 top=${bench[0]}
-for path in "${netlists[@]}" "$models" $extra; do
+for path in "${netlists[@]}" "$models" $extra $hier; do
     [[ -r $path ]] || { echo "power sim: cannot read $path"; exit 1; }
 done
+options=()
+[[ -z $hier ]] || options=(--hierarchical "$hier")
 
-# build
+# progress of a long step
+ticker() {
+    local what=$1 began=$2
+    while sleep 300; do
+        echo "power sim: $what, $(( $(date +%s) - began )) s so far"
+    done
+}
+ticker_job=
+trap '[[ -z $ticker_job ]] || kill "$ticker_job" 2>/dev/null' EXIT
+
+# stop at a time limit or a failure
+check_step() {
+    local status=$1 what=$2 limit=$3
+    if [[ $status == 124 || $status == 137 ]]; then
+        tail -10 "$out/build.log"
+        echo "power sim: $what stopped after the limit of $limit s"
+        exit 1
+    elif [[ $status != 0 ]]; then
+        tail -30 "$out/build.log"
+        echo "power sim: $what failed"
+        exit 1
+    fi
+}
+
+# verilate
+# The model is verilated first and compiled by its own make. Verilator's --build with make -j runs the
+# verilation of a hierarchical block twice at once, both runs writing the same folder.
 mkdir -p "$out"
-echo "power sim: building $top around ${netlists[*]}"
+echo "power sim: verilating $top around ${netlists[*]}${hier:+ with the hierarchical blocks of $hier}"
 start=$(date +%s)
-verilator --cc --exe --build --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    -Wno-MULTIDRIVEN --trace-saif --trace-underscore --x-initial unique --x-assign unique \
+ticker "still verilating" "$start" &
+ticker_job=$!
+status=0
+timeout --kill-after=60 "$build_limit" verilator "${options[@]}" \
+    --cc --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
+    --trace-saif --trace-underscore --x-initial unique --x-assign unique \
     --prefix Vbench --top-module "$top" -o bench --Mdir "$out/obj" -j "$threads" \
-    --output-split 20000 --output-split-cfuncs 1000 \
-    -CFLAGS "-include $root/tb/power/power_print.h" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 VK_PCH_I_FAST= VK_PCH_I_SLOW=" \
+    --output-split 20000 --output-split-cfuncs "${SPLIT_CFUNCS:-1000}" -CFLAGS "-include $root/tb/power/power_print.h" \
     "$root/tb/power/power_main.cpp" rtl/afwd_pkg.sv $extra "$models" "${netlists[@]}" "${bench[@]:1}" \
-    > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; echo "power sim: build failed"; exit 1; }
+    > "$out/build.log" 2>&1 || status=$?
+kill "$ticker_job" 2>/dev/null || true
+ticker_job=
+check_step $status verilation "$build_limit"
+echo "power sim: verilated in $(( $(date +%s) - start )) s"
+
+# compile
+left=$(( build_limit - ($(date +%s) - start) ))
+(( left > 0 )) || check_step 124 build "$build_limit"
+ticker "still compiling" "$start" &
+ticker_job=$!
+status=0
+timeout --kill-after=60 "$left" make -C "$out/obj" -f Vbench.mk -j "$threads" \
+    OPT_FAST=-O1 OPT_GLOBAL=-O1 VK_PCH_I_FAST= VK_PCH_I_SLOW= >> "$out/build.log" 2>&1 || status=$?
+kill "$ticker_job" 2>/dev/null || true
+ticker_job=
+check_step $status build "$build_limit"
 echo "power sim: built in $(( $(date +%s) - start )) s"
 
 # one window
@@ -49,10 +105,11 @@ run_window() {
     local began status=0
     began=$(date +%s)
     # shellcheck disable=SC2086
-    "$out/obj/bench" +verilator+seed+1 +verilator+rand+reset+2 $args "+power_saif=$out/$name.saif" \
-        "+power_from=$from" "+power_from_count=$from_count" "+power_to=$to" "+power_to_count=$to_count" \
-        "+power_stop=${STOP_AFTER_WINDOW:-0}" > "$log" 2>&1 || status=$?
+    timeout --kill-after=60 "$run_limit" "$out/obj/bench" +verilator+seed+1 +verilator+rand+reset+2 $args \
+        "+power_saif=$out/$name.saif" "+power_from=$from" "+power_from_count=$from_count" "+power_to=$to" \
+        "+power_to_count=$to_count" "+power_stop=${STOP_AFTER_WINDOW:-0}" > "$log" 2>&1 || status=$?
     echo "power sim: $name run took $(( $(date +%s) - began )) s" | tee -a "$log"
+    [[ $status != 124 && $status != 137 ]] || echo "power sim: $name run stopped after the limit of $run_limit s"
     return $status
 }
 
@@ -63,9 +120,13 @@ run_window full "${FULL_ARGS:?}" "${FULL_FROM:?}" "${FULL_FROM_COUNT:-1}" "${FUL
 full_job=$!
 run_window idle "${IDLE_ARGS:?}" "${IDLE_FROM:?}" "${IDLE_FROM_COUNT:-1}" "${IDLE_TO:?}" "${IDLE_TO_COUNT:-1}" &
 idle_job=$!
+ticker "windows still running" "$(date +%s)" &
+ticker_job=$!
 failed=0
 wait $full_job || failed=1
 wait $idle_job || failed=1
+kill "$ticker_job" 2>/dev/null || true
+ticker_job=
 
 # judge the runs
 for name in full idle; do

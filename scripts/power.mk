@@ -4,12 +4,14 @@ POWER_DIR               := $(BUILD)/own_power
 POWER_LIMIT_PCT         ?= 15
 POWER_MIN_ANNOTATED_PCT ?= 95
 POWER_THREADS           ?= 4
+POWER_MEMORY_KB         ?= 14000000
 
 # routed netlists and their parasitics
 POWER_PORT_NETLIST ?= $(BUILD)/afwd_port/final/afwd_port.v
 POWER_PORT_SPEF    ?= $(BUILD)/afwd_port/final/afwd_port.spef
 POWER_TOP_NETLIST  ?= $(BUILD)/afwd_top/final/afwd_top.v
 POWER_TOP_SPEF     ?= $(BUILD)/afwd_top/final/afwd_top.spef
+POWER_TOP_SPEF_ALT ?= $(BUILD)/signoff/afwd_top/parasitics/TT.spef
 POWER_PORTS        ?= u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7
 
 # typical corner, as in the sign-off's power check
@@ -43,9 +45,14 @@ $(POWER_DIR)/afwd_port/sim/windows.done: $(POWER_PORT_NETLIST) $(POWER_DIR)/mode
 
 # top windows
 # Both windows come from the workload run: the loaded window it measures, then its idle links with gating on.
+# The top and the port are hierarchical blocks. The port is verilated once for its eight copies, because the flat
+# build of the whole netlist ran out of memory. The build took 3,544 s, so it gets 90 minutes. The top is verilated apart from the testbench, because Verilator
+# 5.046 stopped on the two together with an internal error (AstVarRef not under function, at a task call of the
+# testbench).
 $(POWER_DIR)/afwd_top/sim/windows.done: $(POWER_TOP_NETLIST) $(POWER_PORT_NETLIST) $(POWER_DIR)/models/cells.v \
   $(POWER_BENCH) $(wildcard tb/top/*) designs/afwd_top.json
 	@MODELS=$(POWER_DIR)/models/cells.v THREADS=$(POWER_THREADS) EXTRA_SOURCES="$(POWER_SRAM_MODELS)" \
+	  HIER_CONFIG=tb/power/afwd_top.vlt MEMORY_KB=$(POWER_MEMORY_KB) BUILD_LIMIT_S=5400 \
 	  STOP_AFTER_WINDOW=1 \
 	  FULL_ARGS=+test=workload FULL_FROM="FIGURE load_start_ns" FULL_TO="FIGURE load_end_ns" \
 	  IDLE_ARGS=+test=workload IDLE_FROM="FIGURE idle_start_ns" IDLE_TO="FIGURE idle_end_ns" \
@@ -53,14 +60,23 @@ $(POWER_DIR)/afwd_top/sim/windows.done: $(POWER_TOP_NETLIST) $(POWER_PORT_NETLIS
 	@touch $@
 
 # power of one window
+# The top's extraction can fail on faults in its layout. Its parasitics then come from the sign-off's typical
+# extraction, which can be older than the netlist, so the log names the file and counts the drivers it misses.
 # $(call window_power,LEVEL,WINDOW,SAIF,OUT)
 define window_power
 	@mkdir -p $(dir $(4))
 	@echo "power: $(1) $(2) window from $(3)"
-	@POWER_LIBS="$(POWER_LIBS) $(POWER_SRAM_LIBS)" POWER_TOP=$(1) POWER_SAIF=$(3) POWER_OUT=$(4) \
+	@ulimit -v $(POWER_MEMORY_KB); spef=$(if $(filter afwd_top,$(1)),$(POWER_TOP_SPEF),$(POWER_PORT_SPEF)); \
+	if [[ ! -r $$spef && $(1) == afwd_top ]]; then \
+	  echo "power: $(1) has no parasitics at $$spef"; \
+	  [[ -r $(POWER_TOP_SPEF_ALT) ]] || { echo "power: $(1) has none at $(POWER_TOP_SPEF_ALT) either"; exit 1; }; \
+	  spef=$(POWER_TOP_SPEF_ALT); \
+	fi; \
+	echo "power: $(1) $(2) window with parasitics from $$spef"; \
+	POWER_LIBS="$(POWER_LIBS) $(POWER_SRAM_LIBS)" POWER_TOP=$(1) POWER_SAIF=$(3) POWER_OUT=$(4) \
 	  POWER_SCOPE=TOP/$(1)_tb/dut POWER_MACRO_CELLS='fake*' POWER_SDC=constraints/$(1).func.sdc \
 	  POWER_NETLISTS="$(if $(filter afwd_top,$(1)),$(POWER_TOP_NETLIST) $(POWER_PORT_NETLIST),$(POWER_PORT_NETLIST))" \
-	  POWER_SPEF=$(if $(filter afwd_top,$(1)),$(POWER_TOP_SPEF),$(POWER_PORT_SPEF)) \
+	  POWER_SPEF=$$spef \
 	  POWER_PART_SPEFS="$(if $(filter afwd_top,$(1)),$(foreach port,$(POWER_PORTS),$(port) $(POWER_PORT_SPEF)))" \
 	  $(POWER_STA) scripts/idle_power.tcl > $(basename $(4)).log 2>&1 \
 	  || { tail -20 $(basename $(4)).log; echo "power: $(1) $(2) window failed"; exit 1; }

@@ -75,7 +75,6 @@ int main(int argc, char** argv) {
 
     const std::unique_ptr<Vbench> top{new Vbench{context.get(), "TOP"}};
     const std::unique_ptr<VerilatedSaifC> saif{new VerilatedSaifC};
-    top->trace(saif.get(), 99);
 
     // The SAIF writer counts from time 0, so the window is dumped in times relative to its start.
     bool tracing = false;
@@ -85,6 +84,9 @@ int main(int argc, char** argv) {
         top->eval();
         const uint64_t now = context->time();
         if (!tracing && !done && window_start.reached()) {
+            // Register the trace only now, after the initial blocks have created the models of the hierarchical
+            // blocks. The context traces just the models it holds at this call, so an earlier call misses them.
+            top->trace(saif.get(), 99);
             saif->open(saif_file.c_str());
             tracing = true;
             start = now;
