@@ -6,6 +6,9 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+# The layout scripts find the kit through the environment, so a shell without it still builds.
+export FLOW_HOME
+
 BUILD := build
 
 # sources
