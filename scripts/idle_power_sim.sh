@@ -147,4 +147,16 @@ for name in full idle; do
     fi
 done
 [[ $failed == 0 ]] || exit 1
+
+# drop the blocks' root scopes
+# Each hierarchical block writes a scope named $libroot that holds only package variables of the testbench, and the
+# SAIF reader refuses the name. The scopes are taken out, and the design's nets stay where they were.
+for name in full idle; do
+    awk '
+        skip == "" && /^ *\(INSTANCE \$libroot$/ { match($0, /^ */); skip = substr($0, 1, RLENGTH) ")"; dropped++; next }
+        skip != "" { if ($0 == skip) skip = ""; next }
+        { print }
+        END { print "power sim: " dropped + 0 " block root scopes dropped" > "/dev/stderr" }
+    ' "$out/$name.saif" > "$out/$name.saif.new" && mv "$out/$name.saif.new" "$out/$name.saif"
+done
 echo "power sim: windows written to $out/full.saif and $out/idle.saif"
