@@ -23,7 +23,7 @@ records are in ``runs/``.
    R8, "The relay rewrite changes the class before filing, so credits return in the wrong class.", moderate, "The receive path carries the arrival class beside the rewritten header.", "top ``mixed``, port ``relay``"
    R9, "The top needs more than 20,000 cells.", moderate, "Inferred clock gates for enable registers; cells counted per unit at the trial synthesis. The top's own logic came to 97,405 cells and the port to 30,960: the plan's sizes are corrected.", "runs/r01_trial_synthesis.rst; the top's size is open in signoff/pending"
    R10, "Four transit macros in one row can't all face their controller.", moderate, "Two mirrored pairs, each facing its own strip of at most 12 um.", "floorplan check (``make floorplan-check``) and the placed picture"
-   R11, "A fakeregfile draws 5.7 mW while its clocks run.", moderate, "Each SRAM wrapper gates the macro's clocks with its own enables.", "wrapper bench in tests/cases/wrappers; the top's sign-off power and IR with each SRAM at 2 mW (run 9, not reported when written)"
+   R11, "A fakeregfile draws 5.7 mW while its clocks run.", moderate, "Each SRAM wrapper gates the macro's clocks with its own enables.", "wrapper bench in tests/cases/wrappers; the top's sign-off power and IR with each SRAM at 2 mW (run 10: power passes, and the static drop is 1.66% on VDD against the top's 2%)"
    R12, "The enable-path budget was misstated (750 ps instead of about 580 ps).", minor, "Enable registers balanced with their region; budget 580 ps.", "the top's clock tree (run 7): each enable register is clocked with its region and its gate earlier by the region's subtree; enable slack 297 to 589 ps at SS (``scripts/region_enables.tcl``)"
    R13, "After a swap the shadow bank holds weights two updates old.", minor, "Software writes every shadow entry before a swap (interface specification).", "top ``weights``"
    S1, "The free-flit count is debited by the sprayer and by the port across a registered boundary; both see 32 free and commit 288 flits to a 256-flit buffer.", serious, "The port owns the pool and grants class 0 allotment to the sprayer; only the port moves flits out of free.", "sprayer loop model (and its must-fail variant); port ``two_owners``, top ``full``"

@@ -20,3 +20,5 @@ written by ``flow/picture.tcl`` (``make place``).
    7, afwd_top, "clock tree and five detailed routes (markers 11,478 down to 2,126, not closed)", +5.9, 0, +5.0, "none at global route, markers in detail", not run, "128,645 (with macros)", r07_top_clock_tree_and_route
    8, afwd_port, "RTL changes from the own checks; GDS and sign-off: SIGNOFF PASS", +6.9, 0, +7.9, none, 0, "7,545", r08_last_rtl_changes
    9, afwd_top, "GDS (550 router markers) and a whole sign-off: LVS and DRC fail at the markers", "+203 (port views); flat -1.9", 0, "+9.8 (TT); shift -581", "none at global route, 550 markers", "22 DRC markers and more in 5 rules (350 of 1,750 windows)", "129,289 (with macros)", r09_top_to_gds
+   10, afwd_top, "scan clock balanced, crossbar spread, clean route; GDS and a whole sign-off: DRC and LVS clean, shift hold and slew on 3 pins fail", "+3.2 (flat); +12.9 (port views)", 0, "+5.8 (FF); shift -47", "none at global route, 0 markers", "0 (350 of 1,750 windows)", "130,118 (with macros)", r10_top_routes_clean
+   11, afwd_top, "scan clock kept as built, test_mode network strengthened; slack and electrical groups alone pass", "+8.7 (port views)", 0, "+5.7 (FF); shift +3.2 (FF)", "none at global route, 0 markers", not run, "129,918 (with macros)", r11_scan_clock_kept
