@@ -117,19 +117,34 @@ commit ``5afa173``. It printed::
    PASS  ir           2 of 2 items passed
    FAIL  drc          3 of 4 items passed
            fail pending/*: nothing fails under the pending row afwd_top:drc: remove the row
+   ERROR sdc          0 of 1 items passed
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see
+                .../timing/func/SS/audit.log
+   ERROR exceptions   0 of 1 items passed           (the same time-out)
+   ERROR constrained  0 of 1 items passed           (the same time-out)
+   ERROR clocks       0 of 1 items passed           (the same time-out)
    FAIL  lvs          7 of 8 items passed
            fail pending/*: nothing fails under the pending row afwd_top:lvs: remove the row
+   FAIL  routing      6 of 7 items passed
+           fail pending/*: nothing fails under the pending row afwd_top:routing: remove the row
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL afwd_top (not signed off): 19 passed; failed: routing, drc, lvs, clocks, electrical, sdc,
+        constrained, exceptions; open: size, slack
 
-The routing, clock, level, goal and record groups had not printed when this record was written, four hours into the
-run.
+The run took 4 hours at 8 cores, beside the layout trials and CI. The sign-off's constraint audit of the top, which
+the clock, SDC, constraint and exception groups share, did not finish within its time-out of 60 minutes in func at
+the slow corner, so those four groups were not judged. ``signoff/afwd_top.toml`` now sets ``patience = 6``.
 
-DRC is clean in the 350 windows that the deck checked, and LVS finds every pin and port on its net; each group
-failed only on its stale pending row of run 9, which was then removed. Func meets setup (+12.9 ps at SS, ``s_axis_tvalid`` into the sprayer's beat buffer)
-and hold (+5.8 ps at FF) at every corner on the port views. Shift misses hold by 47 ps at SS, 43 ps at TT and 44 ps at
-FF on the APB bridge into the core-side registers: the route and ECO stages' repairs had resized and buffered the
-scan clock tree of the balance stage, since ``scan_clk`` is no clock in func. The slew misses lie on the
-``test_mode`` network, which case analysis holds constant in both modes, so that no repair saw them. Both are mended
-in run 11. The static drop is 11.6 mV on VDD and 11.2 mV on VSS (1.66% and 1.60% of 0.7 V, against the top's 2%).
+DRC is clean in the 350 windows that the deck checked, LVS finds every pin and port on its net, and the routing check
+finds no open or short; each of these groups failed only on its stale pending row of run 9, which was then removed.
+Func meets setup (+12.9 ps at SS, ``s_axis_tvalid`` into the sprayer's beat buffer) and hold (+5.8 ps at FF) at every
+corner on the port views. Shift misses hold by 47 ps at SS, 43 ps at TT and 44 ps at FF on the APB bridge into the
+core-side registers: the route and ECO stages' repairs had resized and buffered the scan clock tree of the balance
+stage, since ``scan_clk`` is no clock in func. The slew misses lie on the ``test_mode`` network, which case analysis
+holds constant in both modes, so that no repair saw them. Both are mended in run 11. The static drop is 11.6 mV on VDD
+and 11.2 mV on VSS (1.66% and 1.60% of 0.7 V, against the top's 2%).
 
 Coverage passed its three items. The mutants caught were 27 of 30 and 18 of 20 in control logic, as in run 9. The
 bench gave 969 per mille of link data in the workload, 854 in the class mix, 1,000 ingress beats per 1,000 cycles and

@@ -1,5 +1,7 @@
 include = "signoff/afwd_top.limits.toml"
 design = "designs/afwd_top.json"
+# The constraint audit of the top took over an hour at the slow corner in func, past three times the default time-out.
+patience = 6
 
 [files]
 synth = "build/afwd_top/synth/synth.v"
