@@ -33,3 +33,18 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# data flits per 1000 PCS cycles, lowest of both directions, in the sustained workload
+[[goal]]
+figure = "bench_link_data_permille"
+min = 950
+
+# worst wake-up of the gated port over all runs, core cycles from its rx write pointer moving
+[[goal]]
+figure = "bench_max_wake_cycles"
+max = 6
+
+# outline at RTL freeze: a 2:1 rectangle at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12000

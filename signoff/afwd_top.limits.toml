@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned ceiling, twice the 20,000-cell estimate of the top's own logic
-cells = 40000
+# ceiling, twice the top's own logic as corrected after trial synthesis (100,000 cells; first estimate 20,000)
+cells = 200000
 
 # core_clk 1.06 GHz from the chip PLL
 [[timing.clock]]
@@ -76,3 +76,14 @@ min = 950
 [[goal]]
 figure = "bench_max_wake_cycles"
 max = 6
+
+# uncontended relay, core cycles from the arrival port's rx FIFO read to the other port's tx FIFO write, worst over
+# every relay that the bench times, with the far port running or stopped
+[[goal]]
+figure = "bench_max_relay_cycles"
+max = 9
+
+# outline at RTL freeze: eight 58% ports, their transit columns and the spine, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 173000
