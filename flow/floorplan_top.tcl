@@ -27,17 +27,19 @@ set south 12.0
 set north 12.0
 set strip 10.0
 set column [expr {4 * $regfile_width + 2 * $strip}]
-set height [expr {$south + 4 * $port_height + 3 * $stack_gap + $north}]
-set height [expr {ceil($height / $row_height) * $row_height}]
+set stacks [expr {$south + 4 * $port_height + 3 * $stack_gap + $north}]
 
-# The centre of the spine is sized for 55% use of the free area, and holds the crossbar, clock control and APB. It is
-# at least 50 um wide, since the crossbar's buses from all eight ports meet there.
-set target 0.55
+# The outline is fixed at RTL freeze. The spine's centre, which holds the crossbar, clock control and APB, is 50 um
+# wide, the least that the crossbar's buses from all eight ports need, and its free area was 55% used then.
+set width 497.772
+set height 345.06
 set sides [expr {2 * ($edge + $port_width + $spine_gap + $column)}]
-set needed [expr {[standard_cell_area $block] / $target + [macro_area $block]}]
-set centre [expr {max(50.0, ($needed - $sides * $height) / $height)}]
-set width [expr {ceil(($sides + $centre) / $site_width) * $site_width}]
 set centre [expr {$width - $sides}]
+
+# stop if the port stacks no longer fit
+if {$stacks > $height + 1e-6 || $centre < 50.0 - 1e-6} {
+  error "floorplan: the port stacks need [format %.3f $stacks] um of height and leave a [format %.3f $centre] um centre"
+}
 puts "floorplan: outline [format %.3f $width] x [format %.3f $height] um, spine centre [format %.1f $centre] um"
 
 initialize_floorplan -site asap7sc7p5t \
