@@ -183,5 +183,116 @@ foreach row $rows {
 close $table
 puts "clock_insertion: table written to $report_file"
 
+# trunk pins and the ports' own trees
+# Only the tables of the clock trunk document read this file, so it is written when CLOCK_TRUNK_REPORT names it.
+if {[info exists ::env(CLOCK_TRUNK_REPORT)] && $::env(CLOCK_TRUNK_REPORT) ne ""} {
+  set trunk_file $::env(CLOCK_TRUNK_REPORT)
+  set trunk_rows [list [list kind item count min_ps max_ps]]
+  set time_of {}
+  dict for {clock pins} $sinks {
+    foreach pin $pins { dict set time_of [lindex $pin 0] [lindex $pin 1] }
+  }
+
+  # one pin's latency, which must exist
+  proc pin_latency {pin} {
+    set time [latency $pin]
+    if {$time eq ""} { fail "[get_full_name $pin] has no clock arrival" }
+    return $time
+  }
+
+  # A partition pin has no timing node of its own, so its arrival is taken at the first cells that it drives.
+  proc partition_pin_latency {port pin} {
+    set times {}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $port/$pin]] {
+      if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} continue
+      lappend times [pin_latency $load]
+    }
+    if {![llength $times]} { fail "$port/$pin drives no timed cell inside the port" }
+    return [tcl::mathfunc::min {*}$times]
+  }
+
+  # add a row of the spread of some registers, each of which must have been measured
+  proc add_spread {kind item registers} {
+    upvar trunk_rows trunk_rows time_of time_of
+    if {![llength $registers]} { fail "$item reaches no register" }
+    set times {}
+    foreach name [lsort -unique $registers] {
+      if {![dict exists $time_of $name]} { fail "$name behind $item was not measured" }
+      lappend times [dict get $time_of $name]
+    }
+    lappend trunk_rows [list $kind $item [llength $times] [format %.1f [tcl::mathfunc::min {*}$times]] \
+      [format %.1f [tcl::mathfunc::max {*}$times]]]
+  }
+
+  # the regional gate behind a clock pin, back through buffers and the gates inside the region
+  proc feeding_region {pin} {
+    set current $pin
+    for {set step 0} {$step < 100} {incr step} {
+      set drivers {}
+      set net [get_nets -quiet -of_objects $current]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {![get_property $driver is_hierarchical]} { lappend drivers $driver }
+      }
+      if {[llength $drivers] != 1} { fail "[get_full_name $pin] has [llength $drivers] clock drivers behind it" }
+      set cell [get_cells -of_objects $drivers]
+      set name [get_full_name $cell]
+      if {[regexp {g_region\\?\[(\d+)\\?\]\.u_region\.u_gate\.u_icg$} $name -> region]} { return $region }
+      set master [get_property $cell ref_name]
+      if {[string match ICG* $master]} {
+        set current [get_pins $name/CLK]
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set current [get_pins $name/A]
+      } else {
+        fail "[get_full_name $pin] takes its clock from $master, behind no regional gate"
+      }
+    }
+    fail "no regional gate within 100 cells before [get_full_name $pin]"
+  }
+
+  # gate input and output, enable register and memories of each region
+  # The session reads no LEF, so the SRAMs are known by their cells rather than as macros.
+  set memories {}
+  foreach cell [get_cells -quiet -filter "ref_name =~ fake*" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ni {clk rclk wclk}} continue
+      dict lappend memories [feeding_region $pin] [pin_latency $pin]
+    }
+  }
+  if {![dict size $memories]} { fail "no SRAM clock pin was found" }
+  for {set region 0} {$region < 18} {incr region} {
+    set gate [get_cells "u_clock_control.g_region\\\[$region\\\].u_region.u_gate.u_icg"]
+    foreach {kind pin} {gate_clock CLK gate_output GCLK} {
+      set time [format %.1f [pin_latency [get_pins [get_full_name $gate]/$pin]]]
+      lappend trunk_rows [list $kind region_$region 1 $time $time]
+    }
+    set enable [get_cells -quiet "u_clock_control.g_region\\\[$region\\\].u_region.enable*"]
+    set enable_clocks [get_pins -quiet -of_objects $enable -filter "is_register_clock"]
+    if {[llength $enable_clocks] != 1} { fail "regional gate $region has [llength $enable_clocks] enable registers" }
+    set time [format %.1f [pin_latency $enable_clocks]]
+    lappend trunk_rows [list enable_clock region_$region 1 $time $time]
+    if {[dict exists $memories $region]} {
+      set times [dict get $memories $region]
+      lappend trunk_rows [list memory_clock region_$region [llength $times] \
+        [format %.1f [tcl::mathfunc::min {*}$times]] [format %.1f [tcl::mathfunc::max {*}$times]]]
+    }
+  }
+
+  # each port's clock pins and the registers behind them
+  for {set port 0} {$port < 8} {incr port} {
+    foreach pin {core_clk core_clk_aon pcs_rx_clk pcs_tx_clk} {
+      set time [format %.1f [partition_pin_latency u_port$port $pin]]
+      lappend trunk_rows [list port_pin u_port$port/$pin 1 $time $time]
+      lassign [walk [get_pins u_port$port/$pin]] registers
+      add_spread port_tree u_port$port/$pin $registers
+    }
+  }
+
+  file mkdir [file dirname $trunk_file]
+  set trunk [open $trunk_file w]
+  foreach row $trunk_rows { puts $trunk [join $row ,] }
+  close $trunk
+  puts "clock_insertion: [expr {[llength $trunk_rows] - 1}] trunk rows written to $trunk_file"
+}
+
 if {[llength $failed]} { fail [join $failed "; "] }
 puts "clock_insertion: passed"

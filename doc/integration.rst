@@ -1,0 +1,213 @@
+Integration notes
+=================
+
+``afwd_top`` is a hard block of 497.772 x 345.06 um in ASAP7 with one supply domain. It holds eight hardened port
+partitions (``afwd_port``, 154.44 x 77.22 um each), four on the west and four on the east of a central spine, and
+33 SRAMs. It connects to the chiplet through two AXI4-Stream interfaces and an APB port at the middle of its south
+edge, and to eight PHYs through PCS words at its west and east edges, each beside its port. These notes give what you
+need to place, connect, time and test it. The pins and registers are specified in the interface specification, and
+the clock trunk with its measured insertion in the document core_clk trunk.
+
+The block is not signed off yet (section `Open items`_).
+
+Outline and pins
+----------------
+
+The top's origin is its lower left corner. Its rows stop 0.54 um inside the die edge, so that the rails make no
+supply pins on M1 and M2 there. The pins stand at least two tracks apart and at least 1 um from the corners.
+
+.. csv-table::
+   :header: interface, pins, count, edge, layers, clock, budget outside (func)
+
+   ingress stream, ``s_axis_*``, 579, "south, x = 188.9 to 308.9 um", "M5, M7", ``core_clk``, "420 ps input, 380 ps output (``s_axis_tready``)"
+   ejection stream, ``m_axis_*``, 583, south, "M5, M7", ``core_clk``, "380 ps output, 420 ps input (``m_axis_tready``)"
+   APB, ``apb_*``, 81, south, "M5, M7", ``pclk``, 5 ns in and out
+   "clocks, resets", "``core_clk``, ``pclk``, ``scan_clk``, ``core_rst_n``, ``presetn``", 5, south, "M5, M7", , "resets bounded to 943 ps, no hold check"
+   test, "``test_mode``, ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``", 82, south, "M5, M7", , "static, 100 ps nominal"
+   "PCS of port N (N = 0 to 3)", "``pcs_rx_data_N``, ``pcs_rx_kind_N``, ``pcs_tx_data_N``, ``pcs_tx_kind_N``, ``pcs_rx_clk_N``, ``pcs_tx_clk_N``, ``pcs_rx_rst_n_N``, ``pcs_tx_rst_n_N``", 266 each, "west, within port N's height", "M4, M6", ``pcs_rx_clk_N`` or ``pcs_tx_clk_N``, 640 ps in and out
+   "PCS of port N (N = 4 to 7)", as above, 266 each, "east, within port N's height", "M4, M6", as above, 640 ps in and out
+
+The south pins share the 120 um in the middle of the edge. The ports stand at y = 11.904, 93.120, 174.336 and
+255.552 um from south to north, each 77.22 um high, with ports 0 to 3 on the west and 4 to 7 on the east, so port
+N's PCS pins lie between its port's lower and upper edge. You take the exact pin positions from the abstract.
+
+A budget outside is the time that your logic takes before an input pin or after an output pin. It counts from the
+mean arrival of the pin's clock at the block's registers, not from the clock pin, so the block's clock insertion (in
+core_clk trunk, section Measured trunk) is part of your path. Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver
+and outputs with 10 fF, transitions are limited to 250 ps and fanout to 32. In shift every pin is timed on
+``scan_clk``, with 4 ns of the 10 ns period outside on each side. The constraint files hold these figures, and the
+sign-off's port budgets are set in its configuration of the top and in the specification's limits.
+
+Clocks
+------
+
+.. csv-table::
+   :header: clock, source, period, setup uncertainty, reaches
+   :widths: 20, 20, 15, 15, 30
+
+   ``core_clk``, chiplet PLL, 943 ps (1.06 GHz), 28.3 ps, "every register of the top and the ports' core logic, through 18 regional gates and an always-on branch"
+   "``pcs_rx_clk_N``, ``pcs_tx_clk_N``", PHY of port N, 1280 ps (781.25 MHz), 38.4 ps, port N only
+   ``pclk``, APB, 10 ns, 300 ps, the APB side of the register bridge
+   ``scan_clk``, tester, 10 ns, 300 ps, "every register in shift, through the clock muxes"
+
+Hold uncertainty is 8 ps on every clock. All clocks are asynchronous to each other, and you need not hold any phase
+between them. Every crossing inside the block goes through a two-flop synchronizer, and the constraints bound each
+crossing to one core period without a hold check. ``scan_clk`` is used only in shift, where ``test_mode`` selects it
+at the root of every clock, and the functional clocks may then stop.
+
+The insertion of ``core_clk`` and of each PCS clock, from the pin to the registers, is given at SS and FF in core_clk
+trunk, section Measured trunk. You balance your own clock tree against those figures where your registers exchange
+data with the block.
+
+Resets
+------
+
+Each clock domain has its own asynchronous reset input. It is synchronized by two flops in the level that uses it,
+and the logic behind it uses synchronous resets. Every clock must therefore run while a reset is asserted, and each
+reset must stay asserted for at least four cycles of every clock that samples it. The resets can be asserted and
+released in any order, and the table gives what each one does alone. A link starts only when every reset on its path
+at both nodes has ended. The port partitions synchronize ``core_rst_n`` on ``core_clk_aon``, so a reset reaches a port
+whose region is stopped.
+
+.. csv-table::
+   :header: reset, minimum assertion, what it does alone
+   :widths: 20, 20, 60
+
+   ``core_rst_n``, 4 core cycles, "Every register of the core logic returns to its reset value, all eight links restart and every PCS FIFO is cleared. ``s_axis_tready`` and ``m_axis_tvalid`` are low. The weight SRAM keeps its contents."
+   ``presetn``, 4 ``pclk`` cycles, "The APB side of the bridge restarts, and an access in progress is abandoned. The core registers keep their values."
+   ``pcs_rx_rst_n_N``, 4 PCS cycles, "Both sides of port N's receive FIFO are cleared and link N restarts. The other ports run on."
+   ``pcs_tx_rst_n_N``, 4 PCS cycles, "Both sides of port N's transmit FIFO are cleared, it sends IDLE, and link N restarts. The other ports run on."
+
+After either side's reset the APB bridge takes no transfer for 127 core cycles (``apb_pready`` stays low).
+``CONTROL.GATE_EN`` resets to 0, so the regional gates stay open until software allows gating. The specification,
+section Resets, gives the full effect of each reset.
+
+Modes and test
+--------------
+
+.. csv-table::
+   :header: mode, ``test_mode``, ``scan_en``, clocks
+   :widths: 15, 15, 15, 55
+
+   ``func``, 0, 0, "the functional clocks, with the regional gates following their enables"
+   ``shift``, 1, 1, "``scan_clk`` at every clock root, every clock gate held open, the reset synchronizers bypassed"
+
+``test_mode`` is static in each mode. There is no capture mode. While the chains shift, hold every reset inactive
+and every other input steady. The chains are stitched by location, each within one clock branch or across branches
+through a lockup latch. Every scan flop has only an inverting output, so a chain of odd length inverts its data.
+
+.. csv-table::
+   :header: chains, ``scan_in`` and ``scan_out`` bits, flops each, lockup latches, layout
+   :widths: 25, 25, 15, 15, 20
+
+   "4 in each port, c = 0 to 3", 4p + c for port p, "3,459 (c = 0, 2), 3,458 (c = 1, 3)", 4 in each port, port of run 8
+   "8 of the top", 32 to 39, "3,680 (32 to 38), 3,679 (39)", 20, top of run 10
+
+The 40 chains hold 140,111 flops, and the longest takes 3,680 shift cycles. ``make scan-flush-top`` shifted a pattern
+through all 40 chains of run 10's top netlist with the ports' netlists inside and found each chain at its reported
+length and inversion (7,560 shift cycles).
+
+Power
+-----
+
+The block has one domain on ``VDD`` and ``VSS`` at 0.7 V (0.63 V at the slow corner), with no power switch,
+isolation or retention. The top's supply pins are its M7 straps, which you join from the layer above.
+
+.. csv-table::
+   :header: level, rails, straps, supply pins
+   :widths: 15, 25, 40, 20
+
+   ``afwd_port``, "M1 and M2, 0.018 um", "M5 0.12 um at 10.8 um pitch, M6 0.288 um at 8.64 um pitch", M6 straps
+   ``afwd_top``, "M1 and M2, 0.018 um", "M5 and M6 as in the port, and M7 0.544 um at 10.8 um pitch. Over every SRAM, M5 straps at 2.4 um pitch join its M4 stripes.", M7 straps
+
+The top's M7 straps join the ports' M6 supply pins and the SRAM grids. The static IR limit of 3% per rail is shared
+between the levels, whose drops add, as 1% for the port and 2% for the top. These figures are the block's own drop,
+and your grid's drop above M7 is not in them.
+
+.. csv-table::
+   :header: static IR drop, limit, VDD, VSS, run
+   :widths: 30, 15, 15, 15, 25
+
+   ``afwd_port``, 1%, 0.66%, 0.77%, run 8 (sign-off)
+   ``afwd_top``, 2%, 1.66%, 1.60%, run 10 (sign-off)
+   "both levels added (``make ir-drop-levels``)", 3%, 2.33%, 2.37%, run 10
+
+Each SRAM is counted at 2 mW in the top's IR analysis, and each SRAM wrapper gates the macro's clock pins with its
+own enables, so an idle macro draws no clock power. The standard-cell power of the top with its eight ports, from
+gate-level activity at TT, was 173.6 mW in the sustained workload and 17.5 mW idle with every link up (run 10,
+``make idle-power-top``). The SRAM models have a typical corner only, so figures that rest on them are estimates.
+
+Abstracts and timing views
+--------------------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/afwd_top`` and ``build/handoff/afwd_port``.
+
+.. csv-table::
+   :header: view, files, use
+
+   layout, "GDS and DEF", "The full layout. The top's GDS holds the ports' layout, and its SRAMs are the kit's empty cells with their LEF pins."
+   abstract, ``LEVEL.lef``, "outline, pins, supply pins and obstructions for your floorplan and router"
+   timing, "``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``, and ``LEVEL_shift_slow.lib`` and so on", "one timing model for each corner (SS, TT, FF) and mode"
+   netlist and parasitics, "``LEVEL.v``, ``LEVEL.spef``", "flat timing and gate-level simulation"
+   constraints, SDC, the block's own constraints of each mode
+
+You place the abstract and time the block with its Liberty views. Each view is written from the routed layout with
+its extracted wires and propagated clocks, so its arcs from a clock pin already contain the block's own clock tree.
+You propagate your clock to the block's clock pin and add no latency for the block. The views are written without
+the constraints' input driving cells, because the model would count a driver into every arc. Your own drivers and
+wires are timed at your level. For timing across the boundary with real wires, read ``LEVEL.v`` and ``LEVEL.spef``
+under the block's instance instead of the view.
+
+The top reads the port's views in the same way. The port was signed off against the budgets below at its own pins,
+and the top's sign-off then times the real paths through the views.
+
+.. csv-table::
+   :header: port pins, mode, budget outside the port, reference
+   :widths: 30, 10, 30, 30
+
+   "core bus on ``core_clk`` (``inj_``, ``xin_``, ``rxo_``, ``crd_``, ``wake_`` and ``sts_`` pins other than ``wake_req`` and ``sts_link_up``, and ``scan_in``, ``scan_out``)", func, "566 ps in and out, 60% of the period", mean arrival of ``core_clk`` at the port's registers
+   "core bus on ``core_clk_aon`` (``cfg_``, ``wake_req``, ``sts_link_up``)", func, 566 ps in and out, mean arrival of ``core_clk_aon``
+   "``pcs_rx_data``, ``pcs_rx_kind``, ``pcs_tx_data``, ``pcs_tx_kind``", func, 640 ps, mean arrival of the PCS clock
+   every pin, shift, 5 ns, mean arrival of ``scan_clk``
+
+Inputs were driven by ``BUFx4_ASAP7_75t_R`` and outputs loaded with 4 fF. The port's gated ``core_clk`` and its
+``core_clk_aon`` must come from one root with a fixed phase, because the port's constraints time the paths between
+them as synchronous.
+
+Keep-outs and routing layers
+----------------------------
+
+The top routes on M1 to M7 and the ports on M1 to M6 (``make top-channels`` and ``make port-utilization`` found no
+wire above those layers on runs 10 and 8). You may route over the top on M8 and M9 only. The port's abstract
+obstructs M1 to M6 over the whole outline. The top's abstract is written in the same way and will obstruct every
+layer that the top uses. Keep the edges where the pins stand free of your blockages, which are the 120 um in the
+middle of the south edge and, on the west and east edges, the height of each port.
+
+Inside the top, which you do not change, the ports stand 4 um from the west or east edge and 4 um apart in their
+stacks, with channels of about 12 um to the transit columns, whose SRAM pairs face 10 um controller strips. A 3 um
+placement blockage lies beside each port's core bus edge.
+
+Open items
+----------
+
+The items below stand open on the layouts that these notes describe. Each names where it is recorded, and each is
+taken out when a run closes it.
+
+.. csv-table::
+   :header: item, effect on integration, record
+   :widths: 40, 40, 20
+
+   "No whole sign-off has passed the top. Run 10's failed shift hold (-47 ps at SS) and slew on three pins of the ``test_mode`` network, and its constraint audit ran past its time-out, so the clock, SDC, constraint and exception groups were not judged.", "The top's views and figures may still change. The shift misses are mended in run 11's flow, which no whole run has judged.", "runs 10 and 11"
+   "The top's abstract and timing views have not been written from a final layout.", "``make handoff`` writes them from the final run.", these notes
+   "The top's own logic is 99,107 synthesized cells against the 40,000 that the sign-off allows.", "None on the outline, which is fixed.", "runs 1 and 9"
+   "Flat timing in shift misses hold by up to 61 ps inside the ports, on PCS reset and receive FIFO pointer synchronizers that the scan enable holds off. No exception is written for them.", "None in func. The scan flush passes through every chain.", run 10
+   "The port's setup slack is +6.9 ps on ``inj_valid`` against its 566 ps budget.", "None outside the block. Flat timing across the hierarchy meets setup in func.", "runs 8 and 10"
+   "A relay into a stopped port takes about 2 cycles more than the 9-cycle pipeline, and a relay aimed at a link that is not up blocks its arrival port's class 0 queue until a core reset.", "Software keeps DIRECT entries on links that are up.", "design review, V5 and V7"
+   "Workload mixes with many class 0 local packets, or with relays that arrive slowly, reach 840 to 875 per mille of link data, against 969 for the bench's chosen mix.", "Expect less than the goal of 950 per mille with such traffic.", top bench
+   "The top's idle power was measured once, with its two windows run by hand from the bench that ``make idle-power-top`` built.", "The power figures above rest on that run.", run 10
+   "The clock tree stage moved the gate of region 15 about 95 um from where placement put it, and five enable registers stand 24 to 90 um from their gates.", "None. Every enable keeps at least 420 ps of setup slack.", "run 10, core_clk trunk"
+   "The SRAM models have a typical corner only, and their derates are doubled in the constraints.", "Timing and power that rest on them are estimates.", constraints of both modes
+
+The README's open items also list matters that do not change the block's pins, views or timing (two mutant catches
+that rest on exact timing in the bench, the equivalence check's missed bad case, an equivalence assumption at two
+array reads, and repeated code).
