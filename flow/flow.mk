@@ -200,7 +200,7 @@ $(FLOW_ROOT)/$(1)/final/final.gds: $(FLOW_ROOT)/$(1)/gds/inputs.sha256
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds,$(level))))
 
-# views of the routed port for the top, each corner in a session of its own
+# views of the routed levels, the port's for the top and both for the chip, each corner in a session of its own
 .PHONY: flow-afwd_port-final flow-afwd_port-views flow-afwd_top-final flow-afwd_top-views
 flow-afwd_port-final: $(FLOW_ROOT)/afwd_port/final/final.def $(FLOW_ROOT)/afwd_port/final/final.gds
 flow-afwd_top-final: $(FLOW_ROOT)/afwd_top/final/final.def $(FLOW_ROOT)/afwd_top/final/final.gds

@@ -118,6 +118,34 @@ clock-insertion-bad:
 	@awk -f $(OWN_CASES)/resistive_clock_root.awk $(FLAT_PORT_SPEF) > $(OWN_BAD)/port_resistive_clock.spef
 	$(call must_fail,clock-insertion-bad,$(CLOCK_BAD_SESSION),pcs_rx_clk_0 insertion)
 
+# tables of the clock trunk document, from the clock check at SS and FF and the top's database
+# TRUNK_RUN names the run of the layouts, for the tables' titles. The check's own target and verdict stay as they are.
+TRUNK_OUT ?= $(OWN_CHECKS)/clock_trunk
+TRUNK_TABLES ?= doc/clock_trunk_tables.rst
+TRUNK_PORT_VIEWS ?= $(FLOW_PORT_VIEWS)
+TRUNK_RUN ?=
+
+.PHONY: clock-trunk-tables
+clock-trunk-tables: SHELL := /bin/bash
+clock-trunk-tables:
+	@[ -n "$(TRUNK_RUN)" ] || { echo "clock-trunk-tables: TRUNK_RUN must name the layouts' run"; exit 1; }
+	@mkdir -p $(TRUNK_OUT) && rm -f $(TRUNK_OUT)/*.csv $(TRUNK_OUT)/layouts.sha256
+	@sha256sum $(FLAT_TOP_NETLIST) $(FLAT_PORT_NETLIST) > $(TRUNK_OUT)/layouts.sha256
+	@for corner in SS FF; do \
+	  log=$(TRUNK_OUT)/clock_insertion_$$corner.log; \
+	  $(call flat_session,clock_insertion,func,$$corner,constraints/afwd_top.func.sdc,$(TRUNK_OUT),$$log,$(strip \
+	    CLOCK_REPORT=$(TRUNK_OUT)/regions_$$corner.csv CLOCK_TRUNK_REPORT=$(TRUNK_OUT)/trunk_$$corner.csv)); \
+	  status=$$?; $(call session_result,clock_insertion,$$log); \
+	  [ $$status -eq 0 ] || { echo "clock-trunk-tables: the clock check failed at $$corner"; exit 1; }; \
+	done
+	@log=$(TRUNK_OUT)/tables.log; \
+	TRUNK_INPUTS=$(TRUNK_OUT) TRUNK_TABLES=$(TRUNK_TABLES) TRUNK_RUN="$(TRUNK_RUN)" FLOW_HOME=$(FLOW_HOME) \
+	  FLOW_PORT_VIEWS=$(TRUNK_PORT_VIEWS) REGION_BUILD=$(patsubst %/,%,$(dir $(TOP_FINAL))) \
+	  REGION_STAGE=$(notdir $(TOP_FINAL)) REGION_REPORT=$(TRUNK_OUT)/region_enables.csv \
+	  $(OWN_PNR) scripts/clock_trunk_tables.tcl > $$log 2>&1; \
+	status=$$?; grep -E '^(clock_trunk_tables|region enables):' $$log; \
+	if [ $$status -ne 0 ]; then tail -5 $$log; echo "clock-trunk-tables: FAIL (exit $$status)"; exit 1; fi
+
 # SLVT share of each level and of the chip
 slvt_share = $(OWN_PYTHON) scripts/cell_share.py vt --port-def $(1) --top-def $(2)
 
@@ -171,3 +199,65 @@ ir-drop-levels:
 ir-drop-levels-bad: SHELL := /bin/bash
 ir-drop-levels-bad:
 	$(call must_fail,ir-drop-levels-bad,$(call ir_levels,$(PORT_SIGNOFF),$(OWN_CASES)/top_run_over),ir_drop_levels: FAIL$(own_comma) VDD drops)
+
+# hand-off constraints read back
+# Each level, mode and corner is read in a fresh session from the hand-off folder, and its worst slacks and port
+# slacks are compared with those of the working constraints, which the hand-off recorded on the final layout.
+HANDOFF_CHECK_OUT ?= $(OWN_CHECKS)/handoff
+HANDOFF_CHECK_LEVELS ?= afwd_port afwd_top
+HANDOFF_CHECK_MODES ?= func shift
+HANDOFF_CHECK_CORNERS ?= SS TT FF
+
+# $(call handoff_session,LEVEL,MODE,CORNER,SDC,LOG)
+handoff_session = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_VIEWS=$(HANDOFF)/$(1) \
+  HANDOFF_PORT_VIEWS=$(HANDOFF)/afwd_port HANDOFF_SDC=$(4) HANDOFF_REFERENCE=$(HANDOFF_REFERENCE)/$(1).$(2).$(3).reference \
+  FLOW_HOME=$(FLOW_HOME) $(OWN_PNR) scripts/handoff_check.tcl > $(5) 2>&1
+
+.PHONY: handoff-check handoff-check-bad
+handoff-check: SHELL := /bin/bash
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	@failed=0; \
+	for level in $(HANDOFF_CHECK_LEVELS); do for mode in $(HANDOFF_CHECK_MODES); do for corner in $(HANDOFF_CHECK_CORNERS); do \
+	  log=$(HANDOFF_CHECK_OUT)/$$level.$$mode.$$corner.log; \
+	  $(call handoff_session,$$level,$$mode,$$corner,$(HANDOFF)/$$level/$$level.$$mode.$$corner.sdc,$$log); \
+	  status=$$?; $(call session_result,handoff_check,$$log); \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; done; done; \
+	if [ $$failed -ne 0 ]; then echo "handoff-check: failed"; exit 1; fi; \
+	echo "handoff-check: passed"
+
+# The bad input is the port's functional constraints at SS with the core_clk period raised from 943 to 1043 ps.
+HANDOFF_BAD_SDC := $(HANDOFF_CHECK_OUT)/bad/afwd_port.func.SS.sdc
+HANDOFF_BAD_SESSION = $(call handoff_session,afwd_port,func,SS,$(HANDOFF_BAD_SDC),$(HANDOFF_CHECK_OUT)/bad/check.log); \
+  status=$$?; cat $(HANDOFF_CHECK_OUT)/bad/check.log; exit $$status
+
+handoff-check-bad: SHELL := /bin/bash
+handoff-check-bad:
+	@mkdir -p $(HANDOFF_CHECK_OUT)/bad
+	@awk -f tests/cases/handoff/core_clk_period.awk $(HANDOFF)/afwd_port/afwd_port.func.SS.sdc > $(HANDOFF_BAD_SDC)
+	$(call must_fail,handoff-check-bad,$(HANDOFF_BAD_SESSION),handoff_check: FAIL$(own_comma) afwd_port func at SS differs)
+
+# the port's timing models against flat timing, a comparison that is reported and not judged
+# Both sides read the top's hand-off constraints of the corner, so only the port's model and its netlist differ.
+COMPARE_OUT ?= $(OWN_CHECKS)/port_views_compare
+COMPARE_CORNERS ?= SS FF
+
+.PHONY: port-views-compare
+port-views-compare: SHELL := /bin/bash
+port-views-compare:
+	@mkdir -p $(COMPARE_OUT)
+	@for corner in $(COMPARE_CORNERS); do \
+	  role=$$(case $$corner in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac); \
+	  settings="COMPARE_CORNER=$$corner COMPARE_SDC=$(HANDOFF)/afwd_top/afwd_top.func.$$corner.sdc COMPARE_OUT=$(COMPARE_OUT)"; \
+	  for side in views flat; do \
+	    log=$(COMPARE_OUT)/$${side}_$$corner.log; \
+	    env $$settings COMPARE_SIDE=$$side COMPARE_TOP_NETLIST=$(HANDOFF)/afwd_top/afwd_top.v \
+	      COMPARE_TOP_SPEF=$(HANDOFF)/afwd_top/afwd_top.spef COMPARE_PORT_LIBRARY=$(HANDOFF)/afwd_port/afwd_port_$$role.lib \
+	      FLAT_TOP_NETLIST=$(HANDOFF)/afwd_top/afwd_top.v FLAT_TOP_SPEF=$(HANDOFF)/afwd_top/afwd_top.spef \
+	      FLAT_PORT_NETLIST=$(HANDOFF)/afwd_port/afwd_port.v FLAT_PORT_SPEF=$(HANDOFF)/afwd_port/afwd_port.spef \
+	      FLOW_HOME=$(FLOW_HOME) $(OWN_PNR) scripts/port_views_compare.tcl > $$log 2>&1; \
+	    status=$$?; $(call session_result,port_views_compare,$$log); \
+	    [ $$status -eq 0 ] || exit 1; \
+	  done; \
+	done
