@@ -130,7 +130,7 @@ Registers are 32 bits wide at byte addresses. Unused bits read as 0 and ignore w
    "0x010", STATUS, RO, , "[7:0] link up per port; [15:8] port region clocks running; [23:16] transit region clocks running; [24] sprayer clock running; [25] ejection clock running"
    "0x014", SPRAY_DROPS, RO, 0, "[15:0] packets dropped by the sprayer, saturating"
    "0x020 + 4p", PEER_ID[p], RW, 0, "[5:0] the node at the far end of port p's link"
-   "0x040 + 4p", DROPS[p], RO, 0, "[15:0] packets dropped by port p, saturating"
+   "0x040 + 4p", DROPS[p], RO, 0, "[15:0] packets dropped by port p: received packets that its receive path drops, and relays for its link dropped while the link is not up; saturating"
    "0x100 + 4d", DIRECT[d], RW, 0, "[3] valid, [2:0] direct port to node d; copied to every port"
    "0x400 + 8d", WEIGHT_LO[d], RW, , "shadow weights of destination d for ports 0 to 3, byte p for port p"
    "0x404 + 8d", WEIGHT_HI[d], RW, , "shadow weights of destination d for ports 4 to 7"
@@ -164,6 +164,9 @@ Outcomes where requests meet
    "class bit that differs from the kind", "The kind decides the class; the header's class bit is rewritten for relays and otherwise carried."
    "two classes arriving together", "One link delivers one word a cycle, so the classes alternate word by word. Each class keeps its packet order. Local packets of both classes leave on m_axis one whole packet after the other."
    "relays from several ports to one output", "Round robin among the inputs, at packet boundaries; one input keeps the output until its packet's last flit."
+   "relay into a port whose region is stopped", "The relay head wakes the direct port from the arrival port's rxo register, so the relay takes as many core cycles as into a running port when nothing contends (specification, relay pipeline and clock trunk and gating)."
+   "relay for a link that is not up", "Link p is not up while STATUS[p] reads 0 (link start in RESET or SYNC). A relay whose head reaches the front of port p's crossbar input buffer while link p is not up is dropped whole and counted in DROPS[p], not in the arrival port's DROPS. A head that waited for admission is dropped when the link leaves UP. A packet already started on the link is cut and padded at the far node, and is not counted. From the first cycle in which link p is UP again, relays for p wait for admission and are sent as before. No link's credits change (specification, relays at a link that is not up)."
+   "receive drop and relay drop at one port in one cycle", "Both are counted: DROPS[p] grows by 2, and stops at 0xFFFF."
    "local beats from several ports", "Round robin among ports with a beat ready; the order between ports is free."
 
 Port partition ``afwd_port``
@@ -187,7 +190,7 @@ crosses the partition boundary: flow control uses credits and clock-on status.
    "inj_data", in, 512, "the beat; in a head beat flit 0 is the rewritten header without CRC"
    "inj_head, inj_last", in, 1, "first and last beat of a packet"
    "inj_credit", out, 1, "pulse: a beat left the injection queue (16 beats), or was discarded at a link restart"
-   "xin_valid", in, 1, "a class 1 relay flit from the crossbar; only while the port's clock runs"
+   "xin_valid", in, 1, "a class 1 relay flit from the crossbar; only while the port's clock runs. A packet whose head reaches the front of the xin entries while the link is not up is dropped whole"
    "xin_data", in, 128, "the flit; a head is already rewritten"
    "xin_head, xin_last", in, 1, "first and last flit of the packet"
    "xin_abort", in, 1, "padded flit, sent on the link as A1"
@@ -197,7 +200,7 @@ crosses the partition boundary: flow control uses credits and clock-on status.
    "rxo_head, rxo_last", out, 1, "first and last flit of the packet"
    "rxo_class", out, 1, "arrival class"
    "rxo_local", out, 1, "the packet is for this node"
-   "rxo_target", out, 3, "direct port of a relay"
+   "rxo_target", out, 3, "direct port of a relay; the top wakes that port's region while rxo_valid and rxo_head are high and rxo_local is low"
    "rxo_abort", out, 1, "padded flit"
    "rxo_credit", in, 2, "pulse on bit c: a receive skid entry of class c is free"
    "crd_grant_valid", out, 1, "class 0 allotment granted to the sprayer; only while wake_sprayer_on"
@@ -206,7 +209,7 @@ crosses the partition boundary: flow control uses credits and clock-on status.
    "sts_depth", out, 4, "injection queue depth in pairs of beats, rounded down (0 to 8)"
    "sts_idle", out, 1, "nothing held, owed or in flight in the port's core_clk logic"
    "sts_link_up", out, 1, "the link is UP"
-   "sts_drops", out, 16, "dropped packets, saturating"
+   "sts_drops", out, 16, "dropped packets, saturating: packets that the receive path drops and class 1 packets from xin dropped while the link is not up, both counted when they fall in one cycle"
    "cfg_valid", in, 1, "aon: configuration write"
    "cfg_addr", in, 7, "aon: 0x00 to 0x3F DIRECT[d], 0x40 NODE_ID"
    "cfg_wdata", in, 8, "aon: DIRECT: [3] valid, [2:0] port; NODE_ID: [5:0]"

@@ -139,6 +139,13 @@ buffer frees credits four at a time, one chunk (section `Transit buffer`_). Cred
 flit arrived, which the receive path carries beside the rewritten header, so a link's credits are conserved whatever
 happens to a packet.
 
+A relay that its direct port drops because that port's link is not up (section `Relays at a link that is not up`_)
+changes no link's credits. Its flits freed their credits on the arrival link when they left the transit buffer toward
+the crossbar, as every relay's flits do. On the direct link, class 1 credits are debited only when a head is admitted
+(``use1`` grows by the packet's flits), and a dropped packet is never admitted. The direct port pops each dropped flit
+from its crossbar input buffer and returns that entry to the crossbar with ``xin_credit``, as it does for a flit that it
+sends. The credits of both links and of the crossbar input are therefore conserved.
+
 Credit loop
 ~~~~~~~~~~~
 
@@ -220,8 +227,9 @@ next padding word, and its data is discarded. A body word that arrives after the
 packet, so it is dropped and its credit freed. A head of a class that is still being padded waits until that packet
 is complete. The START does not wait for the padding: its fields count the padding words still owed, so the counts
 are the same as if the padding had happened at once. A padded local packet ends on ``m_axis`` with ``tlast`` and ``tuser`` set, and a padded relay
-keeps its A1 marking to its destination. The transmitter discards the rest of a packet that it had started and keeps
-the packets that it had not started.
+keeps its A1 marking to its destination. The transmitter discards the rest of a packet that it had started. It keeps
+the class 0 packets that it had not started, and it drops the class 1 packets that reach the front of its crossbar
+input buffer before the link is UP again (section `Relays at a link that is not up`_).
 
 These rules were model-checked before the RTL was final (the run records list the models, their sizes and what they
 leave out). The models showed why the restart count is needed. Without it, a START answer that belongs to an earlier
@@ -279,6 +287,10 @@ Each port checks a header's CRC and decides:
      - local, to ejection with ``m_axis_tid`` = arrival port
    * - class 0, another destination with a valid direct port
      - relay in class 1 on the direct port, via ``0xFF``, CRC regenerated
+   * - class 0, another destination with a valid direct port whose link is not up when the relay's head reaches the
+       front of that port's crossbar input buffer
+     - relayed to the direct port, which drops it whole and counts one drop in its own counter (section `Relays at a
+       link that is not up`_)
    * - class 0, another destination without a direct port, or whose direct port is the arrival port
      - dropped and counted
    * - class 1, destination is this node
@@ -286,9 +298,37 @@ Each port checks a header's CRC and decides:
    * - class 1, another destination
      - dropped and counted
 
-Every dropped data word frees its credit at once. Each port knows its own number from a pin that the top ties
-(``cfg_port_index``), so a direct-port entry that points back at the arrival port, a software error, drops the
-packet at the relay node rather than sending it back.
+Every data word that the receive path drops frees its credit at once. Each port knows its own number from a pin
+that the top ties (``cfg_port_index``), so a direct-port entry that points back at the arrival port, a software
+error, drops the packet at the relay node rather than sending it back.
+
+Relays at a link that is not up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A link is up only in the UP state of its link start (section `Link start`_), which the port reports on
+``sts_link_up`` and the top in ``STATUS[7:0]``. In RESET and SYNC the link is not up: while a reset on its path lasts,
+while it restarts, and for as long as its far node, its PHY or its cable keeps it from coming up. A link can go down
+without software's knowledge, so a relay must never wait for one. If it did, it would fill the direct port's crossbar
+input buffer, hold that crossbar output at a packet boundary, and stop every class 0 flit behind it in the arrival
+port's transit queue until the link came back.
+
+The direct port b applies these rules in its transmit arbiter, to the flit at the front of its crossbar input buffer.
+
+- A class 1 head that is at the front in a cycle in which b's link is not up is dropped, together with every following
+  flit of its packet up to its last. The port pops one flit a cycle and returns each entry to the crossbar. The packet
+  is dropped whole even when the link comes up before its last flit has been popped.
+- Each packet dropped this way counts once in port b's drop counter (``sts_drops``, ``DROPS[b]``), which also counts
+  the drops of b's receive path. A drop of each kind in the same cycle counts two, and the counter saturates at 0xFFFF.
+- A head that is at the front while the link is up waits for admission, as any class 1 head does. If the link leaves
+  UP while the head still waits, the first rule drops it.
+- A packet that has started on the link when the link leaves UP keeps the restart rules of section `Link start`_. The
+  port discards the rest of it, the far node pads it, and no drop is counted.
+
+Relays into port b flow again from the first cycle in which b's link is UP after a restart. A head that is at the
+front in that cycle waits for admission. Port b's region runs while its link is not up (section `Clock trunk and
+gating`_), so relays are dropped with gating on as well. The arrival port and its transit are not told of the drop.
+Port b pops a dropped relay at one flit a cycle, faster than the arrival link delivers it, so the flits behind it in
+the arrival port's class 0 queue are not held up.
 
 Transit buffer
 ~~~~~~~~~~~~~~
@@ -328,7 +368,8 @@ Relay pipeline
 --------------
 
 A relay takes at most 9 core cycles from the receive FIFO read to the other port's transmit FIFO write when nothing
-contends. Every stage ends in a register.
+contends, also when the other port's clock is stopped (section `Clock trunk and gating`_). Every stage ends in a
+register.
 
 .. list-table::
    :header-rows: 1
@@ -414,8 +455,9 @@ stopped.
    * - region
      - woken by
    * - port p
-     - its receive FIFO holding words (seen on ``core_clk_aon``), a link in SYNC, a sprayer pick, a crossbar flit,
-       credits freed for it by its transit
+     - its receive FIFO holding words (seen on ``core_clk_aon``), its link not up, a sprayer pick, a relay head in
+       another port's ``rxo`` register whose direct port is p, a crossbar flit for p, credits freed for it by its
+       transit
    * - transit p
      - received flits waiting in port p, a flit in its crossbar input register
    * - sprayer and table
@@ -433,8 +475,39 @@ port awake, plus 3 cycles. Where the awake read took 4 cycles in its phase, that
 bench's figure is an estimate and the port bench's count is the measurement.
 
 A wake that arrives in the cycle in which a region's clock-on status has fallen but its enable is still on keeps the
-enable on, and the status rises again in the next cycle. A relay into a stopped port waits for that port's clock at
-the crossbar, about 2 cycles more than the 9 cycles of the relay pipeline.
+enable on, and the status rises again in the next cycle.
+
+A relay into a stopped port keeps the 9 cycles of the relay pipeline, because the relay decision wakes the direct
+port before the flit reaches the crossbar. While a port's ``rxo_valid`` and ``rxo_head`` are high and its
+``rxo_local`` is low, the top raises the wake of the region of port ``rxo_target``. The cycles, numbered as stages of
+the relay pipeline, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - arrival port a and its transit
+     - direct port b's region
+   * - 4
+     - the relay head is loaded into a's ``rxo`` register
+     - stopped
+   * - 5
+     - the head is in the ``rxo`` register, and the transit loads it into its bypass register at the cycle's end
+     - the wake is high, and the enable register and the clock-on status are loaded on at the cycle's end
+   * - 6
+     - the crossbar offers the head to output b
+     - the status is high, so the output takes the head, and the gated edge that ends the cycle loads the crossbar
+       output register
+
+The crossbar raises its own wake for b from the flit in the bypass register, one cycle later. Alone it would load
+b's enable register at the end of cycle 6, and the head would wait one cycle in the crossbar's input register. Only
+heads wake early. From the head's arrival in b's crossbar input buffer to its packet's last flit on the link, port b
+is not idle and keeps its own region running.
+
+A relay that waits in the arrival port's transit buffer, behind its class queue or a taken crossbar output, reaches
+the crossbar after cycle 6. The early wake then keeps b's region on for 16 more cycles, and if the region has stopped
+again when the flit reaches the crossbar, the crossbar's wake restarts it and the flit waits for b's clock-on status
+in the crossbar's input register.
 
 .. list-table::
    :header-rows: 1
@@ -470,9 +543,11 @@ synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
    * - reset alone
      - effect
    * - ``pcs_rx_rst_n_N``
-     - port N's receive FIFO is cleared on both sides and link N restarts; open packets are padded; other ports run on
+     - port N's receive FIFO is cleared on both sides and link N restarts; open packets are padded; relays for port N
+       are dropped until link N is UP; other ports run on
    * - ``pcs_tx_rst_n_N``
-     - port N's transmit FIFO is cleared on both sides and sends IDLE; link N restarts; a started packet is discarded
+     - port N's transmit FIFO is cleared on both sides and sends IDLE; link N restarts; a started packet is discarded;
+       relays for port N are dropped until link N is UP
    * - ``core_rst_n``
      - all core logic and every register return to reset values, all eight links restart, all FIFOs are cleared;
        ``s_axis_tready`` and ``m_axis_tvalid`` are low; the weight SRAM keeps its contents
@@ -489,8 +564,26 @@ inner short edge, facing the spine. Four ports stack on the west of a central sp
 ones mirrored. Beside each port its transit buffer stands as two mirrored pairs of ``fakeregfile_128x64``, each pair
 facing its own controller strip (every pin of that macro is on its west edge). The spine's centre holds the crossbar,
 clock control and APB; the sprayer, the weight table and ejection stand at its south end next to the stream pins.
-Streams, APB and ``core_clk`` enter mid-south. Channels between blocks are at most 12 um. The outlines are derived
-from the synthesized area in the run records.
+Streams, APB and ``core_clk`` enter mid-south. Channels between blocks are at most 12 um.
+
+The outlines were derived once, at RTL freeze, and are fixed numbers in the floorplan scripts from then on, so that a
+small netlist change does not move them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - derivation
+     - outline
+   * - ``afwd_port``
+     - 282 rows of 0.27 um give a 76.14 um core, twice as wide plus the two 0.54 um margins (153.36 um). The frozen
+       netlist's cells, counted with their scan flops, and the taps fill 57.8% of it.
+     - 154.44 x 77.22 um, 11,926 um2
+   * - ``afwd_top``
+     - height: 12 um south, four ports of 77.22 um with three 4 um gaps, 12 um north, in whole rows. Width: on each
+       side 4 um edge, a port, a 12 um channel and a 53.4 um transit column, and a 50 um spine centre, in whole sites.
+       The centre's free area was 55% used at freeze.
+     - 497.772 x 345.06 um, 171,761 um2
 
 Power
 -----

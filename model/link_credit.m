@@ -445,6 +445,19 @@ begin
   popRelay();
 endrule;
 
+-- a relay head that finds link RC not up is dropped with the rest of its packet
+rule "R drops a relay while link RC is not up"
+  state[2] != UP & txLeft[2][1] = 0 & relayDrain = 0 & relayCount > 0
+  & relay[0].kind = HEAD
+==>
+var p: PacketId;
+begin
+  p := relay[0].pkt;
+  relayDrain := length[p] - 1;
+  finish(p);
+  popRelay();
+endrule;
+
 -- ejection at C
 ruleset c: ClassId do
 rule "C frees a flit"

@@ -9,10 +9,15 @@ class afwd_config;
   bit swap_open = 0;
   logic [7:0] previous[NODES][PORTS];
 
+  // Links that a bench holds out of UP, where every relay for them is dropped
+  bit link_held_down[PORTS] = '{default: 0};
+
   function new();
     node_id = 0;
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       peer_id[p] = 0;
+      link_held_down[p] = 0;
+    end
     for (int d = 0; d < NODES; d++) begin
       direct[d] = 4'h0;
       for (int p = 0; p < PORTS; p++) begin
@@ -23,7 +28,8 @@ class afwd_config;
     end
   endfunction
 
-  // Route of a packet arriving on a port (the specification's rules for the receive check)
+  // Route of a packet arriving on a port (the specification's rules for the receive check). A drop is counted at
+  // target when target is set, else at the arrival port.
   function int rx_route(input logic [127:0] header, input int arrival_class, input int port, output int target);
     int dest;
     target = -1;
@@ -38,6 +44,8 @@ class afwd_config;
       return ROUTE_DROP;
     target = int'(direct[dest % NODES][2:0]);
     if (target == port)
+      return ROUTE_DROP;
+    if (link_held_down[target])
       return ROUTE_DROP;
     return ROUTE_RELAY;
   endfunction

@@ -243,7 +243,7 @@ package afwd_ref_pkg;
     else if (route == ROUTE_RELAY)
       sb.expect_relay(packet, port, target);
     else
-      sb.expect_drop(packet, port);
+      sb.expect_drop(packet, target >= 0 ? target : port);
   endfunction
 
 endpackage
