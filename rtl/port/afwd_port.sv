@@ -197,6 +197,7 @@ module afwd_port
   logic         received_pad;
   logic         rx_data_pending;
   logic         rx_check_busy;
+  logic         relay_dropped;
 
   afwd_port_rx_check u_rx_check (
     .clk            (core_clk),
@@ -235,6 +236,7 @@ module afwd_port
     .fifo_hold      (rx_fifo_hold),
     .data_pending   (rx_data_pending),
     .busy           (rx_check_busy),
+    .relay_dropped  (relay_dropped),
     .drop_count     (sts_drops)
   );
 
@@ -421,6 +423,7 @@ module afwd_port
     .admit           (admit),
     .admit_size      (admit_size),
     .class1_waiting  (class1_waiting),
+    .relay_dropped   (relay_dropped),
     .inj_valid       (inj_flit_valid),
     .inj_data        (inj_flit_data),
     .inj_head        (inj_flit_head),

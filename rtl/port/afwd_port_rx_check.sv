@@ -50,6 +50,7 @@ module afwd_port_rx_check
 
   output logic         data_pending,
   output logic         busy,
+  input  logic         relay_dropped,
   output logic [15:0]  drop_count
 );
 
@@ -257,11 +258,16 @@ module afwd_port_rx_check
     end
   end
 
+  // add the transmit side's relay drops, both sources in one cycle
+  logic [16:0] drop_sum;
+
+  assign drop_sum = {1'b0, drop_count} + 17'(count_drop_q) + 17'(relay_dropped);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_count <= '0;
-    end else if (count_drop_q && (drop_count != 16'hFFFF)) begin
-      drop_count <= drop_count + 1'b1;
+    end else if (count_drop_q || relay_dropped) begin
+      drop_count <= drop_sum[15:0] | {16{drop_sum[16]}};
     end
   end
 

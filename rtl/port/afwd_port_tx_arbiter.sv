@@ -28,6 +28,7 @@ module afwd_port_tx_arbiter
   output logic         admit,
   output logic [3:0]   admit_size,
   output logic         class1_waiting,
+  output logic         relay_dropped,
 
   // class 0 from the injection queue
   input  logic         inj_valid,
@@ -58,6 +59,7 @@ module afwd_port_tx_arbiter
   logic ready0;
   logic send1;
   logic send0;
+  logic drop1;
 
   assign admit_size = 4'(xin_data[HDR_LEN_LSB +: 3]) + 4'd1;
   assign admit_ok = (admit_size <= admit_units) && !debit_block;
@@ -71,10 +73,14 @@ module afwd_port_tx_arbiter
   assign send1 = fifo_room && !control_pending && ready1;
   assign send0 = fifo_room && !control_pending && !ready1 && ready0;
 
+  // Drop a class 1 packet whose head reaches the front while the link is not up, so that a relay for a link that
+  // is down never holds the crossbar output and the arrival port's class 0 queue behind it.
+  assign drop1 = xin_valid && xin_head && !open1_q && !discard1_q && !link_up;
+
   assign admit = send1 && !open1_q;
   assign sent0 = send0;
   assign discard0 = discard0_q && inj_valid;
-  assign xin_pop = send1 || (discard1_q && xin_valid);
+  assign xin_pop = send1 || drop1 || (discard1_q && xin_valid);
   assign inj_pop = send0 || discard0;
 
   // a class 1 head at the front holds off class 0 grants
@@ -108,9 +114,20 @@ module afwd_port_tx_arbiter
 
       if (!link_up && open1_q) begin
         discard1_q <= 1'b1;
+      end else if (drop1) begin
+        discard1_q <= !xin_last;
       end else if (discard1_q && xin_valid && xin_last) begin
         discard1_q <= 1'b0;
       end
+    end
+  end
+
+  // count each dropped head once
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      relay_dropped <= 1'b0;
+    end else begin
+      relay_dropped <= drop1;
     end
   end
 
@@ -150,6 +167,6 @@ module afwd_port_tx_arbiter
     end
   end
 
-  assign busy = open0_q || open1_q || discard0_q || discard1_q || out_valid;
+  assign busy = open0_q || open1_q || discard0_q || discard1_q || out_valid || relay_dropped;
 
 endmodule

@@ -7,6 +7,7 @@ module afwd_clock_control (
   input  logic        gate_enable,
 
   input  logic [7:0]  port_wake,
+  input  logic [7:0]  relay_wake_port,
   input  logic [7:0]  sprayer_wake_port,
   input  logic [7:0]  crossbar_wake_port,
   input  logic [7:0]  transit_wake_port,
@@ -41,7 +42,7 @@ module afwd_clock_control (
   logic [17:0] activity;
 
   // collect wake sources per region
-  assign activity[7:0] = port_wake | sprayer_wake_port | crossbar_wake_port | transit_wake_port;
+  assign activity[7:0] = port_wake | relay_wake_port | sprayer_wake_port | crossbar_wake_port | transit_wake_port;
   assign activity[REGION_TRANSIT +: 8] = transit_busy | port_wake_transit | crossbar_holding;
   assign activity[REGION_SPRAYER] = sprayer_busy | stream_valid | (|port_wake_sprayer) | apb_wake;
 

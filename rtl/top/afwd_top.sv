@@ -152,6 +152,7 @@ module afwd_top (
   logic [7:0]        link_up;
   logic [7:0][15:0]  port_drops;
   logic [7:0]        port_wake;
+  logic [7:0]        relay_wake_port;
   logic [7:0]        port_wake_transit;
   logic [7:0]        port_wake_sprayer;
 
@@ -252,6 +253,17 @@ module afwd_top (
     .rst_n     (presetn_sync)
   );
 
+  // Wake the direct port of a relay head while the head is in the rxo register, so that the port's clock runs by
+  // the edge that loads the crossbar output register. The crossbar's own wake comes a stage later, one edge too late.
+  always_comb begin
+    relay_wake_port = 8'd0;
+    for (int port = 0; port < 8; port++) begin
+      if (rxo_valid[port] && rxo_head[port] && !rxo_local[port]) begin
+        relay_wake_port[rxo_target[port]] = 1'b1;
+      end
+    end
+  end
+
   // regional gates and wake
   afwd_clock_control u_clock_control (
     .clk                    (core_root_clk),
@@ -259,6 +271,7 @@ module afwd_top (
     .test_mode              (test_mode),
     .gate_enable            (gate_enable),
     .port_wake              (port_wake),
+    .relay_wake_port        (relay_wake_port),
     .sprayer_wake_port      (sprayer_wake_port),
     .crossbar_wake_port     (crossbar_wake_port),
     .transit_wake_port      (transit_wake_port),
