@@ -50,6 +50,7 @@ module afwd_sprayer (
 
   // input register
   logic                         accept;
+  logic                         beat_load;
   logic                         beat_valid;
   logic [511:0]                 beat_data;
   logic                         beat_header;
@@ -168,9 +169,18 @@ module afwd_sprayer (
     end
   end
 
+  // Load the data whenever the register is free or moving on, without s_axis_tvalid. The valid input arrives late
+  // in the cycle and would otherwise steer 512 enables; a beat that is not accepted leaves beat_valid low.
+  assign beat_load = s_axis_tready && (!beat_valid || push);
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      beat_data <= s_axis_tdata;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
-      beat_data <= s_axis_tdata;
       beat_header <= header_next;
     end
   end
