@@ -69,12 +69,14 @@ endef
 
 # Prove build/LEVEL/NETLIST equal to the RTL of the file list. The removed outputs are taken off the reference and
 # off a copy of the netlist. HINTS and WORK are folders below build/LEVEL (synth/hints and equiv by default).
+# SOURCE_NETLIST, below build/LEVEL too, names the synthesized netlist that a layout started from. The layout is then
+# first compared with it register by register, and a difference there ends the check with exit 1.
 # EQUIV_RESET, empty by default, names the active levels of the resets (core_rst_n: 0), held for EQUIV_RESET_CYCLES
 # ticks. A named reset narrows the proof to the states that follow it.
-# $(call equivalence,LEVEL,TOP,FILE_LIST,CLOCKS,BLACKBOXES,CONSTANTS,NETLIST,REMOVED_OUTPUTS,HINTS,WORK)
+# $(call equivalence,LEVEL,TOP,FILE_LIST,CLOCKS,BLACKBOXES,CONSTANTS,NETLIST,REMOVED_OUTPUTS,HINTS,WORK,SOURCE_NETLIST)
 define equivalence
 	@TOP=$(2) FILES=$(3) CLOCKS="$(4)" BLACKBOX="$(5)" CONSTANTS="$(6)" NETLIST=$(or $(7),synth/synth.v) \
-	  REMOVE_PORTS="$(8)" HINTS=$(9) WORK=$(or $(10),equiv) RESET="$(EQUIV_RESET)" \
+	  REMOVE_PORTS="$(8)" HINTS=$(9) WORK=$(or $(10),equiv) SOURCE=$(11) RESET="$(EQUIV_RESET)" \
 	  RESET_CYCLES=$(EQUIV_RESET_CYCLES) BUDGET_SECONDS=$(EQUIV_BUDGET_SECONDS) LEVEL_DIR=build/$(1) \
 	  LIBS="$(SYNTH_LIBS)" THREADS=$(EQUIV_THREADS) $(EQUIV)
 endef
