@@ -13,30 +13,61 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_netlist,$(level))))
 
 # Equivalence of the placed port with its RTL
 # Scan is held off by scan_en and test_mode, and scan_out, which the RTL ties low, is taken off both sides. No reset
-# is named, so the proof covers every power-up state of the netlist.
+# is named, so the proof covers every power-up state of the netlist. Layout keeps every register under its synthesis
+# name, so the placed netlist is first compared with the synthesized one register by register.
 PORT_CLOCKS := core_clk core_clk_aon pcs_rx_clk pcs_tx_clk
 PORT_TEST_CONSTANTS := scan_en: 0$(comma) test_mode: 0
 PORT_PLACED_NETLIST := $(FLOW_ROOT)/afwd_port/place/afwd_port.v
+PORT_SWAPPED := $(FLOW_ROOT)/afwd_port/swapped
+
+# bad copies: case name and the flops whose D nets are swapped
+PORT_SWAP_CASES := queue:u_inj_queue.beat_q transmit:u_tx_fifo.pcs_tx_data control:u_credit.state_q
 
 .PHONY: equiv-port equiv-port-bad
 equiv-port: $(PORT_PLACED_NETLIST) $(BUILD)/lists/port.f $(BUILD)/afwd_port/synth/synth.v
 	@echo "equiv-port: placed port against the RTL"
-	$(call equivalence,afwd_port,afwd_port,$(BUILD)/lists/port.f,$(PORT_CLOCKS),,$(PORT_TEST_CONSTANTS),place/afwd_port.v,scan_out,synth/hints,equiv_place)
+	$(call equivalence,afwd_port,afwd_port,$(BUILD)/lists/port.f,$(PORT_CLOCKS),,$(PORT_TEST_CONSTANTS),place/afwd_port.v,scan_out,synth/hints,equiv_place,synth/synth.v)
 	@echo "equiv-port: passed"
 
-# The same check on a copy with the D nets of two queue flops swapped must find a difference. An exit other than 1
-# (no answer) fails this target too, because it shows nothing about the swap.
+# Each copy with the D nets of two flops swapped must end in a difference (exit 1) that names both flops. A proof or
+# no answer fails this target, because it shows nothing about the swap. A copy in which a lockup latch drives a data
+# pin must stop the check as a set-up fault (exit 5) before any comparison runs.
 equiv-port-bad: SHELL := /bin/bash
-equiv-port-bad: $(PORT_PLACED_NETLIST) $(BUILD)/lists/port.f $(BUILD)/afwd_port/synth/synth.v tests/cases/flow/swap_nets.awk
-	@echo "equiv-port-bad: placed port with two nets swapped"
-	@mkdir -p $(FLOW_ROOT)/afwd_port/swapped
-	@awk -v pattern=u_inj_queue.beat_q -f tests/cases/flow/swap_nets.awk $(PORT_PLACED_NETLIST) $(PORT_PLACED_NETLIST) \
-	  > $(FLOW_ROOT)/afwd_port/swapped/afwd_port.v
-	@( $(subst @,,$(call equivalence,afwd_port,afwd_port,$(BUILD)/lists/port.f,$(PORT_CLOCKS),,$(PORT_TEST_CONSTANTS),swapped/afwd_port.v,scan_out,synth/hints,equiv_swapped)) ); \
+equiv-port-bad: $(PORT_PLACED_NETLIST) $(BUILD)/lists/port.f $(BUILD)/afwd_port/synth/synth.v \
+  tests/cases/flow/swap_nets.awk tests/cases/flow/lockup_reader.awk
+	@mkdir -p $(PORT_SWAPPED)
+	@for item in $(PORT_SWAP_CASES); do \
+	  copy=$${item%%:*}; \
+	  echo "equiv-port-bad: $$copy, two D nets swapped in $${item#*:}"; \
+	  awk -v pattern=$${item#*:} -f tests/cases/flow/swap_nets.awk $(PORT_PLACED_NETLIST) $(PORT_PLACED_NETLIST) \
+	    > $(PORT_SWAPPED)/$$copy.v 2> $(PORT_SWAPPED)/$$copy.swap || { cat $(PORT_SWAPPED)/$$copy.swap; exit 1; }; \
+	  cat $(PORT_SWAPPED)/$$copy.swap; \
+	  start=$$(date +%s); \
+	  ( $(subst @,,$(call equivalence,afwd_port,afwd_port,$(BUILD)/lists/port.f,$(PORT_CLOCKS),,$(PORT_TEST_CONSTANTS),swapped/$$copy.v,scan_out,synth/hints,equiv_swapped_$$copy,synth/synth.v)) ) \
+	    > $(PORT_SWAPPED)/$$copy.out 2>&1; \
+	  status=$$?; \
+	  cat $(PORT_SWAPPED)/$$copy.out; \
+	  if [ $$status -eq 0 ]; then echo "equiv-port-bad: $$copy: the check passed a netlist with two nets swapped"; exit 1; fi; \
+	  if [ $$status -ne 1 ]; then echo "equiv-port-bad: $$copy: the check gave no answer (exit $$status), not a difference"; exit 1; fi; \
+	  flops=$$(sed -n 's/^swap_nets.awk: flops //p' $(PORT_SWAPPED)/$$copy.swap); \
+	  set -f; \
+	  for flop in $$flops; do \
+	    grep -qF "$$flop:" $(PORT_SWAPPED)/$$copy.out \
+	      || { echo "equiv-port-bad: $$copy: the difference does not name $$flop"; exit 1; }; \
+	  done; \
+	  set +f; \
+	  echo "equiv-port-bad: $$copy: difference found in $$(( $$(date +%s) - start )) s"; \
+	done
+	@echo "equiv-port-bad: lockup, a lockup latch read by a data pin"
+	@awk -f tests/cases/flow/lockup_reader.awk $(PORT_PLACED_NETLIST) $(PORT_PLACED_NETLIST) > $(PORT_SWAPPED)/lockup.v
+	@( $(subst @,,$(call equivalence,afwd_port,afwd_port,$(BUILD)/lists/port.f,$(PORT_CLOCKS),,$(PORT_TEST_CONSTANTS),swapped/lockup.v,scan_out,synth/hints,equiv_swapped_lockup,synth/synth.v)) ) \
+	  > $(PORT_SWAPPED)/lockup.out 2>&1; \
 	status=$$?; \
-	if [ $$status -eq 0 ]; then echo "equiv-port-bad: the check passed a netlist with two nets swapped"; exit 1; fi; \
-	if [ $$status -ne 1 ]; then echo "equiv-port-bad: the check gave no answer (exit $$status), not a difference"; exit 1; fi
-	@echo "equiv-port-bad: the check found the difference as it should"
+	cat $(PORT_SWAPPED)/lockup.out; \
+	if [ $$status -ne 5 ]; then echo "equiv-port-bad: lockup: the check ended with exit $$status, not as a set-up fault"; exit 1; fi; \
+	grep -q 'not only scan inputs' $(PORT_SWAPPED)/lockup.out \
+	  || { echo "equiv-port-bad: lockup: the check did not name the latch"; exit 1; }
+	@echo "equiv-port-bad: every bad copy was caught"
 
 # Flow check of a placed level
 CHECK_WORK := $(FLOW_ROOT)/ci_work/flow_check

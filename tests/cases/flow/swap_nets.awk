@@ -10,7 +10,11 @@ NR == FNR {
     sub(/;$/, "", name)
     inputs[name] = 1
   }
-  if ($0 ~ /^ [A-Za-z]/ && index($0, pattern)) inside = 1
+  if ($0 ~ /^ [A-Za-z]/ && index($0, pattern)) {
+    inside = 1
+    instance = $2
+    sub(/^\\/, "", instance)
+  }
   if (inside && found < 2 && match($0, /\.D\([^)]*\)/)) {
     candidate = substr($0, RSTART + 3, RLENGTH - 4)
     base = candidate
@@ -20,6 +24,7 @@ NR == FNR {
       found++
       line[found] = FNR
       net[found] = candidate
+      flop[found] = instance
     }
   }
   next
@@ -33,4 +38,5 @@ FNR == line[2] { sub(/\.D\([^)]*\)/, ".D(" net[1] ")") }
 END {
   if (found < 2) { print "swap_nets.awk: fewer than two flops match " pattern > "/dev/stderr"; exit 1 }
   printf "swap_nets.awk: swapped %s and %s on lines %d and %d\n", net[1], net[2], line[1], line[2] > "/dev/stderr"
+  printf "swap_nets.awk: flops %s %s\n", flop[1], flop[2] > "/dev/stderr"
 }
