@@ -74,7 +74,7 @@
       "+test=reset_rx",
       "+test=reset_tx",
       "+test=errors",
-      "+test=relay",
+      "+test=relay,link_down",
       "+test=restart",
       "+test=inject_pause",
       "+test=two_owners",

@@ -221,7 +221,7 @@
       "+test=single_class",
       "+test=mixed",
       "+test=weights",
-      "+test=errors",
+      "+test=errors,link_down",
       "+test=full",
       "+test=wake",
       "+test=reset_core",

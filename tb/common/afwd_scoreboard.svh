@@ -262,3 +262,59 @@ class afwd_scoreboard;
                    delivered, padded, dropped, lost));
   endfunction
 endclass
+
+// Times of a port's internal events, filled by the port probe of tb/top/afwd_top_probe.sv where a build binds
+// it; a build without the probe leaves every list empty and probed at 0
+class afwd_timing;
+  static bit probed[PORTS] = '{default: 0};
+
+  // receive FIFO reads of class 0 heads, transmit FIFO writes of class 1 heads
+  static realtime head_reads[PORTS][$];
+  static realtime relay_writes[PORTS][$];
+
+  // gated clock of each port: the times at which it resumed after a stop and stopped
+  static realtime resumed[PORTS][$];
+  static realtime stopped[PORTS][$];
+
+  // wake events: core cycles from the write pointer moving to the first gated edge, which reads the FIFO
+  static int wake_worst = -1;
+  static int wake_events = 0;
+  static int wake_other = 0;
+
+  static function bit present();
+    foreach (probed[p])
+      if (!probed[p])
+        return 0;
+    return 1;
+  endfunction
+
+  static function void clear();
+    foreach (probed[p]) begin
+      head_reads[p].delete();
+      relay_writes[p].delete();
+    end
+  endfunction
+
+  // Was the port's gated clock stopped at a time
+  static function bit stopped_at(input int port, input realtime at);
+    realtime last_stop;
+    realtime last_resume;
+    last_stop = -1.0;
+    last_resume = -1.0;
+    foreach (stopped[port][i])
+      if (stopped[port][i] <= at)
+        last_stop = stopped[port][i];
+    foreach (resumed[port][i])
+      if (resumed[port][i] <= at)
+        last_resume = resumed[port][i];
+    return last_stop > last_resume;
+  endfunction
+
+  // First event of a list after a time, or -1
+  static function realtime first_after(input realtime events[$], input realtime after);
+    foreach (events[i])
+      if (events[i] > after)
+        return events[i];
+    return -1.0;
+  endfunction
+endclass

@@ -996,6 +996,63 @@
                    u_crossbar.sent_packets));
   endtask
 
+  // Relays at xin while the link is held in reset: dropped whole and counted, xin entries returned, and the link
+  // carries class 1 again after its restart
+  task automatic run_link_down();
+    int drops_before;
+    int waited;
+    afwd_packet packet;
+    drain("before the link goes down");
+    drops_before = int'(sts_drops);
+
+    note("link_down: receive side held in reset, the link leaves UP");
+    open_window(CUT_RX);
+    pcs_rx_rst_n = 1'b0;
+    waited = 0;
+    while (sts_link_up !== 1'b0 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (sts_link_up !== 1'b0) begin
+      fail("link_down: sts_link_up stays high with the receive side in reset");
+      pcs_rx_rst_n = 1'b1;
+      return;
+    end
+
+    note("link_down: eight relays of 2 to 8 beats at xin");
+    u_crossbar.drop_expected = 1;
+    for (int i = 0; i < 8; i++)
+      u_crossbar.queue(relay_packet(2 + (i * 3) % 7));
+    waited = 0;
+    while ((u_crossbar.waiting.size() > 0 || u_crossbar.active || u_crossbar.credits != XIN_ENTRIES ||
+            int'(sts_drops) - drops_before < 8) && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    u_crossbar.drop_expected = 0;
+    if (u_crossbar.waiting.size() > 0 || u_crossbar.active)
+      fail($sformatf("link_down: %0d relays still wait at xin after 2000 cycles", u_crossbar.waiting.size()));
+    if (u_crossbar.credits != XIN_ENTRIES)
+      fail($sformatf("link_down: %0d of %0d xin entries returned", u_crossbar.credits, XIN_ENTRIES));
+    if (int'(sts_drops) - drops_before != 8)
+      fail($sformatf("link_down: sts_drops rose by %0d for 8 relays", int'(sts_drops) - drops_before));
+    else
+      note($sformatf("link_down: 8 relays dropped and counted in %0d cycles, xin entries back", waited));
+
+    note("link_down: reset released, the link restarts");
+    pcs_rx_rst_n = 1'b1;
+    wait_link_up(4000, "after the receive reset");
+    for (int i = 0; i < 4; i++) begin
+      packet = relay_packet(2 + i);
+      u_crossbar.queue(packet);
+    end
+    wait_delivered(3000);
+    if (board().outstanding() > 0)
+      fail($sformatf("link_down: %0d relays not on the link after its restart", board().outstanding()));
+    else
+      note("link_down: relays carried on the link again");
+  endtask
+
   task automatic finish_bench();
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1007,28 +1064,38 @@
   `include "afwd_port_tb_link_start.svh"
 
   // select the run
+  int start;
+
   initial begin
     $timeformat(-9, 1, "", 0);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     note($sformatf("run %s, core clock %0.3f ns, PCS clocks %0.3f ns", test_name, core_period_ns, PCS_PERIOD_NS));
     bring_up();
-    case (test_name)
-      "workload":     run_workload();
-      "wake":         run_wake();
-      "reset_core":   run_reset_core();
-      "reset_rx":     run_reset_rx();
-      "reset_tx":     run_reset_tx();
-      "errors":       run_errors();
-      "relay":        run_relay();
-      "restart":      run_restart();
-      "inject_pause": run_inject_pause();
-      "two_owners":   run_two_owners();
-      "link_start":   run_link_start();
-      "sync_frees":   run_sync_frees();
-      "idle":         run_idle();
-      default:        fail($sformatf("unknown run %s", test_name));
-    endcase
+
+    // A run may name several tests with commas, run one after the other on the same port
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        case (test_name.substr(start, i - 1))
+          "workload":     run_workload();
+          "wake":         run_wake();
+          "reset_core":   run_reset_core();
+          "reset_rx":     run_reset_rx();
+          "reset_tx":     run_reset_tx();
+          "errors":       run_errors();
+          "relay":        run_relay();
+          "restart":      run_restart();
+          "inject_pause": run_inject_pause();
+          "two_owners":   run_two_owners();
+          "link_start":   run_link_start();
+          "sync_frees":   run_sync_frees();
+          "idle":         run_idle();
+          "link_down":    run_link_down();
+          default:        fail($sformatf("unknown run %s", test_name.substr(start, i - 1)));
+        endcase
+        start = i + 1;
+      end
     drain("at the end of the run");
     check_credits("at the end of the run");
     credit_probe();

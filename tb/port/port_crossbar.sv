@@ -24,6 +24,7 @@ module port_crossbar
   // settings
   bit enabled = 1'b0;
   int gap_permille = 0;
+  bit drop_expected = 1'b0;
 
   // state
   afwd_packet waiting[$];
@@ -43,6 +44,10 @@ module port_crossbar
 
   function automatic void expect_on_link(input afwd_packet packet, input bit padded);
     afwd_expect entry;
+    if (drop_expected) begin
+      board().expect_drop(packet, PORT);
+      return;
+    end
     entry = board().make(packet, padded ? EXPECT_PADDED : EXPECT_EXACT);
     entry.sinks = 1 << PORT;
     entry.headers[PORT] = packet.flits[0];

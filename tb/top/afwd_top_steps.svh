@@ -7,6 +7,7 @@
   int host_min_beats = 2;
   int host_max_beats = 8;
   bit probe_credits = 0;
+  bit node_up = 0;
   logic [63:0] extra_weights[int];
 
   task automatic core_cycles(input int count);
@@ -148,6 +149,7 @@
     if (gate_enable)
       u_apb.write(REG_CONTROL, 32'h1);
     u_apb.check(REG_CONTROL, 32'h1, 32'(gate_enable));
+    node_up = 1;
     note("links up");
   endtask
 
@@ -629,56 +631,70 @@
   endtask
 
   // Cut a relay with a pcs_rx reset while three other inputs hold its crossbar output, so that its padded
-  // tail waits in the crossbar's input register and must still leave as A1 words
+  // tail leaves through the crossbar's input register while the output drains at the link's rate and must still
+  // leave as A1 words. The cut comes after each of several flit counts, because the flits that wait in the input
+  // register depend on the phase of the output's stalls.
   task automatic cut_contended_relay(input int port, input int output_port);
     afwd_packet packet;
     int rivals[$];
+    int cuts[3] = '{6, 10, 14};
     int earlier;
-    note($sformatf("reset_pcs: pcs_rx reset of port %0d inside a relay that waits for crossbar output %0d", port,
-                   output_port));
+    int waited;
     for (int p = 0; p < PORTS; p++)
       peers[p].generate_traffic = 0;
     for (int p = port + 1; rivals.size() < 3; p++)
       if (p % PORTS != output_port && p % PORTS != port)
         rivals.push_back(p % PORTS);
-    foreach (rivals[i])
-      while (peers[rivals[i]].queued() != 0)
+    foreach (cuts[c]) begin
+      note($sformatf("reset_pcs: pcs_rx reset of port %0d after %0d flits of a relay waiting for crossbar output %0d",
+                     port, cuts[c], output_port));
+      foreach (rivals[i])
+        while (peers[rivals[i]].queued() != 0)
+          core_cycles(4);
+      while (peers[port].queued() != 0)
         core_cycles(4);
-    while (peers[port].queued() != 0)
-      core_cycles(4);
-    core_cycles(60);
+      drain(4000);
 
-    // Load the output with the rivals' relays first
-    foreach (rivals[i])
-      for (int k = 0; k < 2; k++)
-        peers[rivals[i]].push(peers[rivals[i]].make_relay(output_port + 1, 8));
-    core_cycles(20);
-    packet = peers[port].make_relay(output_port + 1, 8);
-    peers[port].push(packet);
-    while (peers[port].pin_tag[0] != packet.tag || peers[port].pin_index[0] < 10)
-      @(negedge pcs_rx_clk[port]);
+      // Load the output with the rivals' relays, and send the cut relay once the first of them is on the link
+      foreach (rivals[i])
+        for (int k = 0; k < 2; k++)
+          peers[rivals[i]].push(peers[rivals[i]].make_relay(output_port + 1, 8));
+      waited = 0;
+      while (pcs_tx_kind[output_port] != KIND_H1 && waited < 2000) begin
+        @(negedge pcs_tx_clk[output_port]);
+        waited++;
+      end
+      packet = peers[port].make_relay(output_port + 1, 8);
+      peers[port].push(packet);
+      while (peers[port].pin_tag[0] != packet.tag || peers[port].pin_index[0] < cuts[c])
+        @(negedge pcs_rx_clk[port]);
 
-    earlier = peers[port].restarts;
-    pcs_rx_rst_n[port] = 1'b0;
-    board().allow_loss(port);
-    board().require_padded(packet.tag);
-    repeat (40) @(negedge pcs_rx_clk[port]);
-    pcs_rx_rst_n[port] = 1'b1;
-    wait_restart(port, earlier);
-    board().allow_loss(port);
-    board().require_padded(packet.tag);
-    core_cycles(600);
-    if (board().is_pending(packet.tag))
-      fail($sformatf("reset_pcs: cut %s not delivered", packet.describe()));
-    else
-      note($sformatf("reset_pcs: cut relay from port %0d delivered on port %0d", port, output_port));
+      earlier = peers[port].restarts;
+      pcs_rx_rst_n[port] = 1'b0;
+      board().allow_loss(port);
+      board().require_padded(packet.tag);
+      repeat (40) @(negedge pcs_rx_clk[port]);
+      pcs_rx_rst_n[port] = 1'b1;
+      wait_restart(port, earlier);
+      board().allow_loss(port);
+      board().require_padded(packet.tag);
+      waited = 0;
+      while (board().is_pending(packet.tag) && waited < 3000) begin
+        core_cycles(4);
+        waited += 4;
+      end
+      if (board().is_pending(packet.tag))
+        fail($sformatf("reset_pcs: cut %s not delivered", packet.describe()));
+      else
+        note($sformatf("reset_pcs: cut relay from port %0d delivered on port %0d", port, output_port));
+    end
   endtask
 
   // Back-to-back packets into a port whose regions are stopped, so that its receive skid fills while the transit
   // clock starts
   task automatic stopped_burst(input int port);
     bit stopped;
-    int waited;
+    bit delivered;
     afwd_packet burst[$];
     wait_region_off(REGION_TRANSIT + port, stopped);
     if (stopped)
@@ -695,19 +711,15 @@
         burst.push_back(peers[port].make_local(0, 2 + i % 2));
       peers[port].push(burst[$]);
     end
-    waited = 0;
-    foreach (burst[i])
-      while (board().is_pending(burst[i].tag) && waited < 2000) begin
-        core_cycles(4);
-        waited += 4;
-      end
-    if (waited >= 2000)
+    wait_packets(burst, 2000, delivered);
+    if (!delivered)
       fail($sformatf("wake: burst into port %0d not delivered", port));
   endtask
 
-  // A line that goes quiet with a relay and a class 1 local open, followed by a pcs_rx reset once the port's
-  // regions have stopped. The padding then meets a stopped transit, so the receive skid fills while the relay's
-  // last padded word waits and the first one of the local is behind it.
+  // A line that goes quiet with a relay and a class 1 local open, followed by a pcs_rx reset once the transit's
+  // region has stopped where it can. The padding then meets a stopped transit, so the receive skid fills while the relay's
+  // last padded word waits and the first one of the local is behind it. The relay is cut after each word count in
+  // turn, since how far the skid fills depends on the transit's clock-on handshake.
   task automatic quiet_cut(input int port, input int first, input int last);
     afwd_packet packets[2];
     int earlier;
@@ -734,7 +746,12 @@
       board().allow_loss(port);
       foreach (packets[c])
         board().require_padded(packets[c].tag);
-      core_cycles(60);
+
+      // Reset once the transit's region reads stopped. A relay whose head has reached the crossbar keeps the
+      // transit busy, so after a few reads the reset comes anyway.
+      wait_region_off(REGION_TRANSIT + port, stopped, 8);
+      if (!stopped)
+        note($sformatf("wake: transit %0d still runs with the relay open, reset with its clock on", port));
 
       earlier = peers[port].restarts;
       pcs_rx_rst_n[port] = 1'b0;
@@ -747,11 +764,211 @@
         board().require_padded(packets[c].tag);
       waited = 0;
       foreach (packets[c])
-        while (board().is_pending(packets[c].tag) && waited < 1000) begin
+        while (board().is_pending(packets[c].tag) && waited < 2000) begin
           core_cycles(4);
           waited += 4;
         end
-      if (waited >= 1000)
+      if (waited >= 2000)
         fail($sformatf("wake: cut packets on port %0d not delivered", port));
     end
+  endtask
+
+  // Wait until each packet's head has reached the pins and the packet has been delivered
+  task automatic wait_packets(input afwd_packet packets[$], input int limit, output bit done);
+    int waited;
+    waited = 0;
+    done = 1;
+    foreach (packets[i]) begin
+      while ((packets[i].sent_time == 0 || board().is_pending(packets[i].tag)) && waited < limit) begin
+        core_cycles(4);
+        waited += 4;
+      end
+      if (packets[i].sent_time == 0 || board().is_pending(packets[i].tag))
+        done = 0;
+    end
+  endtask
+
+  // Relay and wake times come from the port probes, which only a timing build binds
+  int relay_worst = -1;
+  int relay_worst_stopped = -1;
+  bit relay_timed[PORTS][PORTS][2];
+
+  function automatic bit timing_probed();
+    if (!afwd_timing::present()) begin
+      note("no port probes in this build: wake-up and relay cycles are not measured");
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // Send one 2-beat relay from each source to its target at once, then time each from the probes' events
+  task automatic relay_round(input int sources[$], input int targets[$], input string label);
+    afwd_packet packets[$];
+    bit done;
+    int cycles;
+    realtime read_at;
+    realtime write_at;
+    bit far_stopped;
+    foreach (sources[i]) begin
+      packets.push_back(peers[sources[i]].make_relay(targets[i] + 1, 2));
+      peers[sources[i]].push(packets[$]);
+    end
+    wait_packets(packets, 2000, done);
+    if (!done) begin
+      fail($sformatf("relay timing: %s relays not delivered in 2000 cycles", label));
+      return;
+    end
+    if (!afwd_timing::present())
+      return;
+    foreach (packets[i]) begin
+      read_at = afwd_timing::first_after(afwd_timing::head_reads[sources[i]], packets[i].sent_time);
+      write_at = read_at < 0 ? -1.0 : afwd_timing::first_after(afwd_timing::relay_writes[targets[i]], read_at);
+      if (write_at < 0) begin
+        fail($sformatf("relay timing: no head read on port %0d or no head written on port %0d for %s",
+                       sources[i], targets[i], packets[i].describe()));
+        continue;
+      end
+      cycles = int'((write_at - read_at) / core_period + 0.5);
+      far_stopped = afwd_timing::stopped_at(targets[i], read_at);
+      relay_timed[sources[i]][targets[i]][far_stopped] = 1;
+      if (cycles > relay_worst)
+        relay_worst = cycles;
+      if (far_stopped && cycles > relay_worst_stopped)
+        relay_worst_stopped = cycles;
+      note($sformatf("relay timing: port %0d to port %0d, far port %s: %0d core cycles from read to write", sources[i],
+                     targets[i], far_stopped ? "stopped" : "running", cycles));
+    end
+  endtask
+
+  // Every ordered pair with every port running: seven rounds of eight relays, each output taken once
+  task automatic relay_pairs_running();
+    int sources[$];
+    int targets[$];
+    afwd_timing::clear();
+    note("relay timing: every ordered pair of ports, all clocks running");
+    for (int shift = 1; shift < PORTS; shift++) begin
+      sources.delete();
+      targets.delete();
+      for (int a = 0; a < PORTS; a++) begin
+        sources.push_back(a);
+        targets.push_back((a + shift) % PORTS);
+      end
+      relay_round(sources, targets, "running");
+    end
+  endtask
+
+  // Every ordered pair into a stopped port: rounds of pairs that share no port, sent once every target's region
+  // reads stopped; a pair whose target had resumed anyway is sent again in a later round
+  task automatic relay_pairs_stopped();
+    int left[$];
+    int sources[$];
+    int targets[$];
+    bit used[PORTS];
+    logic [31:0] status;
+    int reads;
+    int rounds;
+    bit all_off;
+    afwd_timing::clear();
+    note("relay timing: every ordered pair of ports into a stopped far port, gating on");
+    for (int a = 0; a < PORTS; a++)
+      for (int b = 0; b < PORTS; b++)
+        if (a != b)
+          left.push_back(PORTS * a + b);
+    rounds = 0;
+    while (left.size() > 0 && rounds < 60) begin
+      rounds++;
+      sources.delete();
+      targets.delete();
+      foreach (used[p])
+        used[p] = 0;
+      left.shuffle();
+      foreach (left[i])
+        if (!used[left[i] / PORTS] && !used[left[i] % PORTS]) begin
+          sources.push_back(left[i] / PORTS);
+          targets.push_back(left[i] % PORTS);
+          used[left[i] / PORTS] = 1;
+          used[left[i] % PORTS] = 1;
+        end
+
+      // wait for every target's region to stop
+      reads = 0;
+      do begin
+        u_apb.read(REG_STATUS, status);
+        reads++;
+        all_off = 1;
+        foreach (targets[i])
+          if (status[REGION_PORT + targets[i]])
+            all_off = 0;
+      end while (!all_off && reads < 40);
+      if (!all_off) begin
+        fail("relay timing: target regions never stopped together");
+        return;
+      end
+      relay_round(sources, targets, "stopped-port");
+      if (!afwd_timing::present())
+        return;
+      for (int i = left.size() - 1; i >= 0; i--)
+        if (relay_timed[left[i] / PORTS][left[i] % PORTS][1])
+          left.delete(i);
+    end
+    if (left.size() > 0)
+      fail($sformatf("relay timing: %0d pairs never timed into a stopped port in %0d rounds", left.size(), rounds));
+  endtask
+
+  // Relay figure, once every ordered pair was timed both ways
+  task automatic report_relays();
+    int missing;
+    if (!timing_probed())
+      return;
+    missing = 0;
+    for (int a = 0; a < PORTS; a++)
+      for (int b = 0; b < PORTS; b++)
+        if (a != b && !(relay_timed[a][b][0] && relay_timed[a][b][1]))
+          missing++;
+    if (missing > 0)
+      fail($sformatf("relay timing: %0d ordered pairs not timed with the far port both running and stopped", missing));
+    note($sformatf("relay timing: worst %0d core cycles, %0d into a stopped port", relay_worst, relay_worst_stopped));
+    $display("FIGURE relay_cycles %0d", relay_worst);
+  endtask
+
+  // Wake figure: the worst wake-up that the probes saw in this run
+  task automatic report_wake();
+    if (!timing_probed())
+      return;
+    if (afwd_timing::wake_events == 0) begin
+      fail("wake: no port was woken by its receive FIFO in this run");
+      return;
+    end
+    note($sformatf("wake: %0d wake-ups by a receive FIFO, worst %0d core cycles; %0d stopped ports resumed %s",
+                   afwd_timing::wake_events, afwd_timing::wake_worst, afwd_timing::wake_other,
+                   "for another reason first"));
+    $display("FIGURE wake_cycles %0d", afwd_timing::wake_worst);
+  endtask
+
+  // Poll STATUS until a link reads up or down
+  task automatic wait_link_status(input int port, input bit up, output bit reached);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      u_apb.read(REG_STATUS, status);
+      reads++;
+    end while (status[port] != up && reads < 100);
+    reached = status[port] == up;
+  endtask
+
+  // Restart link from the far node, which then goes silent: the node answers but hears nothing more, so the link
+  // stays in SYNC until the line is released
+  task automatic silence_far_node(input int port, output bit down);
+    int waited;
+    peers[port].restart_request = 1;
+    waited = 0;
+    while (!(pcs_rx_kind[port] == KIND_CTRL && pcs_rx_data[port][3:0] == CTRL_START && !pcs_rx_data[port][4]) &&
+           waited < 2000) begin
+      @(posedge pcs_rx_clk[port]);
+      waited++;
+    end
+    @(negedge pcs_rx_clk[port]);
+    line_quiet[port] = 1'b1;
+    wait_link_status(port, 1'b0, down);
   endtask

@@ -289,35 +289,51 @@ module afwd_top_tb;
   );
 
   string test_name;
+  string tests[$];
   real watchdog_ns;
+
+  function automatic void split_tests(input string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
 
   `include "afwd_top_steps.svh"
   `include "afwd_top_tests.svh"
 
-  // Run the test named by +test=
+  // Run the tests named by +test=
   initial begin
     for (int p = 0; p < PORTS; p++)
       peers[p] = link(p);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     $display("[0 ns] test %s, core_clk period %0.3f ns", test_name, core_period);
-    case (test_name)
-      "workload": test_workload();
-      "class_mix": test_class_mix();
-      "ingress": test_ingress();
-      "single_class": test_single_class();
-      "mixed": test_mixed();
-      "weights": test_weights();
-      "errors": test_errors();
-      "full": test_full();
-      "wake": test_wake();
-      "reset_core": test_reset_core();
-      "reset_pcs": test_reset_pcs();
-      "scan": test_scan();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // A run may name several tests with commas; they share one node and one scoreboard
+    split_tests(test_name);
+    foreach (tests[i])
+      case (tests[i])
+        "workload": test_workload();
+        "class_mix": test_class_mix();
+        "ingress": test_ingress();
+        "single_class": test_single_class();
+        "mixed": test_mixed();
+        "weights": test_weights();
+        "errors": test_errors();
+        "full": test_full();
+        "wake": test_wake();
+        "reset_core": test_reset_core();
+        "reset_pcs": test_reset_pcs();
+        "scan": test_scan();
+        "link_down": test_link_down();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
     finish_run();
   end
 

@@ -14,14 +14,14 @@
   endtask
 
   // Poll STATUS until a region's clock has stopped
-  task automatic wait_region_off(input int region, output bit stopped);
+  task automatic wait_region_off(input int region, output bit stopped, input int limit = 40);
     logic [31:0] status;
     int reads;
     reads = 0;
     do begin
       u_apb.read(REG_STATUS, status);
       reads++;
-    end while (status[region] && reads < 40);
+    end while (status[region] && reads < limit);
     stopped = !status[region];
   endtask
 
@@ -43,12 +43,11 @@
     end
   endtask
 
-  // Wake-up of a stopped port: its gated latency against the awake one, plus the 3 synchronizer cycles
-  task automatic wake_latency(input int port, input realtime awake, output int cycles);
+  // Let a port stop, then wake it with a local packet; the probes time the wake-up
+  task automatic wake_port(input int port, input realtime awake);
     realtime gated;
     int updates;
     bit stopped;
-    cycles = 0;
 
     // Let both ends send their refresh, so that the link stays quiet
     updates = peers[port].updates_received;
@@ -62,9 +61,7 @@
       return;
     end
     local_latency(port, gated);
-    cycles = int'((gated - awake) / core_period + 0.5) + 3;
-    note($sformatf("wake: port %0d latency %0.2f ns stopped, %0.2f ns running: %0d cycles", port, gated, awake,
-                   cycles));
+    note($sformatf("wake: port %0d local packet latency %0.2f ns stopped, %0.2f ns running", port, gated, awake));
   endtask
 
   // Sustained traffic on every link both ways, measured over a window after warm-up
@@ -112,7 +109,6 @@
   // Locals in class 1 and relays in class 0, then the links idle with gating on
   task automatic test_workload();
     int lowest;
-    int cycles;
     realtime awake;
     feed_mix = '{0, 1, 1};
     host_rate = 720;
@@ -129,8 +125,8 @@
     $display("FIGURE idle_start_ns %0d", int'($realtime));
     core_cycles(2000);
     $display("FIGURE idle_end_ns %0d", int'($realtime));
-    wake_latency(0, awake, cycles);
-    $display("FIGURE wake_cycles %0d", cycles);
+    wake_port(0, awake);
+    report_wake();
   endtask
 
   // Class 0 locals beside the relays, with far nodes that send class 1 words inside class 0 packets
@@ -411,8 +407,6 @@
   // Regional gating: wake-up time, traffic into stopped regions, reset of a stopped port
   task automatic test_wake();
     realtime awake[PORTS];
-    int cycles;
-    int worst;
     int restarts;
     bit stopped;
     afwd_config model;
@@ -426,15 +420,13 @@
     note("wake: latency with every clock running");
     for (int p = 0; p < PORTS; p++)
       local_latency(p, awake[p]);
+    relay_pairs_running();
 
     u_apb.write(REG_CONTROL, 32'h1);
-    worst = 0;
-    for (int p = 0; p < PORTS; p++) begin
-      wake_latency(p, awake[p], cycles);
-      if (cycles > worst)
-        worst = cycles;
-    end
-    $display("FIGURE wake_cycles %0d", worst);
+    for (int p = 0; p < PORTS; p++)
+      wake_port(p, awake[p]);
+    relay_pairs_stopped();
+    report_relays();
 
     note("wake: relay into a stopped port");
     wait_region_off(REGION_PORT + 6, stopped);
@@ -487,12 +479,13 @@
     core_cycles(600);
 
     stopped_burst(2);
-    quiet_cut(2, 3, 6);
+    quiet_cut(2, 1, 7);
 
     note($sformatf("wake: a local packet %0d cycles after the previous one must find its regions running",
                    HOLD_GAP_CYCLES));
     for (int p = 0; p < PORTS; p++)
       hold_check(p, awake[p]);
+    report_wake();
   endtask
 
   // Core reset and APB reset, each alone in mid-traffic
@@ -711,4 +704,94 @@
       for (int i = 0; i < 4; i++)
         peers[p].push(peers[p].make_relay((p + 1) % PORTS + 1, 2 + i));
     drain(8000);
+  endtask
+
+  // Relays for a link that is not up: dropped whole at its port and counted there, while the arrival ports run on
+  task automatic test_link_down();
+    int far;
+    int arrivals[2] = '{1, 6};
+    afwd_packet relays[$];
+    afwd_packet locals[$];
+    afwd_config model;
+    logic [31:0] value;
+    int drops_before;
+    int dropped;
+    int waited;
+    bit reached;
+    bit delivered;
+    model = dut_config();
+    far = 3;
+    if (!node_up)
+      bring_up(1'b0, 1, 8, 1'b0);
+    drain(8000);
+    u_apb.read(REG_DROPS + 12'(4 * far), value);
+    drops_before = int'(value[15:0]);
+
+    note($sformatf("link_down: far node on port %0d restarts its link and falls silent", far));
+    silence_far_node(far, reached);
+    if (!reached) begin
+      fail($sformatf("link_down: link %0d still up after its far node fell silent", far));
+      line_quiet[far] = 1'b0;
+      return;
+    end
+    model.link_held_down[far] = 1;
+
+    note($sformatf("link_down: relays for port %0d arrive on ports %0d and %0d, class 0 locals behind them", far,
+                   arrivals[0], arrivals[1]));
+    for (int i = 0; i < 6; i++)
+      foreach (arrivals[k]) begin
+        relays.push_back(peers[arrivals[k]].make_relay(far + 1, 2 + (i + k) % 7));
+        peers[arrivals[k]].push(relays[$]);
+      end
+    foreach (arrivals[k])
+      for (int i = 0; i < 4; i++) begin
+        locals.push_back(peers[arrivals[k]].make_local(0, 3));
+        peers[arrivals[k]].push(locals[$]);
+      end
+    wait_packets(locals, 1500, delivered);
+    if (!delivered)
+      fail($sformatf("link_down: class 0 locals behind relays for port %0d not delivered in 1500 cycles", far));
+    else
+      note("link_down: class 0 locals behind the relays delivered");
+
+    // Every relay must be counted at the far port before its link comes back
+    waited = 0;
+    do begin
+      u_apb.read(REG_DROPS + 12'(4 * far), value);
+      dropped = int'(value[15:0]) - drops_before;
+      waited++;
+    end while (dropped < relays.size() && waited < 50);
+    if (dropped != relays.size())
+      fail($sformatf("link_down: DROPS[%0d] rose by %0d for %0d relays", far, dropped, relays.size()));
+    else
+      note($sformatf("link_down: DROPS[%0d] rose by %0d, one for each relay", far, dropped));
+
+    note($sformatf("link_down: far node on port %0d heard again, the link restarts", far));
+    line_quiet[far] = 1'b0;
+    wait_link_status(far, 1'b1, reached);
+    waited = 0;
+    while (peers[far].state != LINK_UP && waited < 4000) begin
+      core_cycles(8);
+      waited += 8;
+    end
+    if (!reached || peers[far].state != LINK_UP) begin
+      fail($sformatf("link_down: link %0d did not come up again: %s", far, peers[far].credit_report()));
+      return;
+    end
+    model.link_held_down[far] = 0;
+
+    note($sformatf("link_down: relays into port %0d and locals from its far node flow again", far));
+    relays.delete();
+    foreach (arrivals[k])
+      for (int i = 0; i < 4; i++) begin
+        relays.push_back(peers[arrivals[k]].make_relay(far + 1, 2 + i));
+        peers[arrivals[k]].push(relays[$]);
+      end
+    for (int i = 0; i < 4; i++)
+      peers[far].push(peers[far].make_local(i % 2, 2 + i));
+    wait_packets(relays, 2000, delivered);
+    if (!delivered)
+      fail($sformatf("link_down: relays into port %0d not delivered after its restart", far));
+    drain(8000);
+    check_drop_counters(1'b1);
   endtask
