@@ -13,6 +13,7 @@ proc layout_cells {block} {
 
 # time the routed wires, or the global routes where shorts stop extraction
 file mkdir $build/eco
+file delete -force $build/eco/before.spef
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   puts "eco: no extraction ($message), timing on estimated wires"
   if {[catch {estimate_parasitics -global_routing}]} { estimate_parasitics -placement }
@@ -22,6 +23,9 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
 }
 
 set before [layout_cells $block]
+if {$level eq "afwd_top"} {
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+}
 global_route -start_incremental
 
 # repair hold in scan shift
@@ -204,6 +208,7 @@ if {[file exists $reports/eco_drc.rpt] && [marker_count $reports/eco_drc.rpt] > 
 write_db $build/eco/$level.odb
 write_def $build/eco/$level.def
 
+file delete -force $build/eco/$level.spef
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   puts "eco: no extraction ($message), timing on estimated wires"
   if {[catch {estimate_parasitics -global_routing}]} { estimate_parasitics -placement }

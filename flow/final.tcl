@@ -30,6 +30,8 @@ write_verilog -remove_cells $physical_cells $final/$level.v
 
 # parasitics and timing
 # Shorts stop extraction, and the final layout then has no parasitics of its own; the sign-off extracts again.
+# An earlier run's file is removed first, so that nothing reads parasitics of another layout.
+file delete -force $final/$level.spef
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   puts "final: no extraction ($message)"
   estimate_parasitics -placement

@@ -13,6 +13,12 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # global route
+# The top's global routes keep the kit's usual quarter of every layer's tracks free. Planned on every track, they left
+# 1,219 markers after detailed routing in run 12, most of them on M6 over the transit register files, where the
+# strips' nets cross the macros; with the margin it routed with none. The port routes clean without it.
+if {$level eq "afwd_top"} {
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+}
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 timing_summary global_route
