@@ -45,10 +45,3 @@ set_input_delay {*}$outside -max 5000 $held_inputs
 set_input_delay {*}$outside -min 0 $held_inputs
 set_output_delay {*}$outside -max 5000 $held_outputs
 set_output_delay {*}$outside -min 0 $held_outputs
-
-# reset pins
-# At the top a held input changes at the mean scan_clk arrival of the top's registers, and the port's registers see
-# the same edge later by the trunk's skew and its derates (54 ps at FF in run 11's flat timing, against 8 ps here).
-# The reset pins reach each synchronizer's first stage in a few gates, so they start 60 ps early here and the port's
-# own hold repair pads those paths for the top.
-set_input_delay {*}$outside -min -60 [get_ports -filter "direction == input" {*_rst_n}]
