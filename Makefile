@@ -30,8 +30,9 @@ help:
 	@echo "make place         floorplan, grid, scan and placement of both levels"
 	@echo "make early         sign-off's early checks on both levels"
 	@echo "make ci            what CI runs"
-	@echo "make signoff       both levels from a clean checkout to GDS, and their sign-off, the port first"
+	@echo "make signoff       both levels from a clean checkout to GDS, their sign-off and every own check"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make handoff-check the hand-off constraints read back against the working ones, each level, mode and corner"
 	@echo "make own-checks    flat timing, clock insertion, SLVT share, utilization, channels and IR over both levels"
 	@echo "make scan-flush    a pattern through every scan chain of both levels"
 	@echo "make x-after-reset the four-state check of the control outputs after reset"
@@ -81,6 +82,7 @@ include flow/flow.mk
 include flow/checks.mk
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/signoff.mk
 
 # placement of both levels, its checks and pictures, and the README's small picture
 .PHONY: place
@@ -104,33 +106,60 @@ early-top: flow-afwd_top
 early-top-synth: $(BUILD)/afwd_top/synth/synth.v
 	signoff run signoff/afwd_top.toml --early $(BUILD)/afwd_top/synth/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_top_synth
 
-# the sign-off: each level is built to GDS and judged, the port first, since the top needs the port's passing run
-.PHONY: signoff signoff-port signoff-top
-signoff: signoff-top
+# the sign-off command on one level, built to GDS first, the port before the top, whose level check reads the port's run
+# make signoff (scripts/signoff.mk) runs both with every own check. The top's run took 4 hours at 8 jobs in run 10.
+SIGNOFF_TOP_JOBS ?= 8
+SIGNOFF_PORT_RUN = signoff run signoff/afwd_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/afwd_port
+SIGNOFF_TOP_RUN = signoff run signoff/afwd_top.toml -j $(SIGNOFF_TOP_JOBS) --out $(BUILD)/signoff/afwd_top
+
+.PHONY: signoff-port signoff-top
 signoff-port: flow-afwd_port-final
-	signoff run signoff/afwd_port.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/afwd_port
+	$(SIGNOFF_PORT_RUN)
 signoff-top: signoff-port flow-afwd_top-final
-	signoff run signoff/afwd_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/afwd_top
+	$(SIGNOFF_TOP_RUN)
 
 # hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
+# handoff-views only copies and writes, so HANDOFF_ROOT can name another build folder of the same shape.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_ROOT ?= $(BUILD)
+HANDOFF_REFERENCE ?= $(BUILD)/handoff_reference
+HANDOFF_LEVELS := afwd_port afwd_top
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_PYTHON ?= python3
+
+.PHONY: handoff handoff-views
 handoff: flow-afwd_port-views flow-afwd_top-views
-	@mkdir -p $(HANDOFF)/afwd_port $(HANDOFF)/afwd_top
-	@for level in afwd_port afwd_top; do \
-	  cp $(BUILD)/$$level/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/final/final.def $(HANDOFF)/$$level/$$level.def; \
-	  cp $(BUILD)/$$level/final/$$level.v $(HANDOFF)/$$level/$$level.v; \
-	  if [ -f $(BUILD)/$$level/final/$$level.spef ]; then cp $(BUILD)/$$level/final/$$level.spef $(HANDOFF)/$$level/; \
-	  else echo "handoff: $$level has no extracted parasitics (its routing has shorts)"; fi; \
-	  cp $(BUILD)/$$level/abstract/$$level.lef $(BUILD)/$$level/abstract/$$level*.lib $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	@$(MAKE) --no-print-directory handoff-views
+
+# The constraints of each mode are written once for each corner, since the port budgets count from the clock
+# arrival there.
+handoff-views: SHELL := /bin/bash
+handoff-views:
+	@for level in $(HANDOFF_LEVELS); do \
+	  final=$(HANDOFF_ROOT)/$$level/final; views=$(HANDOFF_ROOT)/$$level/abstract; out=$(HANDOFF)/$$level; \
+	  echo "handoff: $$level from $$final and $$views"; \
+	  for file in $$final/final.gds $$final/final.def $$final/$$level.v $$final/$$level.spef $$views/$$level.lef \
+	    $$views/$${level}_{,shift_}{slow,typical,fast}.lib; do \
+	    [ -f $$file ] || { echo "handoff: FAIL, $$file is missing"; exit 1; }; \
+	  done; \
+	  rm -rf $$out; mkdir -p $$out $(HANDOFF_REFERENCE); \
+	  cp $$final/final.gds $$out/$$level.gds; \
+	  cp $$final/final.def $$out/$$level.def; \
+	  cp $$final/$$level.v $$final/$$level.spef $$views/$$level.lef $$views/$${level}_{,shift_}{slow,typical,fast}.lib $$out/; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    name=$$level.$$mode.$$corner; log=$(HANDOFF_REFERENCE)/$$name.log; \
+	    FLOW_LEVEL=$$level FLOW_BUILD=$(HANDOFF_ROOT)/$$level FLOW_CORNER=$$corner FLOW_MODE=$$mode \
+	      FLOW_PORT_VIEWS=$(HANDOFF_ROOT)/afwd_port/abstract HANDOFF_SDC=$$out/$$name.sdc \
+	      HANDOFF_REFERENCE=$(HANDOFF_REFERENCE)/$$name.reference $(PNR) scripts/handoff_sdc.tcl > $$log 2>&1 \
+	      || { tail -5 $$log; echo "handoff: FAIL, the constraints of $$name were not written"; exit 1; }; \
+	    grep '^handoff_sdc: working' $$log | sed "s/^handoff_sdc:/handoff: $$name,/"; \
+	  done; done; \
 	done
-	@ls $(HANDOFF)/*
+	@$(HANDOFF_PYTHON) scripts/handoff_readme.py $(HANDOFF)
+	@ls -l $(HANDOFF)/*
 
 # what CI runs at every landing: the function checks of both levels beside the port's flow and its checks
-# equiv-port-bad stays out: on the port of run 8 the equivalence check gives no answer on the swapped copy within its
-# budget, which fails that target (a listed miss in the README).
 .PHONY: ci ci-port-function ci-top-function ci-flow
 ci-port-function:
 	signoff run signoff/afwd_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_port
@@ -138,7 +167,7 @@ ci-top-function:
 	signoff run signoff/afwd_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
 ci-flow:
 	$(MAKE) x-after-reset x-after-reset-bad
-	$(MAKE) flow-check-port floorplan-check-bad equiv-port early-port
+	$(MAKE) flow-check-port floorplan-check-bad equiv-port equiv-port-bad early-port
 	$(MAKE) flow-check-bad early-top-synth
 
 ci:

@@ -6,7 +6,6 @@ design=$1
 out=$2
 shift 2
 netlists=("$@")
-root=$(pwd)
 threads=${THREADS:-4}
 models=${MODELS:?cell models file}
 extra=${EXTRA_SOURCES:-}
@@ -38,6 +37,64 @@ done
 options=()
 [[ -z $hier ]] || options=(--hierarchical "$hier")
 
+# copy the sources
+# The build takes up to an hour in a tree where others work, and Verilator verilates a hierarchical block again in
+# the compile step when one of its sources has changed since. The bench is built from copies taken here, so that it
+# is built whole from one state of the tree.
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+src=$out/src
+rm -rf "$src"
+mkdir -p "$src"
+copy() {
+    mkdir -p "$src/$(dirname "$1")"
+    cp -p "$1" "$src/$1"
+}
+for path in rtl/afwd_pkg.sv $extra $hier tb/power/power_main.cpp tb/power/power_print.h "${bench[@]:1}"; do
+    if [[ $path == -I* ]]; then
+        for file in "${path#-I}"/*; do [[ ! -f $file ]] || copy "$file"; done
+    else
+        copy "$path"
+    fi
+done
+copied=()
+for path in "${netlists[@]}"; do
+    name=$(basename "$path")
+    [[ ! -e $src/$name ]] || { echo "power sim: two netlists named $name"; exit 1; }
+    cp -p "$path" "$src/$name"
+    copied+=("$name")
+    echo "power sim: netlist $path, sha256 $(sha256sum "$path" | cut -c1-16)"
+done
+
+# trace the cells' pins only
+# The activity file needs the pins of each cell. The models' own nets and state (the scan flops' muxes, each flop's
+# second copy) made two thirds of the trace code, so they are declared with tracing off. Their random start values
+# are keyed by name, so the pins keep the values they had with everything traced.
+traced_models=models_pins_traced.v
+awk '
+    /^module / {
+        header = $0
+        if (header !~ /\);[ \t]*$/) { print "power sim: module header on more than one line: " header > "/dev/stderr"; failed = 1; exit }
+        sub(/^module[^(]*\(/, "", header); sub(/\);[ \t]*$/, "", header); gsub(/[ \t]/, "", header)
+        split(header, names, ",")
+        delete pins
+        for (i in names) pins[names[i]] = 1
+        off = 0; modules++
+        print; next
+    }
+    /^endmodule/ { if (off) print "/*verilator tracing_on*/"; off = 0; print; next }
+    !off && /^[ \t]*(wire|reg)[ \t]/ {
+        name = $NF; sub(/;$/, "", name)
+        if (!(name in pins)) { print "/*verilator tracing_off*/"; off = 1; hidden++ }
+    }
+    { print }
+    END {
+        if (failed) exit 1
+        printf "power sim: %d cell models, %d with internal signals left out of the trace\n", modules, hidden > "/dev/stderr"
+    }
+' "$models" > "$src/$traced_models"
+cd "$src"
+
 # progress of a long step
 ticker() {
     local what=$1 began=$2
@@ -65,7 +122,7 @@ check_step() {
 # verilate
 # The model is verilated first and compiled by its own make. Verilator's --build with make -j runs the
 # verilation of a hierarchical block twice at once, both runs writing the same folder.
-mkdir -p "$out"
+rm -rf "$out/obj"
 echo "power sim: verilating $top around ${netlists[*]}${hier:+ with the hierarchical blocks of $hier}"
 start=$(date +%s)
 ticker "still verilating" "$start" &
@@ -75,8 +132,8 @@ timeout --kill-after=60 "$build_limit" verilator "${options[@]}" \
     --cc --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
     --trace-saif --trace-underscore --x-initial unique --x-assign unique \
     --prefix Vbench --top-module "$top" -o bench --Mdir "$out/obj" -j "$threads" \
-    --output-split 20000 --output-split-cfuncs "${SPLIT_CFUNCS:-1000}" -CFLAGS "-include $root/tb/power/power_print.h" \
-    "$root/tb/power/power_main.cpp" rtl/afwd_pkg.sv $extra "$models" "${netlists[@]}" "${bench[@]:1}" \
+    --output-split 20000 --output-split-cfuncs "${SPLIT_CFUNCS:-1000}" -CFLAGS "-include $src/tb/power/power_print.h" \
+    "$src/tb/power/power_main.cpp" rtl/afwd_pkg.sv $extra "$traced_models" "${copied[@]}" "${bench[@]:1}" \
     > "$out/build.log" 2>&1 || status=$?
 kill "$ticker_job" 2>/dev/null || true
 ticker_job=

@@ -46,13 +46,13 @@ $(POWER_DIR)/afwd_port/sim/windows.done: $(POWER_PORT_NETLIST) $(POWER_DIR)/mode
 # top windows
 # Both windows come from the workload run: the loaded window it measures, then its idle links with gating on.
 # The top and the port are hierarchical blocks. The port is verilated once for its eight copies, because the flat
-# build of the whole netlist ran out of memory. The build took 3,544 s, so it gets 90 minutes. The top is verilated apart from the testbench, because Verilator
+# build of the whole netlist ran out of memory. The top is verilated apart from the testbench, because Verilator
 # 5.046 stopped on the two together with an internal error (AstVarRef not under function, at a task call of the
-# testbench).
+# testbench). On run 10's layouts the build took 1,407 s at 4 threads and at most 7.1 GB, so it gets an hour.
 $(POWER_DIR)/afwd_top/sim/windows.done: $(POWER_TOP_NETLIST) $(POWER_PORT_NETLIST) $(POWER_DIR)/models/cells.v \
   $(POWER_BENCH) $(wildcard tb/top/*) designs/afwd_top.json
 	@MODELS=$(POWER_DIR)/models/cells.v THREADS=$(POWER_THREADS) EXTRA_SOURCES="$(POWER_SRAM_MODELS)" \
-	  HIER_CONFIG=tb/power/afwd_top.vlt MEMORY_KB=$(POWER_MEMORY_KB) BUILD_LIMIT_S=5400 \
+	  HIER_CONFIG=tb/power/afwd_top.vlt MEMORY_KB=$(POWER_MEMORY_KB) BUILD_LIMIT_S=3600 \
 	  STOP_AFTER_WINDOW=1 \
 	  FULL_ARGS=+test=workload FULL_FROM="FIGURE load_start_ns" FULL_TO="FIGURE load_end_ns" \
 	  IDLE_ARGS=+test=workload IDLE_FROM="FIGURE idle_start_ns" IDLE_TO="FIGURE idle_end_ns" \
