@@ -90,6 +90,30 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_clocks core_clk] -to $pcs_clocks
 }
 
+# leave out hold into the ports' synchronizer first stages in shift
+# The first stage of every synchronizer in a port is a scan flop whose scan enable is high through every shift, so it
+# takes its scan input and its D pin carries nothing that is captured. Its D paths come from another clock branch (a
+# PCS FIFO's pointer) or from a reset pin, which the top does not balance against the port's registers in shift. The
+# scan flush simulation asserts scan_en high at every shift edge. Any other flop, or one whose scan enable is not held
+# high here, keeps its hold check.
+if {$mode eq "shift"} {
+  set deselected {}
+  foreach cell [get_cells -hierarchical *stage1_q*] {
+    if {![string match u_port* [get_full_name $cell]]} continue
+    if {![string match SDFH* [get_property $cell ref_name]]} continue
+    set enable [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+    if {[llength $enable] != 1 || [sta::pin_sim_logic_value $enable] ne "1"} {
+      fail "[get_full_name $cell] is a synchronizer's first stage whose scan enable is not held high in shift"
+    }
+    lappend deselected [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+  }
+  if {[llength $deselected] != 8 * 19} {
+    fail "expected 152 synchronizer first stages in the ports, found [llength $deselected]"
+  }
+  set_false_path -hold -to $deselected
+  puts "$check_name: hold left out at [llength $deselected] synchronizer first stages, deselected by scan_en"
+}
+
 # judge setup and hold
 # Setup is judged at the slow corner and hold at every corner. Setup at the other corners is only reported.
 set results {}

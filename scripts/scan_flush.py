@@ -95,7 +95,9 @@ def write_instance(path, level, pins):
             value = "scan_clk"
         elif name in settings["stopped_clocks"]:
             value = "1'b0"
-        elif name in ("test_mode", "scan_en") or name.endswith("rst_n") or re.search(r"rst_n_\d+$", name) \
+        elif name == "scan_en":
+            value = "scan_en"
+        elif name == "test_mode" or name.endswith("rst_n") or re.search(r"rst_n_\d+$", name) \
                 or name == "presetn":
             value = "1'b1" if width == 1 else "'1"
         else:
@@ -189,6 +191,7 @@ def main():
     parser.add_argument("--build-timeout", type=int, default=3600)
     parser.add_argument("--run-timeout", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--scan-en-low-at", type=int, help="drop scan_en at this cycle, a bad input")
     arguments = parser.parse_args()
 
     out = Path(arguments.out).resolve()
@@ -243,6 +246,8 @@ def main():
     if result.exists():
         result.unlink()
     plusargs = [f"+pattern={out / 'pattern.mem'}", f"+cycles={cycles}", f"+out={result}"]
+    if arguments.scan_en_low_at is not None:
+        plusargs.append(f"+scan_en_low_at={arguments.scan_en_low_at}")
     say(f"pattern of {cycles} cycles: twice the longest chain and {arguments.margin} more")
 
     # build and run

@@ -42,7 +42,8 @@ scan-flush-top: $(SCAN_TOP_NETLIST)
 	  --netlist $(SCAN_TOP_NETLIST) --report $(SCAN_TOP_REPORT) --port-netlist $(SCAN_PORT_NETLIST) \
 	  --port-report $(SCAN_PORT_REPORT) --threads $(SCAN_FLUSH_THREADS) --out $(OWN_SIM)/scan_top
 
-# Swap the first two links of port chain 1, which must come out one flop short.
+# Swap the first two links of port chain 1, which must come out one flop short, and then drop scan_en during a
+# good flush, which the bench's check must stop.
 scan-flush-bad:
 	@mkdir -p $(OWN_SIM)/scan_bad
 	@length=$$(awk '$$1 == "chain" && $$2 == 1 { print $$4 }' $(SCAN_PORT_REPORT)); \
@@ -59,6 +60,16 @@ scan-flush-bad:
 	  echo "scan flush bad: the broken chain was caught"; \
 	else \
 	  echo "scan flush bad: FAIL, exit code $$status without the expected message"; exit 1; \
+	fi
+	@echo "scan flush bad: scan_en dropped at cycle 100 of the port's flush"
+	@SIM="$(SIM)" $(SCAN_FLUSH) --level afwd_port --simulator four-state --netlist $(SCAN_PORT_NETLIST) \
+	  --report $(SCAN_PORT_REPORT) --scan-en-low-at 100 --out $(OWN_SIM)/scan_bad_enable \
+	  > $(OWN_SIM)/scan_bad/enable.log 2>&1; \
+	status=$$?; grep -v 'cycle [0-9]' $(OWN_SIM)/scan_bad/enable.log | tail -5; \
+	if [ $$status -ne 0 ] && grep -qF "scan_en is not high at the shift edge" $(OWN_SIM)/scan_bad/enable.log; then \
+	  echo "scan flush bad: the low scan enable was caught"; \
+	else \
+	  echo "scan flush bad: FAIL, exit code $$status without the scan enable message"; exit 1; \
 	fi
 
 # outputs after reset, in the four-state simulator
