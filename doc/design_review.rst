@@ -69,3 +69,138 @@ alone. Findings V1 to V15 are faults with a failing case; V16 to V23 are points 
    V21, "Link-start details left open.", minor, "The link-start rules list them.", "link model"
    V22, "Crossbar arbiter placement.", minor, "The first placed top meets 943 ps with the crossbar as placed.", "runs/r03_placement.rst"
    V23, "Smaller gaps (len 0, class bit, arbiter order, config delay).", minor, "Stated in the interface specification.", "port ``errors``"
+
+Review of the changes after RTL freeze
+--------------------------------------
+
+The changes from 8780e1c to 83426a2 (the fixes of V5 and V7 and the sprayer's beat register) were reviewed against
+the specification and the interface specification, both read in full at 83426a2. The modules read in full were
+``afwd_top``, ``afwd_clock_control``, ``afwd_clock_region``, ``afwd_crossbar`` with ``afwd_crossbar_output``,
+``afwd_sprayer``, ``afwd_port``, ``afwd_port_tx_arbiter``, ``afwd_port_rx_check`` (its drop counter) and
+``afwd_port_xin_buffer``, with ``afwd_port_rx_skid`` and ``afwd_port_wake`` for the rxo register and the port's wake.
+The link model and the bench reference changes in the same range were not reviewed, and no synthesis, layout or timing
+run was made. Three simulations were written for this review and are not part of the repository:
+
+- A testbench of the transmit arbiter and the crossbar input buffer, with random link phases (some edges placed on a
+  head at the front), admission, FIFO room and crossbar traffic. In 12 runs in Verilator and 2 in the four-state
+  simulator, each of 4,000 packets, no head was dropped while the link was up, every head at the front while it was
+  down was dropped, every packet was sent whole, dropped whole or cut after it had started, each drop gave one count
+  pulse, and all 6 crossbar credits came back. Two mutants (a drop decided on ``data_enable`` instead of ``link_up``,
+  and a count on every discarded last flit) failed every run.
+- A testbench that runs ``afwd_sprayer`` at 83426a2 beside its copy at 8780e1c on the same random inputs (valid that
+  falls before a beat is taken, random ``tdata`` between beats, grants, room and port clock status). In 6 runs in
+  Verilator and 1 in the four-state simulator, each of 200,000 cycles, every output matched in every cycle, and
+  ``beat_data`` never changed while a beat was held. The first assertion of the sprayer did not fire. Two mutants of
+  ``beat_load`` (a load in every cycle, and no load on ``push``) failed every run.
+- A probe bound into the top bench at both commits, run once with top ``wake`` in Verilator at each. It counts the
+  cycles from a relay head in the rxo register to the crossbar output register of its direct port.
+
+The probe confirms V5. With the direct port's region stopped, 10 of 11 relay heads reached the crossbar output
+register 2 cycles after the rxo register at 83426a2, as with the region running, against 3 cycles for 9 of 11 at
+8780e1c. The one other head at each commit waited behind its class queue (5 and 6 cycles). The relay into stopped port
+6 took 4 cycles from the rxo register to the transmit FIFO write at 83426a2 and 5 at 8780e1c, which is 9 and 10 cycles
+of the relay pipeline. By reading, the wake cycle table matches the clock region as built, and a relay wake that
+arrives in the cycle after the status has fallen still gives the status by cycle 6. No sender presents a transfer on
+the new wake, which only raises activity. The drop counter saturates correctly when both sources count in one cycle
+(read, not simulated near 0xFFFF).
+
+On the sprayer, ``beat_data`` can't change while a beat is held, because ``beat_load`` is low whenever ``beat_valid``
+is high and ``push`` is low. The assertion ``!(accept && beat_valid && !push)`` is still meaningful. It is now exactly
+the case in which an accepted beat would not be loaded while ``beat_valid`` and ``beat_header`` move on, so it guards
+the data as well as the ready lookahead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 50 10 35
+
+   * - no.
+     - finding
+     - severity
+     - suggested fix
+   * - W1
+     - The relay wake adds a single-cycle path class from each port's ``rxo_valid``, ``rxo_head``, ``rxo_local`` and
+       ``rxo_target`` pins, through the target decode and an OR over the eight ports, into the enable, hold and
+       status registers of every port region. The enable registers stand beside the gates, so the longest pairs cross
+       the die. In the current top database port 0's inner edge is at x = 158 um and region 7's enable register at
+       (329, 278) um, about 400 um apart. The last recorded top run (run 10) predates the change, so no run has timed
+       these paths. The pins also carry the port's core-bus output budget (566 ps outside the port), which must now
+       cover this path as well as the short one into the transit.
+     - moderate
+     - Report the worst slack of the rxo pins into ``u_clock_control`` in the next top run, flat and against the port
+       budget. If it is short, let the port drive a registered one-hot wake vector from its rewrite stage, so that
+       the top only ORs eight vectors, rather than registering the wake at the top, which would give back the cycle
+       that V5 gained.
+   * - W2
+     - Finding V7 cites top ``link_down`` and port ``link_down``, but neither bench at 83426a2 has a ``link_down``
+       run (neither design description lists one). Finding V5 cites top ``wake``, which sends one relay into a
+       stopped port and checks that it arrives, but counts no cycles, so no committed run measures the 9-cycle
+       figure.
+     - moderate
+     - Commit the ``link_down`` runs before citing them. Add a cycle check to top ``wake`` (relay head from the rxo
+       register to the crossbar output register, or receive FIFO read to transmit FIFO write, with the direct port's
+       region stopped, expecting the running figure) and see it fail once on the RTL of 8780e1c.
+   * - W3
+     - The V7 fix covers links that leave UP. A link whose far node, PHY or cable fails without a reset on its path
+       and without a START stays UP, because nothing restarts a link that merely falls silent (silence is normal
+       while the peer's region is stopped). Relays for it are then admitted while class 1 credits last and then wait
+       for admission, and they hold the arrival port's class 0 queue as before the fix. The specification's "a relay
+       must never wait for one" holds only for failures that restart the link.
+     - minor
+     - State the limit in the specification (relays at a link that is not up). A failure that neither resets the
+       path nor sends a START leaves the link UP, and relays for it wait until the link restarts.
+   * - W4
+     - The specification says that port b pops a dropped relay faster than the arrival link delivers it, so the class
+       0 flits behind it are not held up. This holds for one arrival port. Relays for b from several arrival ports
+       share b's crossbar output and its one flit per cycle. Two arrival links deliver up to 1.47 flits per cycle,
+       so each arrival queue can still wait, though less than behind a link that is up.
+     - minor
+     - Restate it for one arrival port, and say that several arrival ports share b's one flit per cycle.
+   * - W5
+     - In ``afwd_sprayer`` the term ``(!beat_valid || push)`` of ``beat_load`` is implied by ``s_axis_tready``. The
+       registered ready is high only when the held beats, the input register included, will be at most 6, and a held
+       beat with a full buffer is 7. ``beat_load = s_axis_tready`` alone matched the original in every comparison run
+       above, so a mutant that removes the term is equivalent and will survive the mutant run.
+     - minor
+     - Load on ``s_axis_tready`` alone, which shortens the enable further and leaves the existing assertion to guard
+       the loaded beat, or keep the term and record the equivalent mutant with this reason.
+   * - W6
+     - The beat register is now loaded in every cycle in which the sprayer's region runs and the register is free,
+       whether or not a beat arrives, so its 512 flops follow whatever the host drives on ``s_axis_tdata`` while
+       ``s_axis_tvalid`` is low. In the comparison runs such loads came in 18% to 53% of cycles. The idle and
+       full-load power figures predate the change.
+     - minor
+     - Repeat the idle power run and the top's power check with the change, and note the result in the run records.
+
+Each finding was then taken up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 60 35
+
+   * - no.
+     - disposition
+     - shown by
+   * - W1
+     - Timed. In run 12 the worst relay wake path runs from port 0's rxo pins to region 6's enable register with
+       +14.6 ps of setup slack at SS after the ECO, against +4.3 ps for the worst path of the top. The port's output
+       budget covers both loads of the pins.
+     - run 12, ECO timing (``runs/r12_closure.rst``)
+   * - W2
+     - The ``link_down`` runs are in both benches (sharing a run with ``errors`` at the top and ``relay`` at the
+       port), and the timing build of the system bench counts the relay cycles over all 56 ordered pairs with the far
+       port running and stopped. It showed that the first V5 fix left a relay into a stopped port at 10 cycles.
+     - top ``errors,link_down``, port ``relay,link_down``, ``make bench-timing``
+   * - W3
+     - Stated in the specification as a limit of the rule (relays at a link that is not up). No change to the design.
+     - specification
+   * - W4
+     - Restated in the specification for one arrival port, with the shared output for several.
+     - specification
+   * - W5
+     - The term stays, since it states the condition that the load must keep. A mutant that removes it is equivalent
+       and is expected to survive.
+     - mutant check
+   * - W6
+     - The sprayer's region stops when no beat arrives, so idle power is not affected. Both power figures are measured
+       again on run 12.
+     - ``make idle-power-top``, sign-off power check

@@ -1,6 +1,8 @@
 include = "signoff/afwd_top.limits.toml"
 design = "designs/afwd_top.json"
-# The constraint audit of the top took over an hour at the slow corner in func, past three times the default time-out.
+# The constraint audit traces paths from each of the top's 1,667 input pins alone, before and after the exceptions,
+# at about 1.1 s a pin at SS whether or not the exceptions are read (runs/r12_closure.rst), so it needs about
+# 80 minutes a mode, past three times the default time-out.
 patience = 6
 
 [files]
