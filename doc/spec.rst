@@ -327,8 +327,15 @@ The direct port b applies these rules in its transmit arbiter, to the flit at th
 Relays into port b flow again from the first cycle in which b's link is UP after a restart. A head that is at the
 front in that cycle waits for admission. Port b's region runs while its link is not up (section `Clock trunk and
 gating`_), so relays are dropped with gating on as well. The arrival port and its transit are not told of the drop.
-Port b pops a dropped relay at one flit a cycle, faster than the arrival link delivers it, so the flits behind it in
-the arrival port's class 0 queue are not held up.
+Port b pops a dropped relay at one flit a cycle, faster than one arrival link delivers it (0.737 flits a cycle), so
+the flits behind it in that arrival port's class 0 queue are not held up. Relays for b from several arrival ports
+share b's crossbar output and its one flit a cycle, so two or more busy arrival links can still wait behind each
+other there, though far less than behind a link that never drains.
+
+These rules cover a link that leaves UP. A far node, PHY or cable that fails without a reset on the link's path and
+without sending a START leaves the link UP, because a quiet line is normal while the far node's region is stopped.
+Relays for such a link are admitted while its class 1 credits last and then wait for admission, holding the arrival
+ports' class 0 queues, until the link restarts.
 
 Transit buffer
 ~~~~~~~~~~~~~~
@@ -479,8 +486,10 @@ enable on, and the status rises again in the next cycle.
 
 A relay into a stopped port keeps the 9 cycles of the relay pipeline, because the relay decision wakes the direct
 port before the flit reaches the crossbar. While a port's ``rxo_valid`` and ``rxo_head`` are high and its
-``rxo_local`` is low, the top raises the wake of the region of port ``rxo_target``. The cycles, numbered as stages of
-the relay pipeline, are these.
+``rxo_local`` is low, the top raises the wake of the region of port ``rxo_target``. The arrival port's transit may be
+stopped as well. The receive skid loads ``rxo`` only while its registered copy of the transit's clock-on status is
+high, so port a raises ``wake_transit`` from the receive FIFO read of a data word, in the cycle of the read. The
+cycles, numbered as stages of the relay pipeline, are these.
 
 .. list-table::
    :header-rows: 1
@@ -488,6 +497,15 @@ the relay pipeline, are these.
    * - cycle
      - arrival port a and its transit
      - direct port b's region
+   * - 1
+     - the head is read from a's receive FIFO, and ``wake_transit`` is loaded at the cycle's end
+     - stopped
+   * - 2
+     - transit a's enable register and clock-on status are loaded on at the cycle's end
+     - stopped
+   * - 3
+     - the receive skid samples transit a's clock-on status at the cycle's end
+     - stopped
    * - 4
      - the relay head is loaded into a's ``rxo`` register
      - stopped
@@ -502,7 +520,8 @@ the relay pipeline, are these.
 The crossbar raises its own wake for b from the flit in the bypass register, one cycle later. Alone it would load
 b's enable register at the end of cycle 6, and the head would wait one cycle in the crossbar's input register. Only
 heads wake early. From the head's arrival in b's crossbar input buffer to its packet's last flit on the link, port b
-is not idle and keeps its own region running.
+is not idle and keeps its own region running. A transit wake taken from the read stage instead of the read would load
+the skid's copy of the status at the end of cycle 4, and the head would wait one cycle in a's class 0 skid.
 
 A relay that waits in the arrival port's transit buffer, behind its class queue or a taken crossbar output, reaches
 the crossbar after cycle 6. The early wake then keeps b's region on for 16 more cycles, and if the region has stopped

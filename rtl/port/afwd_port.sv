@@ -153,6 +153,7 @@ module afwd_port
   logic         rx_word_valid;
   logic [2:0]   rx_word_kind;
   logic [127:0] rx_word_data;
+  logic         rx_data_read;
   logic         rx_not_empty;
 
   afwd_port_rx_fifo u_rx_fifo (
@@ -169,6 +170,7 @@ module afwd_port
     .word_valid   (rx_word_valid),
     .word_kind    (rx_word_kind),
     .word_data    (rx_word_data),
+    .data_read    (rx_data_read),
     .not_empty    (rx_not_empty)
   );
 
@@ -255,7 +257,7 @@ module afwd_port
     .in_abort      (check_abort),
     .in_data       (check_data),
     .accept        (skid_accept),
-    .pipeline_data (rx_data_pending),
+    .pipeline_data (rx_data_read || rx_data_pending),
     .transit_on    (wake_transit_on),
     .rxo_credit    (rxo_credit),
     .rxo_valid     (rxo_valid),

@@ -19,6 +19,7 @@ module afwd_port_rx_fifo
   output logic         word_valid,
   output logic [2:0]   word_kind,
   output logic [127:0] word_data,
+  output logic         data_read,
   output logic         not_empty
 );
 
@@ -120,5 +121,10 @@ module afwd_port_rx_fifo
       word_data <= memory_data_q[read_pointer_q[ADDR_BITS-1:0]];
     end
   end
+
+  // Flag a data word in the cycle in which it is read. The transit's wake is registered from this flag, because
+  // the rxo register takes a word only three edges after the wake register rises, and a wake from the read stage
+  // would hold the first word for a stopped transit in the skid for one cycle.
+  assign data_read = read_enable && (memory_kind_q[read_pointer_q[ADDR_BITS-1:0]] >= KIND_HEAD0);
 
 endmodule
