@@ -50,7 +50,7 @@ alone. Findings V1 to V15 are faults with a failing case; V16 to V23 are points 
    V2, "Injection credits returned while the sprayer's clock is stopped are lost, and a port is never eligible again.", serious, "None needed in the design: the sprayer's region stays on until every port's injection room is back at 16. The specification now says so.", "top ``wake`` (isolated packets with gating on)"
    V3, "64 flits of unspent class 0 allotment leave class 1 192 flits, so a relay-only link reaches about 92%.", moderate, "At most 32 flits stay unspent at the sprayer.", "port ``two_owners``, top ``full``"
    V4, "The 256-cycle refresh and gating contradict each other.", moderate, "The refresh runs while the clock runs, and a port sends its final totals once more before its clock may stop.", "port update watch in every port run"
-   V5, "A relay into a stopped port takes 10 to 11 cycles, not 9.", moderate, "Fixed after RTL freeze: a relay head in the arrival port's rxo register wakes its direct port's region, whose enable register is then on by the end of stage 5, so the crossbar output register is loaded at stage 6 and the relay keeps its 9 cycles (specification, clock trunk and gating).", "top ``wake``"
+   V5, "A relay into a stopped port takes 10 to 11 cycles, not 9.", moderate, "Fixed after RTL freeze in two steps: a relay head in the arrival port's rxo register wakes its direct port's region, whose enable register is then on by the end of stage 5, so the crossbar output register is loaded at stage 6; and the arrival port wakes its own transit from the receive FIFO read of a data word, since the transit may be stopped as well. The relay keeps its 9 cycles (specification, clock trunk and gating).", "top ``wake``, timing build (9 cycles over all 56 ordered pairs, far port running or stopped)"
    V6, "The top bench's wake-up figure can read one cycle low.", moderate, "The port bench counts edges from the pointer's write edge to the first gated edge, which is the measurement; the top bench's figure is stated as an estimate.", "port ``wake`` (5 cycles)"
    V7, "A relay aimed at a link that is not up blocks its arrival port's class 0 queue until a core reset.", moderate, "Fixed after RTL freeze: the direct port drops a class 1 packet whose head reaches the front of its crossbar input buffer while its link is not up, pops it whole, returns the crossbar's credits and counts it in its own DROPS. Neither link's credits change (specification, relays at a link that is not up).", "top ``link_down``, port ``link_down``"
    V8, "The 16-beat queue does not fit the planned port outline.", moderate, "The port is re-sized from its synthesis: 30,960 cells, 155 x 77.5 um.", "runs/r01_trial_synthesis.rst, runs/r03_placement.rst"

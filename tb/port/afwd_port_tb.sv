@@ -264,6 +264,8 @@ module afwd_port_tb;
     .reset_n    (top_reset_sync[0]),
     .running    (port_running),
     .port_on    (port_on),
+    .link_up    (sts_link_up),
+    .drop_count (sts_drops),
     .xin_credit (xin_credit),
     .xin_valid  (xin_valid),
     .xin_data   (xin_data),

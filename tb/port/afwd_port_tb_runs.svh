@@ -12,6 +12,7 @@
   int relay_max_beats = 8;
   int relay_pad_permille = 0;
   bit drops_exact = 1;
+  realtime drops_cleared_ns = 0.0;
   bit restarting = 1'b0;
   int settle_count = 0;
   realtime window_start[$];
@@ -531,6 +532,7 @@
       #0.3;
       core_rst_n = 1'b0;
       board().clear_drop_counts();
+      drops_cleared_ns = $realtime;
       core_reset_reach(reach);
       if (reach < reach_functional)
         reach_functional = reach;
@@ -560,6 +562,7 @@
     #0.3;
     core_rst_n = 1'b0;
     board().clear_drop_counts();
+    drops_cleared_ns = $realtime;
     core_reset_reach(reach);
     note($sformatf("reset_core: sts_drops cleared %0d edges after the reset in test mode, %0d in functional mode",
                    reach, reach_functional));
@@ -946,6 +949,45 @@
     end
   endfunction
 
+  // find a pcs_tx reset window
+  function automatic bit in_tx_window(input realtime at);
+    foreach (window_kind[i])
+      if (window_kind[i] == CUT_TX && at >= window_start[i] && (window_end[i] == 0.0 || at <= window_end[i]))
+        return 1;
+    return 0;
+  endfunction
+
+  // A relay dropped at a link that is not up never reaches the link and counts once in sts_drops. A relay popped
+  // next to a change of the link counts if it never reached the link, unless a pcs_tx reset may have cut it in the
+  // transmit FIFO, which check_kept allows for.
+  function automatic void check_relay_drops();
+    afwd_scoreboard view;
+    int tag;
+    view = board();
+    u_crossbar.match_drops(1);
+    foreach (u_crossbar.verdict[relay])
+      if (u_crossbar.verdict[relay] == u_crossbar.RELAY_DROPPED && u_tx_watch.head_time.exists(relay))
+        fail($sformatf("relay %0d met a link that was not up and still started on it", relay));
+    foreach (u_crossbar.judged_tag[i]) begin
+      tag = u_crossbar.judged_tag[i];
+      if (u_crossbar.verdict[tag] != u_crossbar.RELAY_EDGE || u_tx_watch.head_time.exists(tag))
+        continue;
+      if (u_crossbar.counted_drop[tag]) begin
+        if (!u_crossbar.registered_drop.exists(tag) && view.pending.exists(tag)) begin
+          view.pending[tag].mode = EXPECT_DROP;
+          view.pending[tag].drop_port = PORT;
+          view.expected_drops[PORT]++;
+        end
+      end else if (!in_tx_window(u_crossbar.verdict_time[tag])) begin
+        fail($sformatf("relay %0d left xin as the link changed, never started and was not counted in sts_drops",
+                       tag));
+      end
+    end
+    note($sformatf("relays: %0d dropped with the link not up, %0d popped as the link changed, %0d judged %s",
+                   u_crossbar.dropped_packets, u_crossbar.edge_packets, u_crossbar.judged_tag.size(),
+                   "since the last core reset"));
+  endfunction
+
   // check whole-packet starts
   function automatic void check_whole_packets();
     foreach (u_sprayer.complete_time[tag])
@@ -953,15 +995,22 @@
         fail($sformatf("injected packet %0d started on the link before its last beat came in", tag));
   endfunction
 
-  // count lost far packets
+  // Count lost far packets that sts_drops may hold. A packet sent more than two cable delays before a core reset had
+  // reached the receive check before the counter was cleared.
+  localparam real CABLE_NS = 50 * PCS_PERIOD_NS;
+
   function automatic int lost_from_peer();
     afwd_scoreboard view;
+    afwd_packet packet;
     int count;
     view = board();
     count = 0;
-    foreach (view.pending[tag])
-      if (view.pending[tag].mode == EXPECT_LOSSY && view.pending[tag].packet.source == PORT)
+    foreach (view.pending[tag]) begin
+      packet = view.pending[tag].packet;
+      if (view.pending[tag].mode == EXPECT_LOSSY && packet.source == PORT &&
+          (packet.sent_time == 0.0 || packet.sent_time >= drops_cleared_ns - 2 * CABLE_NS))
         count++;
+    end
     return count;
   endfunction
 
@@ -984,8 +1033,10 @@
     if (!drops_exact && sts_drops > 16'(board().expected_drops[PORT] + lost_from_peer()))
       fail($sformatf("sts_drops is %0d, at most %0d expected", sts_drops,
                      board().expected_drops[PORT] + lost_from_peer()));
-    note($sformatf("status: sts_drops %0d (expected %0d), idle %b, depth %0d", sts_drops,
-                   board().expected_drops[PORT], sts_idle, sts_depth));
+    if (!drops_exact && sts_drops < 16'(board().expected_drops[PORT]))
+      fail($sformatf("sts_drops is %0d, at least %0d expected", sts_drops, board().expected_drops[PORT]));
+    note($sformatf("status: sts_drops %0d (expected %0d, far packets lost %0d), idle %b, depth %0d", sts_drops,
+                   board().expected_drops[PORT], lost_from_peer(), sts_idle, sts_depth));
     note($sformatf("updates: %0d seen, freed flits unreported for at most %0d cycles, %0d running cycles between",
                    u_control_watch.updates, u_control_watch.worst_age, u_control_watch.worst_quiet));
     note($sformatf("starts: at most %0d running cycles apart, %0d START(ack=1) answers while up",
@@ -1099,12 +1150,15 @@
     drain("at the end of the run");
     check_credits("at the end of the run");
     credit_probe();
+    check_relay_drops();
     check_status();
     check_kept();
     check_whole_packets();
+    // The link is not up after a core reset, so a relay taken in the first cycle must be dropped.
     foreach (first_access_tag[i])
-      if (first_access_tag[i] >= 0 && !u_tx_watch.head_time.exists(first_access_tag[i]))
-        fail($sformatf("crossbar packet %0d taken in the first cycle after a core reset never left",
+      if (first_access_tag[i] >= 0 && !(u_crossbar.verdict.exists(first_access_tag[i]) &&
+                                        u_crossbar.verdict[first_access_tag[i]] == u_crossbar.RELAY_DROPPED))
+        fail($sformatf("crossbar packet %0d taken in the first cycle after a core reset was not dropped",
                        first_access_tag[i]));
     board().final_check();
     finish_bench();
