@@ -60,8 +60,9 @@ export SDC_DIR := /opt/signoff
 $(BUILD)/afwd_port/synth/synth.v: $(BUILD)/lists/port.f constraints/afwd_port.func.sdc tools/synth.tcl tools/tools.mk
 	$(call synthesize,afwd_port,afwd_port,$(BUILD)/lists/port.f,constraints/afwd_port.func.sdc,)
 
-# The top is timed against the placed port's slow view, read last among the libraries.
-$(BUILD)/afwd_top/synth/synth.v: SYNTH_LIBS += $(BUILD)/afwd_port/abstract/afwd_port_slow.lib
+# The top is timed against the placed port's slow view, read last among the libraries. The addition is private, so
+# that the port's own synthesis, built on the way from an empty build, does not inherit it.
+$(BUILD)/afwd_top/synth/synth.v: private SYNTH_LIBS += $(BUILD)/afwd_port/abstract/afwd_port_slow.lib
 $(BUILD)/afwd_top/synth/synth.v: $(BUILD)/lists/top_box.f constraints/afwd_top.func.sdc tools/synth.tcl tools/tools.mk \
   $(BUILD)/afwd_port/abstract/afwd_port_slow.lib
 	$(call synthesize,afwd_top,afwd_top,$(BUILD)/lists/top_box.f,constraints/afwd_top.func.sdc,afwd_port)
