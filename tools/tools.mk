@@ -8,6 +8,8 @@ PNR_THREADS   ?= 4
 PNR           := laypnr -exit -no_splash -threads $(PNR_THREADS)
 SIM           := poppy sim
 SIM_SEED      ?= 1
+# the four-state simulator's closing lines, which follow the bench's last line
+SIM_TRAILER   := ^poppy: warning: [0-9]+ more like
 SIM_THREADS   ?= 4
 VERILATOR     := verilator
 EQUIV         := $(TOOLS_DIR)/equiv.sh
