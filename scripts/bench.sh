@@ -8,6 +8,7 @@ out=$2
 simulator=${SIM:?SIM names the four-state simulator command}
 threads=${BENCH_THREADS:-4}
 seeds=${BENCH_SEEDS:-1}
+trailer=${SIM_TRAILER:-^- }
 mkdir -p "$out"
 
 # read the design description
@@ -36,8 +37,9 @@ check_runs() {
     name=$(echo "$entry" | tr -d '+' | tr ' ' ',')
     log=$out/$label.$name.log
     # shellcheck disable=SC2086
-    # The simulators' own closing lines start with "- " and follow the bench's last line.
-    if "$@" $entry > "$log" 2>&1 && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] \
+    # The simulators' own closing lines follow the bench's last line: Verilator's start with "- ", and SIM_TRAILER
+    # matches the four-state simulator's.
+    if "$@" $entry > "$log" 2>&1 && [ "$(grep -Ev -e '^- ' -e "$trailer" "$log" | tail -n 1)" = "BENCH PASS" ] \
       && ! grep -q "BENCH FAIL" "$log"; then
       echo "bench: $label $name passed $(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ')"
     else
