@@ -77,7 +77,7 @@
       "+test=relay,link_down",
       "+test=restart",
       "+test=inject_pause",
-      "+test=two_owners",
+      "+test=two_owners,full_rate",
       "+test=link_start",
       "+test=sync_frees"
     ]

@@ -32,14 +32,18 @@ module afwd_port_tb;
     forever #(core_period_ns / 2.0) core_clk_aon = ~core_clk_aon;
   end
 
+  // A new PCS period takes effect at the clock's next edge, so a run can change it without a glitch.
+  real pcs_rx_period_ns = PCS_PERIOD_NS;
+  real pcs_tx_period_ns = PCS_PERIOD_NS;
+
   initial begin
     #0.311;
-    forever #(PCS_PERIOD_NS / 2.0) pcs_rx_clk = ~pcs_rx_clk;
+    forever #(pcs_rx_period_ns / 2.0) pcs_rx_clk = ~pcs_rx_clk;
   end
 
   initial begin
     #0.777;
-    forever #(PCS_PERIOD_NS / 2.0) pcs_tx_clk = ~pcs_tx_clk;
+    forever #(pcs_tx_period_ns / 2.0) pcs_tx_clk = ~pcs_tx_clk;
   end
 
   // synchronize the top side's reset

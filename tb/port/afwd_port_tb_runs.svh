@@ -1113,6 +1113,7 @@
   endtask
 
   `include "afwd_port_tb_link_start.svh"
+  `include "afwd_port_tb_rate.svh"
 
   // select the run
   int start;
@@ -1143,6 +1144,7 @@
           "sync_frees":   run_sync_frees();
           "idle":         run_idle();
           "link_down":    run_link_down();
+          "full_rate":    run_full_rate();
           default:        fail($sformatf("unknown run %s", test_name.substr(start, i - 1)));
         endcase
         start = i + 1;
