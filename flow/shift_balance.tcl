@@ -15,6 +15,11 @@
 #   port's core registers. A port's registers arrive at the top's arrival at its clock pin plus the port's own tree,
 #   the mean latency of each clock in the routed port's final report at the slow corner.
 # The functional clocks pass none of these cells: each mux selects its scan input only under test_mode.
+#
+# It also moves each port's core_clk_aon pin ahead in the core tree. The tree builder takes the port's clock pins
+# for registers, so it balanced core_clk_aon with the top's own registers, while core_clk comes straight from its
+# region's gate. The port's always-on registers then ran about 60 ps behind its gated ones, and flat timing missed
+# hold inside the ports by 5.6 ps at FF (run 13), where the port had been closed with both pins in step.
 
 source flow/corners.tcl
 read_db $build/cts/$level.odb
@@ -125,7 +130,7 @@ proc port_latencies {file} {
     }
   }
   close $handle
-  foreach clock {core_clk pcs_rx_clk pcs_tx_clk} {
+  foreach clock {core_clk core_clk_aon pcs_rx_clk pcs_tx_clk} {
     if {![dict exists $latencies $clock]} { error "shift_balance: $file gives no latency of $clock" }
   }
   return $latencies
@@ -142,13 +147,12 @@ proc mux_copies {name} {
   return $copies
 }
 
-# lengthen one mux's scan leg until the registers behind it arrive at the target
-# Each copy's scan input is B1. A buffer first drives those pins, so that the delay cells each drive one short wire;
+# lengthen one leg until the registers behind it arrive at the target
+# A buffer first drives the leg's pins, so that the delay cells each drive one short wire;
 # then a delay cell at a time goes in ahead of it while what MEASURE returns stays more than half a cell's delay short
 # of the target. MEASURE is a script that gives the arrival of the leg's registers, or of the pin that leads to them.
-proc balance {label copies measure target} {
+proc balance {label pins measure target} {
   global delay_cell leg_driver report
-  set pins [lmap cell $copies { get_full_name [get_pins [get_full_name $cell]/B1] }]
   set start [uplevel #0 $measure]
   set added 0
   set step 15.0
@@ -175,6 +179,59 @@ proc balance {label copies measure target} {
 }
 
 proc mean_arrival {pins} { mean [lmap pin $pins { arrival $pin }] }
+proc scan_inputs {copies} { lmap cell $copies { get_full_name [get_pins [get_full_name $cell]/B1] } }
+
+# drive each port's always-on pin from the net that feeds its region's gate
+# The pin is then lengthened until it arrives the difference of the port's two trees after core_clk, so that the
+# port's always-on and gated registers arrive together. A leaf buffer left without a load goes, with its own
+# driver if that is left without one too.
+proc gate_feed {port} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst u_port$port] findITerm core_clk] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "shift_balance: u_port$port/core_clk has no driver" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return [[$driver findITerm CLK] getNet] }
+    if {![string match BUF* $master]} { error "shift_balance: u_port$port/core_clk is driven by $master" }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+proc drop_unloaded {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} return
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+proc aon_target {port} {
+  global port_tree
+  return [expr {[arrival [get_pins u_port$port/core_clk]] + [dict get $port_tree core_clk] \
+    - [dict get $port_tree core_clk_aon]}]
+}
+set block [ord::get_db_block]
+for {set port 0} {$port < 8} {incr port} {
+  set pin [[$block findInst u_port$port] findITerm core_clk_aon]
+  set before [arrival [get_pins u_port$port/core_clk_aon]]
+  set old [$pin getNet]
+  $pin disconnect
+  $pin connect [gate_feed $port]
+  drop_unloaded $old
+  estimate_parasitics -placement
+  puts $report [format "port%d aon      leaf arrival %6.1f ps, target %6.1f ps" $port $before [aon_target $port]]
+  balance "port$port aon" [list u_port$port/core_clk_aon] [list arrival [get_pins u_port$port/core_clk_aon]] \
+    [aon_target $port]
+}
 
 # the registers behind each mux
 set core_copies [mux_copies u_core_clock_mux.u_mux]
@@ -206,17 +263,17 @@ proc excess {} {
 set lead [excess]
 puts $report [format "largest lead over the core %.1f ps" $lead]
 if {$lead > -10.0} {
-  balance core $core_copies {mean_arrival $core_registers} [expr {[mean_arrival $core_registers] + $lead + 10.0}]
+  balance core [scan_inputs $core_copies] {mean_arrival $core_registers} [expr {[mean_arrival $core_registers] + $lead + 10.0}]
 }
 
 # the APB registers to the core's mean
-balance pclk $pclk_copies {mean_arrival $pclk_registers} [mean_arrival $core_registers]
+balance pclk [scan_inputs $pclk_copies] {mean_arrival $pclk_registers} [mean_arrival $core_registers]
 
 # each port's PCS clocks to its core registers
 for {set port 0} {$port < 8} {incr port} {
   foreach {kind clock} {rx pcs_rx_clk tx pcs_tx_clk} {
     set copies [mux_copies "g_pcs_clock\\\[$port\\\].u_${kind}_clock_mux.u_mux"]
-    balance "port$port $kind" $copies [list arrival [get_pins u_port$port/$clock]] [pcs_target $port $clock]
+    balance "port$port $kind" [scan_inputs $copies] [list arrival [get_pins u_port$port/$clock]] [pcs_target $port $clock]
   }
 }
 puts $report [format "largest lead over the core after the balance %.1f ps" [excess]]
