@@ -27,6 +27,10 @@ FLAT_PORT_SPEF ?= $(PORT_FINAL)/afwd_port.spef
 FLAT_CORNERS ?= SS TT FF
 FLAT_MODES ?= func shift
 FLAT_OUT ?= $(OWN_CHECKS)/flat_timing
+# The flat design is timed against the hand-off constraints of its corner, whose port budgets are numbers counted
+# from the top's own registers, as in the sign-off. The working constraints would count them from the mean arrival
+# over every register, the ports' included, which lies 14 ps later at SS.
+FLAT_SDC_DIR ?= $(HANDOFF)/afwd_top
 CLOCK_OUT ?= $(OWN_CHECKS)/clock_insertion
 
 # one session of the flat design, a command that exits as the script does
@@ -81,7 +85,7 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(FLAT_OUT)/$${mode}_$$corner.log; \
-	    $(call flat_session,flat_timing,$$mode,$$corner,constraints/afwd_top.$$mode.sdc,$(FLAT_OUT),$$log); \
+	    $(call flat_session,flat_timing,$$mode,$$corner,$(FLAT_SDC_DIR)/afwd_top.$$mode.$$corner.sdc,$(FLAT_OUT),$$log); \
 	    status=$$?; $(call session_result,flat_timing,$$log); \
 	    [ $$status -eq 0 ] || failed=1; \
 	  done; \
@@ -94,10 +98,16 @@ FLAT_BAD_SDC := $(OWN_CASES)/afwd_top.func_uncertain.sdc
 FLAT_BAD_SESSION = $(call flat_session,flat_timing,func,SS,$(FLAT_BAD_SDC),$(OWN_BAD)/flat_timing,$(OWN_BAD)/flat_timing.log); \
   status=$$?; cat $(OWN_BAD)/flat_timing.log; exit $$status
 
+# The second bad input holds scan_en low in shift, so the synchronizers' first stages keep their D paths.
+FLAT_BAD_SHIFT_SDC := $(OWN_CASES)/afwd_top.shift_scan_en_low.sdc
+FLAT_BAD_SHIFT_SESSION = $(call flat_session,flat_timing,shift,FF,$(FLAT_BAD_SHIFT_SDC),$(OWN_BAD)/flat_timing_shift,$(OWN_BAD)/flat_timing_shift.log); \
+  status=$$?; cat $(OWN_BAD)/flat_timing_shift.log; exit $$status
+
 flat-timing-bad: SHELL := /bin/bash
 flat-timing-bad:
 	@mkdir -p $(OWN_BAD)
 	$(call must_fail,flat-timing-bad,$(FLAT_BAD_SESSION),flat_timing: FAIL$(own_comma) negative slack in func at SS)
+	$(call must_fail,flat-timing-bad,$(FLAT_BAD_SHIFT_SESSION),scan enable is not held high in shift)
 
 # clock insertion and skew, from a flat session at the slow corner
 clock-insertion: SHELL := /bin/bash

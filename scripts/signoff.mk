@@ -41,7 +41,7 @@ signoff-step-top-signoff: signoff-step-top-layout signoff-step-port-signoff
 # The lane starts once the port is routed, so the top's idle-power build and the checks on the final layouts run
 # beside the top's sign-off. The lane runs at most 4 threads, and its largest step, the top's idle-power build, took
 # at most 7.1 GB on run 10's layouts.
-SIGNOFF_LANE := scan-flush-port idle-power-port idle-power-top scan-flush-top \
+SIGNOFF_LANE := scan-flush-port idle-power-port idle-power-top scan-flush-top handoff \
   $(filter-out ir-drop-levels,$(OWN_CHECK_TARGETS))
 SIGNOFF_PORT_ONLY := scan-flush-port idle-power-port port-utilization
 signoff_needs = $(if $(filter $(SIGNOFF_PORT_ONLY),$(1)),port-layout,port-layout top-layout)
