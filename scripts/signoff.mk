@@ -51,9 +51,11 @@ signoff_needs = $(if $(filter $(SIGNOFF_PORT_ONLY),$(1)),port-layout,port-layout
 signoff_options_idle-power-top := POWER_TOP_SPEF_ALT=$(POWER_TOP_SPEF)
 
 # $(call signoff_lane_step,NAME,PREVIOUS)
+# A step waits for the layouts that it reads as well as for the step before it, so that a layout still being built
+# is not taken for a failed one.
 define signoff_lane_step
 .PHONY: signoff-step-$(1)
-signoff-step-$(1): signoff-step-$(2)
+signoff-step-$(1): signoff-step-$(2) $(addprefix signoff-step-,$(call signoff_needs,$(1)))
 	@$$(call signoff_run,$(1),$(call signoff_needs,$(1)),$$(MAKE) -j 1 $(1) $(signoff_options_$(1)))
 endef
 $(foreach index,$(shell seq $(words $(SIGNOFF_LANE))),$(eval $(call signoff_lane_step,$(word $(index),$(SIGNOFF_LANE)),$(strip \
