@@ -25,6 +25,8 @@ TOP_SOURCES  := $(PKG_RTL) $(COMMON_RTL) $(MEM_RTL) $(PORT_RTL) $(TOP_RTL)
 help:
 	@echo "make lint          lint both levels"
 	@echo "make bench         both benches in Verilator and in the four-state simulator"
+	@echo "make bench-timing  wake-up and relay figures from the system bench with port probes, on RTL"
+	@echo "make bench-timing-gates   the wake-up figure in a gate-level simulation of the final netlists"
 	@echo "make model         protocol models (outside CI)"
 	@echo "make synth         synthesis of both levels, cells per unit"
 	@echo "make place         floorplan, grid, scan and placement of both levels"

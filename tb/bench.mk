@@ -1,6 +1,6 @@
 # Testbenches in Verilator and in the four-state simulator
 
-.PHONY: bench bench-port bench-top bench-timing
+.PHONY: bench bench-port bench-top bench-timing bench-timing-gates
 bench: bench-port bench-top
 
 bench-port:
@@ -29,3 +29,20 @@ bench-timing:
 	      if (worst[name] > limit[name]) bad = 1; \
 	      print "bench-timing: " name " " worst[name] ", " verdict " the limit of " limit[name] } \
 	    exit bad }' $(addprefix $(BUILD)/bench/timing/,$(addsuffix .log,$(TIMING_TESTS)))
+
+# wake-up time at gate level, on the final netlists of both levels
+TIMING_GATES_NETLISTS ?= $(BUILD)
+TIMING_GATES_OUT ?= $(BUILD)/bench/timing_gates
+TIMING_GATES_WAKE_MAX ?= $(TIMING_WAKE_MAX)
+
+bench-timing-gates:
+	@TIMING_NETLISTS=$(TIMING_GATES_NETLISTS) tb/top/timing.sh $(TIMING_GATES_OUT) wake
+	@awk -v limit=$(TIMING_GATES_WAKE_MAX) ' \
+	  $$1 == "FIGURE" && $$2 == "wake_cycles" { \
+	    if ($$3 !~ /^[0-9]+$$/) { print "bench-timing-gates: unreadable line in " FILENAME ": " $$0; bad = 1; next } \
+	    if (!seen || $$3 + 0 > worst) worst = $$3 + 0; seen = 1 } \
+	  END { \
+	    if (!seen) { print "bench-timing-gates: no wake_cycles figure printed"; exit 1 } \
+	    print "bench-timing-gates: wake_cycles " worst " at gate level, " (worst > limit ? "OVER" : "within") \
+	      " the limit of " limit; \
+	    exit bad || worst > limit }' $(TIMING_GATES_OUT)/wake.log
