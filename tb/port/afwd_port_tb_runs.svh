@@ -504,13 +504,42 @@
       fail("no drop counted before the core reset");
   endtask
 
-  // count edges until the core reset clears sts_drops
+  // check the status outputs at their reset values
+  function automatic void check_status_reset(input string when);
+    if (sts_link_up !== 1'b0 || sts_drops !== 16'd0 || sts_depth !== 4'd0)
+      fail($sformatf("status outputs not at their reset values %s: sts_link_up %b, sts_drops %0d, sts_depth %0d",
+                     when, sts_link_up, sts_drops, sts_depth));
+  endfunction
+
+  // hold the core reset for a number of edges, checking between them
+  task automatic hold_core_reset(input int count);
+    repeat (count) begin
+      if (core_clk_aon === 1'b1) begin
+        @(negedge core_clk_aon);
+        check_status_reset("while core_rst_n is held");
+      end
+      @(posedge core_clk_aon);
+    end
+  endtask
+
+  // A core reset is synchronized once for the core domain and then returns every register to its reset value, so
+  // sts_link_up and sts_depth must read their reset values by the edge that clears sts_drops. The link must be up
+  // when the reset is asserted, or sts_link_up shows nothing.
   task automatic core_reset_reach(output int reach);
+    if (sts_link_up !== 1'b1)
+      fail("link not up when core_rst_n was asserted, so the reset of sts_link_up is not seen");
     reach = 0;
     while (sts_drops !== 16'd0 && reach < 12) begin
       @(negedge core_clk_aon);
       reach++;
     end
+    if (sts_drops !== 16'd0) begin
+      fail($sformatf("sts_drops still %0d after %0d edges of core_rst_n", sts_drops, reach));
+      return;
+    end
+    check_status_reset($sformatf("on the edge that cleared sts_drops, %0d after core_rst_n", reach));
+    note($sformatf("reset_core: sts_drops cleared %0d edges after core_rst_n, sts_link_up %b, sts_depth %0d", reach,
+                   sts_link_up, sts_depth));
   endtask
 
   // reset the core mid-traffic
@@ -536,7 +565,7 @@
       core_reset_reach(reach);
       if (reach < reach_functional)
         reach_functional = reach;
-      cycles(10 - reach);
+      hold_core_reset(10 - reach);
       #0.2;
       core_rst_n = 1'b1;
       wait (top_reset_n === 1'b1);
@@ -569,9 +598,9 @@
     if (reach > reach_functional - RESET_SYNC_STAGES)
       fail($sformatf("the core reset took %0d edges in test mode and %0d in functional mode", reach,
                      reach_functional));
-    cycles(10);
+    hold_core_reset(10);
     test_mode = 1'b0;
-    cycles(4);
+    hold_core_reset(4);
     #0.2;
     core_rst_n = 1'b1;
     wait (top_reset_n === 1'b1);
