@@ -573,7 +573,8 @@ synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
    * - ``presetn``
      - the APB side of the handshake restarts; an access in progress is abandoned; core registers keep their values
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. In a core reset, a port's ``sts_link_up``,
+``sts_drops`` and ``sts_depth`` read zero from the edge on which ``sts_drops`` clears until the reset is released.
 
 Floorplan
 ---------
