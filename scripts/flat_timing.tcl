@@ -90,28 +90,34 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_clocks core_clk] -to $pcs_clocks
 }
 
-# leave out hold into the ports' synchronizer first stages in shift
-# The first stage of every synchronizer in a port is a scan flop whose scan enable is high through every shift, so it
-# takes its scan input and its D pin carries nothing that is captured. Its D paths come from another clock branch (a
-# PCS FIFO's pointer) or from a reset pin, which the top does not balance against the port's registers in shift. The
-# scan flush simulation asserts scan_en high at every shift edge. Any other flop, or one whose scan enable is not held
-# high here, keeps its hold check.
+# leave out hold into the D pins of the ports' scan flops in shift
+# Every flop in a port is a scan flop whose scan enable is high through every shift, so it takes its scan input and
+# its D pin carries nothing that is captured. Some D paths come from another clock branch (a PCS FIFO's pointer) or
+# from a reset pin through the reset's test bypass, which the top does not balance against the port's registers in
+# shift, and the port's views that the top is timed with hold no shift paths. The scan flush simulation asserts
+# scan_en high at every shift edge. Scan inputs, latches, clock gates and the top's own registers keep their checks,
+# and the check stops if a port flop is no scan flop or its scan enable is not held high here.
 if {$mode eq "shift"} {
   set deselected {}
-  foreach cell [get_cells -hierarchical *stage1_q*] {
-    if {![string match u_port* [get_full_name $cell]]} continue
-    if {![string match SDFH* [get_property $cell ref_name]]} continue
+  set first_stages 0
+  foreach cell [all_registers -edge_triggered] {
+    set name [get_full_name $cell]
+    if {![string match u_port* $name]} continue
+    if {![string match SDFH* [get_property $cell ref_name]]} {
+      fail "$name is a flop of a port without scan in shift"
+    }
     set enable [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
     if {[llength $enable] != 1 || [sta::pin_sim_logic_value $enable] ne "1"} {
-      fail "[get_full_name $cell] is a synchronizer's first stage whose scan enable is not held high in shift"
+      fail "$name is a scan flop of a port whose scan enable is not held high in shift"
     }
     lappend deselected [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    if {[string match *stage1_q* $name]} { incr first_stages }
   }
-  if {[llength $deselected] != 8 * 19} {
-    fail "expected 152 synchronizer first stages in the ports, found [llength $deselected]"
+  if {$first_stages != 8 * 19} {
+    fail "expected 152 synchronizer first stages in the ports, found $first_stages"
   }
   set_false_path -hold -to $deselected
-  puts "$check_name: hold left out at [llength $deselected] synchronizer first stages, deselected by scan_en"
+  puts "$check_name: hold left out at the D pins of [llength $deselected] scan flops in the ports, deselected by scan_en"
 }
 
 # judge setup and hold
