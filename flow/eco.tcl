@@ -23,6 +23,7 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
 }
 
 set before [layout_cells $block]
+
 if {$level eq "afwd_top"} {
   set_global_routing_layer_adjustment M2-$top_layer 0.25
 }
@@ -195,8 +196,12 @@ for {set round 1} {$round <= 6 && $left > 0} {incr round} {
 # repair timing on the extracted wires of a clean route
 # The repairs above time the routed layout on estimated wires, since extraction refuses the markers. Once none is
 # left, setup and hold are repaired again on extracted wires, and rounds that make things worse are taken back.
+# The top's repair keeps setup in hand, since fill and the final extraction took 2 ps from its stream inputs, which
+# ended at -1.0 ps at SS in run 14 after a repair that aimed at zero.
+set setup_margin [dict get {afwd_port 0 afwd_top 10} $level]
 if {$left == 0} {
-  repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 5 \
+  repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -setup_margin $setup_margin \
+    -hold_margin 5 \
     -route_args [list -droute_end_iter 64 {*}$route_options]
 }
 
