@@ -55,9 +55,9 @@ subtree (run 7). Each gate's enable register goes beside its gate, with the inve
 them.
 
 The later steps do not hold these places. Repair and legalization after the move, and the clock tree stage, which
-also sizes the gates, may move a gate or its enable register again. In run 10 the clock tree stage moved the gate of
-region 15 about 95 um towards the spine's centre, and several enable registers ended tens of microns from their
-gates. The table Regional gates as placed gives each gate's distance to the pin or the centre that it drives, and its
+also sizes the gates, may move a gate or its enable register again. In run 14 the gates of regions 11, 15 and 16
+stand 54 to 81 um from the centre of the clock pins that they drive, with their enable registers 47 to 77 um from
+them, and every enable still keeps at least 432 ps of setup slack. The table Regional gates as placed gives each gate's distance to the pin or the centre that it drives, and its
 enable register's distance to the gate, on the final layout.
 
 The enable register is clocked from the ungated trunk, but the tree builder balances it with its region's registers,
@@ -88,6 +88,14 @@ core side of the APB handshake, the core reset synchronizer and each port's ``co
 ``core_clk_aon`` a port holds its core reset synchronizer, the receive FIFO's write pointer synchronizers, its wake
 logic and its configuration registers. The port's gated ``core_clk`` and its ``core_clk_aon`` come from one root,
 so the port's constraints time the paths between them as synchronous.
+
+Each port's ``core_clk_aon`` pin is driven from the net that feeds the port's own region gate, through a leg of SLVT
+buffers (six or seven). The port's always-on tree is shorter than its gated one (78 ps at SS), so the leg is
+lengthened until the pin arrives that much after the port's ``core_clk`` pin, and the port's always-on and gated
+registers then arrive together, as in the port's own closure. The tree builder had hung the pin on a leaf of the core
+tree, balanced with the top's registers, and the always-on registers came 41 ps after the gated ones at FF, which
+failed hold inside the ports in flat timing (run 13). The ``shift_balance`` stage places these legs before the scan
+clock's, and lists each one in its report ``shift_balance_legs.rpt``.
 
 Ports' own trees
 ----------------
