@@ -31,6 +31,11 @@ FLAT_OUT ?= $(OWN_CHECKS)/flat_timing
 # from the top's own registers, as in the sign-off. The working constraints would count them from the mean arrival
 # over every register, the ports' included, which lies 14 ps later at SS.
 FLAT_SDC_DIR ?= $(HANDOFF)/afwd_top
+# It reads both levels' netlists and each corner's parasitics as the sign-off runs exported and extracted them, so
+# that it times the same wires as the sign-off. On run 14 the flow's own extraction read the top's stream inputs
+# 0.9 ps later at SS, and the ports' hold 1.8 ps earlier at FF.
+FLAT_SIGNOFF_INPUTS = FLAT_TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v FLAT_PORT_NETLIST=$(PORT_SIGNOFF)/layout/final.v \
+  FLAT_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef FLAT_PORT_SPEF=$(PORT_SIGNOFF)/parasitics/$$corner.spef
 CLOCK_OUT ?= $(OWN_CHECKS)/clock_insertion
 
 # one session of the flat design, a command that exits as the script does
@@ -85,7 +90,8 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(FLAT_OUT)/$${mode}_$$corner.log; \
-	    $(call flat_session,flat_timing,$$mode,$$corner,$(FLAT_SDC_DIR)/afwd_top.$$mode.$$corner.sdc,$(FLAT_OUT),$$log); \
+	    $(call flat_session,flat_timing,$$mode,$$corner,$(FLAT_SDC_DIR)/afwd_top.$$mode.$$corner.sdc,$(FLAT_OUT),$$log,$(strip \
+	      $(FLAT_SIGNOFF_INPUTS))); \
 	    status=$$?; $(call session_result,flat_timing,$$log); \
 	    [ $$status -eq 0 ] || failed=1; \
 	  done; \

@@ -42,7 +42,7 @@ signoff-step-top-signoff: signoff-step-top-layout signoff-step-port-signoff
 # beside the top's sign-off. The lane runs at most 4 threads, and its largest step, the top's idle-power build, took
 # at most 7.1 GB on run 10's layouts.
 SIGNOFF_LANE := scan-flush-port idle-power-port idle-power-top scan-flush-top handoff \
-  $(filter-out ir-drop-levels,$(OWN_CHECK_TARGETS))
+  $(filter-out flat-timing ir-drop-levels,$(OWN_CHECK_TARGETS))
 SIGNOFF_PORT_ONLY := scan-flush-port idle-power-port port-utilization
 signoff_needs = $(if $(filter $(SIGNOFF_PORT_ONLY),$(1)),port-layout,port-layout top-layout)
 
@@ -62,15 +62,20 @@ $(foreach index,$(shell seq $(words $(SIGNOFF_LANE))),$(eval $(call signoff_lane
   $(word $(index),port-layout $(SIGNOFF_LANE))))))
 
 # checks that read both sign-off runs, and the check after reset, which needs only the RTL
-.PHONY: signoff-step-ir-drop-levels signoff-step-x-after-reset
+# Flat timing reads the runs' netlists and parasitics and the hand-off constraints.
+.PHONY: signoff-step-ir-drop-levels signoff-step-flat-timing signoff-step-x-after-reset
 signoff-step-ir-drop-levels: signoff-step-port-signoff signoff-step-top-signoff
 	@$(call signoff_run,ir-drop-levels,port-layout top-layout,$(MAKE) -j 1 ir-drop-levels)
+
+signoff-step-flat-timing: signoff-step-port-signoff signoff-step-top-signoff signoff-step-handoff
+	@$(call signoff_run,flat-timing,port-layout top-layout handoff,$(MAKE) -j 1 flat-timing)
 
 signoff-step-x-after-reset:
 	@$(call signoff_run,x-after-reset,,$(MAKE) -j 1 x-after-reset)
 
 # every step, then the verdicts
-SIGNOFF_STEP_NAMES := x-after-reset port-layout top-layout port-signoff top-signoff $(SIGNOFF_LANE) ir-drop-levels
+SIGNOFF_STEP_NAMES := x-after-reset port-layout top-layout port-signoff top-signoff $(SIGNOFF_LANE) ir-drop-levels \
+  flat-timing
 
 .PHONY: signoff signoff-steps signoff-verdict
 signoff-steps: $(addprefix signoff-step-,$(SIGNOFF_STEP_NAMES))
