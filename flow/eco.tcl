@@ -106,6 +106,12 @@ if {$level eq "afwd_top"} {
     set frontier $next
   }
   puts "eco: $resized cells of the test_mode network resized"
+
+  # Resizing left one net at 283 ps, which spreads test_mode to the eleven copies of the pclk mux (run 15), so the
+  # network's slew is also repaired once with test_mode free of its case.
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 10
+  set_case_analysis 0 [get_ports test_mode]
 }
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
