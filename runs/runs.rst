@@ -22,3 +22,8 @@ written by ``flow/picture.tcl`` (``make place``).
    9, afwd_top, "GDS (550 router markers) and a whole sign-off: LVS and DRC fail at the markers", "+203 (port views); flat -1.9", 0, "+9.8 (TT); shift -581", "none at global route, 550 markers", "22 DRC markers and more in 5 rules (350 of 1,750 windows)", "129,289 (with macros)", r09_top_to_gds
    10, afwd_top, "scan clock balanced, crossbar spread, clean route; GDS and a whole sign-off: DRC and LVS clean, shift hold and slew on 3 pins fail", "+3.2 (flat); +12.9 (port views)", 0, "+5.8 (FF); shift -47", "none at global route, 0 markers", "0 (350 of 1,750 windows)", "130,118 (with macros)", r10_top_routes_clean
    11, afwd_top, "scan clock kept as built, test_mode network strengthened; slack and electrical groups alone pass", "+8.7 (port views)", 0, "+5.7 (FF); shift +3.2 (FF)", "none at global route, 0 markers", not run, "129,918 (with macros)", r11_scan_clock_kept
+   12, both, "closure trials in a second working tree: route layer adjustment, port reset pins in shift (taken back), equivalence set-up, idle-power bench, RTL changes after freeze; partial sign-off only", "+4.3 (top, flow ECO)", 0, "+7.3 (top, FF, flow)", "none at global route, 0 markers", not run, , r12_closure
+   13, both, "rebuilt from an empty build at the final RTL; flat timing fails func setup at SS (stream input reference) and hold at FF inside the ports (always-on tree late)", "+1.4 (top, flow); flat -12.2", 0, "+6.8 (top, FF, flow); flat -5.6", "none at global route, 0 markers", not run, "129,156 (with macros)", r13_flat_findings
+   14, both, "make signoff in one piece: port SIGNOFF PASS (27 groups, 28 with --release); top: 19 groups pass, setup and hold met, slack fails on a stale pending row, slew on one test_mode net, audit not finished; own checks pass but flat timing (func setup at SS)", "port +14.8; top flow -0.5; flat -0.1 (sign-off's extraction)", 0, "port +7.1; top +7.1 (FF, flow); flat +3.8", "none at global route, 0 markers", "0 (port, top)", "129,139 (with macros)", r14_release
+   15, afwd_top, "ECO keeps 10 ps of setup; slack and electrical groups alone: slack passes, slew on one test_mode net fails", "+12.8 (sign-off); flat +11.3", 0, "+6.0 (sign-off); flat +5.6 (FF)", "none at global route, 0 markers", not run, , r15_eco_margin
+   16, afwd_top, "ECO repairs the test_mode network's slew; flat timing passes in both modes at every corner", "+14.0 (flow); flat +13.5", 0, "+7.1 (FF, flow); flat +5.6", "none at global route, 0 markers", not run, , r15_eco_margin
