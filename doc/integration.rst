@@ -100,11 +100,11 @@ through a lockup latch. Every scan flop has only an inverting output, so a chain
    :header: chains, ``scan_in`` and ``scan_out`` bits, flops each, lockup latches, layout
    :widths: 25, 25, 15, 15, 20
 
-   "4 in each port, c = 0 to 3", 4p + c for port p, "3,459 (c = 0, 2), 3,458 (c = 1, 3)", 4 in each port, port of run 8
-   "8 of the top", 32 to 39, "3,680 (32 to 38), 3,679 (39)", 20, top of run 10
+   "4 in each port, c = 0 to 3", 4p + c for port p, "3,459 (c = 0, 2), 3,458 (c = 1, 3)", 4 in each port, run 14
+   "8 of the top", 32 to 39, "3,680 (32 to 38), 3,679 (39)", 20, run 14
 
 The 40 chains hold 140,111 flops, and the longest takes 3,680 shift cycles. ``make scan-flush-top`` shifted a pattern
-through all 40 chains of run 10's top netlist with the ports' netlists inside and found each chain at its reported
+through all 40 chains of run 14's top netlist with the ports' netlists inside and found each chain at its reported
 length and inversion (7,560 shift cycles).
 
 Power
@@ -128,13 +128,13 @@ and your grid's drop above M7 is not in them.
    :header: static IR drop, limit, VDD, VSS, run
    :widths: 30, 15, 15, 15, 25
 
-   ``afwd_port``, 1%, 0.66%, 0.77%, run 8 (sign-off)
-   ``afwd_top``, 2%, 1.66%, 1.60%, run 10 (sign-off)
-   "both levels added (``make ir-drop-levels``)", 3%, 2.33%, 2.37%, run 10
+   ``afwd_port``, 1%, 0.65%, 0.75%, run 14 (sign-off)
+   ``afwd_top``, 2%, 1.67%, 1.36%, run 14 (sign-off)
+   "both levels added (``make ir-drop-levels``)", 3%, 2.33%, 2.11%, run 14
 
 Each SRAM is counted at 2 mW in the top's IR analysis, and each SRAM wrapper gates the macro's clock pins with its
 own enables, so an idle macro draws no clock power. The standard-cell power of the top with its eight ports, from
-gate-level activity at TT, was 173.6 mW in the sustained workload and 17.5 mW idle with every link up (run 10,
+gate-level activity at TT, was 167.4 mW in the sustained workload and 16.9 mW idle with every link up (run 14,
 ``make idle-power-top``). The SRAM models have a typical corner only, so figures that rest on them are estimates.
 
 Abstracts and timing views
@@ -172,7 +172,14 @@ and the top's sign-off then times the real paths through the views.
 
 Inputs were driven by ``BUFx4_ASAP7_75t_R`` and outputs loaded with 4 fF. The port's gated ``core_clk`` and its
 ``core_clk_aon`` must come from one root with a fixed phase, because the port's constraints time the paths between
-them as synchronous.
+them as synchronous. The port's own always-on tree is shorter than its gated one (78 ps at SS, 48 ps at FF), so the
+top delivers ``core_clk_aon`` that much after ``core_clk`` (core_clk trunk, section Always-on branch). Delivered in
+step, the always-on registers run late and hold fails inside the port at FF.
+
+The views are written in func, and the top's sign-off reads them in both modes. In shift the reset pins pass the
+port's test bypass straight to scan flops, a path that the views do not hold. Those flops take their scan input in
+shift, so the path captures nothing, and flat timing leaves out hold at the D pins of the port's scan flops in shift
+for that reason.
 
 Keep-outs and routing layers
 ----------------------------
@@ -197,17 +204,13 @@ taken out when a run closes it.
    :header: item, effect on integration, record
    :widths: 40, 40, 20
 
-   "No whole sign-off has passed the top. Run 10's failed shift hold (-47 ps at SS) and slew on three pins of the ``test_mode`` network, and its constraint audit ran past its time-out, so the clock, SDC, constraint and exception groups were not judged.", "The top's views and figures may still change. The shift misses are mended in run 11's flow, which no whole run has judged.", "runs 10 and 11"
-   "The top's abstract and timing views have not been written from a final layout.", "``make handoff`` writes them from the final run.", these notes
-   "The top's own logic is 99,107 synthesized cells against the 40,000 that the sign-off allows.", "None on the outline, which is fixed.", "runs 1 and 9"
-   "Flat timing in shift misses hold by up to 61 ps inside the ports, on PCS reset and receive FIFO pointer synchronizers that the scan enable holds off. No exception is written for them.", "None in func. The scan flush passes through every chain.", run 10
-   "The port's setup slack is +6.9 ps on ``inj_valid`` against its 566 ps budget.", "None outside the block. Flat timing across the hierarchy meets setup in func.", "runs 8 and 10"
-   "A relay into a stopped port takes about 2 cycles more than the 9-cycle pipeline, and a relay aimed at a link that is not up blocks its arrival port's class 0 queue until a core reset.", "Software keeps DIRECT entries on links that are up.", "design review, V5 and V7"
-   "Workload mixes with many class 0 local packets, or with relays that arrive slowly, reach 840 to 875 per mille of link data, against 969 for the bench's chosen mix.", "Expect less than the goal of 950 per mille with such traffic.", top bench
-   "The top's idle power was measured once, with its two windows run by hand from the bench that ``make idle-power-top`` built.", "The power figures above rest on that run.", run 10
-   "The clock tree stage moved the gate of region 15 about 95 um from where placement put it, and five enable registers stand 24 to 90 um from their gates.", "None. Every enable keeps at least 420 ps of setup slack.", "run 10, core_clk trunk"
+   "No whole sign-off has passed the top. Run 14's met setup and hold in both modes at every corner and passed 19 groups, but failed slew on one test_mode net (283 ps against 250 ps), and its constraint audit had not finished when these notes were written.", "The top's views and figures may still change.", run 14
+   "The top's layout that the committed flow builds (run 16) differs from run 14 only in its ECO stage, which now keeps 10 ps of setup on extracted wires and repairs the slew of the test_mode network. Its flat timing passes in both modes at every corner, but no whole sign-off has judged it.", "Take the views from run 16's build. Those of run 14 miss setup by 0.1 ps at SS on ``s_axis_tvalid``, and one test_mode net there has 283 ps of slew against 250 ps.", "runs 14 to 16"
+   "The sign-off does not judge the top's wake-up and relay goals, because its bench may not reach inside a port. The figures come from the system bench with port probes, on RTL and at gate level: 5 and 9 cycles.", "None.", "``signoff/pending``, tool rows"
+   "Workload mixes with many class 0 local packets, or with relays that arrive slowly, reach 840 to 877 per mille of link data (the bench's ``class_mix`` run gave 854 in run 14), against 969 for the bench's chosen mix. A relay that waits for its crossbar output holds the class 0 flits behind it.", "Expect less than the goal of 950 per mille with such traffic.", top bench
+   "Three regional gates (regions 11, 15 and 16) stand 54 to 81 um from the clock pins that they drive, with their enable registers 47 to 77 um from them.", "None. Every enable keeps at least 432 ps of setup slack.", "run 14, core_clk trunk"
+   "The always-on legs are balanced at SS. At FF the always-on registers in the ports still arrive a little after the gated ones, and flat hold inside the ports is +3.8 ps at FF (sign-off extraction), against +7.1 ps in the port alone.", "None at the pins.", run 14
    "The SRAM models have a typical corner only, and their derates are doubled in the constraints.", "Timing and power that rest on them are estimates.", constraints of both modes
 
-The README's open items also list matters that do not change the block's pins, views or timing (two mutant catches
-that rest on exact timing in the bench, the equivalence check's missed bad case, an equivalence assumption at two
-array reads, and repeated code).
+The README's open items also list matters that do not change the block's pins, views or timing (mutant survivors
+that no pin can show, an equivalence assumption at two array reads, and repeated code).
