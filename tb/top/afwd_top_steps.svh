@@ -972,3 +972,122 @@
     line_quiet[port] = 1'b1;
     wait_link_status(port, 1'b0, down);
   endtask
+
+  // Core clock rising edges, for relays placed at a chosen core phase. The casts round to the nearest ps, and every
+  // clock edge of the bench falls on a whole ps.
+  realtime core_rise = 0;
+  int core_rise_ps = 0;
+  always @(posedge core_clk) begin
+    core_rise_ps = int'(($realtime - core_rise) * 1000.0);
+    core_rise = $realtime;
+  end
+
+  // Core clock phase at a time, in ps after the last rising edge
+  function automatic int core_phase_ps(input realtime at);
+    longint offset;
+    offset = longint'((at - core_rise) * 1000.0) % core_rise_ps;
+    return int'(offset < 0 ? offset + core_rise_ps : offset);
+  endfunction
+
+  // Pairs of the phased relay check, and their times with every clock running
+  localparam int PHASED_SHIFT = 3;
+  int phased_phase[PORTS];
+  realtime phased_head[PORTS];
+
+  // Send a class 1 local, then a 2-beat relay from port a to port b whose head leaves peer a in the given core
+  // phase (-1 takes the next free one). The local keeps port a and its transit running, so that between the two
+  // passes only port b's region differs. The time is from the relay's head at peer a to its head at peer b.
+  task automatic phased_relay(input int a, input int b, input int phase, output int sent_phase,
+                              output realtime head_latency);
+    afwd_packet first_local;
+    afwd_packet relay;
+    realtime first_edge;
+    int ahead;
+    int waited;
+    head_latency = -1;
+    sent_phase = -1;
+
+    // find a transmit edge of peer a far enough ahead in the wanted phase
+    @(posedge pcs_rx_clk[a]);
+    first_edge = $realtime + PCS_PERIOD / 2.0;
+    ahead = 24;
+    if (phase < 0)
+      phase = core_phase_ps(first_edge + ahead * PCS_PERIOD);
+    while (core_phase_ps(first_edge + ahead * PCS_PERIOD) != phase && ahead < 4000)
+      ahead++;
+    if (ahead >= 4000) begin
+      fail($sformatf("phased relay: no edge of pcs_rx_clk_%0d in core phase %0d ps", a, phase));
+      return;
+    end
+
+    // send the local, then the relay on the chosen edge
+    repeat (ahead - 14) @(posedge pcs_rx_clk[a]);
+    first_local = peers[a].make_local(1, 2);
+    peers[a].push(first_local);
+    repeat (14) @(posedge pcs_rx_clk[a]);
+    relay = peers[a].make_relay(b + 1, 2);
+    peers[a].push(relay);
+
+    // wait for both at their sinks
+    waited = 0;
+    while ((board().is_pending(relay.tag) || board().is_pending(first_local.tag)) && waited < 2000) begin
+      core_cycles(4);
+      waited += 4;
+    end
+    if (waited >= 2000) begin
+      fail($sformatf("phased relay: port %0d to port %0d not delivered", a, b));
+      return;
+    end
+    sent_phase = core_phase_ps(relay.sent_time);
+    head_latency = relay.delivered_time - relay.sent_time;
+  endtask
+
+  // Reference pass with every clock running
+  task automatic phased_relays_running();
+    int b;
+    note("phased relay: every clock running, relay heads at a recorded core phase");
+    for (int a = 0; a < PORTS; a++) begin
+      b = (a + PHASED_SHIFT) % PORTS;
+      phased_relay(a, b, -1, phased_phase[a], phased_head[a]);
+      note($sformatf("phased relay: port %0d to port %0d, core phase %0d ps, head %0.3f ns", a, b, phased_phase[a],
+                     phased_head[a]));
+    end
+  endtask
+
+  // The same relays into stopped direct ports, each in its reference's phase; no head may leave later
+  task automatic phased_relays_stopped();
+    int sent_phase;
+    int tries;
+    realtime head_latency;
+    bit stopped;
+    int b;
+    note("phased relay: into a stopped port, in the phase of the running pass");
+    for (int a = 0; a < PORTS; a++) begin
+      b = (a + PHASED_SHIFT) % PORTS;
+      if (phased_phase[a] < 0) begin
+        fail($sformatf("phased relay: port %0d to port %0d has no running reference", a, b));
+        continue;
+      end
+
+      // send again where peer a moved the head off its edge
+      tries = 0;
+      do begin
+        tries++;
+        wait_region_off(REGION_PORT + b, stopped);
+        if (!stopped) begin
+          fail($sformatf("phased relay: port %0d region never stopped", b));
+          break;
+        end
+        phased_relay(a, b, phased_phase[a], sent_phase, head_latency);
+      end while (sent_phase != phased_phase[a] && tries < 3);
+      if (sent_phase != phased_phase[a]) begin
+        fail($sformatf("phased relay: port %0d to port %0d never sent in core phase %0d ps", a, b, phased_phase[a]));
+        continue;
+      end
+      if (head_latency > phased_head[a] + 0.001)
+        fail($sformatf("phased relay: port %0d to stopped port %0d, head %0.3f ns against %0.3f ns running", a, b,
+                       head_latency, phased_head[a]));
+      else
+        note($sformatf("phased relay: port %0d to stopped port %0d, head %0.3f ns as running", a, b, head_latency));
+    end
+  endtask

@@ -421,12 +421,14 @@
     for (int p = 0; p < PORTS; p++)
       local_latency(p, awake[p]);
     relay_pairs_running();
+    phased_relays_running();
 
     u_apb.write(REG_CONTROL, 32'h1);
     for (int p = 0; p < PORTS; p++)
       wake_port(p, awake[p]);
     relay_pairs_stopped();
     report_relays();
+    phased_relays_stopped();
 
     note("wake: relay into a stopped port");
     wait_region_off(REGION_PORT + 6, stopped);
