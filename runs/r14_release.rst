@@ -2,7 +2,7 @@ Run 14: make signoff in one piece
 =================================
 
 Run 14 is one ``make signoff SIGNOFF_RECORD=--record`` at commit ``43c6715``, in a clean checkout of that commit
-whose build folder was filled in this session from an empty one. The port's layout is run 13's, which the same
+whose build folder held run 13's layouts, built from an empty folder. The port's layout is run 13's, which the same
 scripts rebuilt unchanged. The top's layout was built again from the ``shift_balance`` stage by this run, with the
 always-on legs of commit ``57ede12``. The run started at 12:40 and ran the port's sign-off, the top's sign-off and
 the own checks beside each other, with CI and layout trials on the same machine.
