@@ -20,6 +20,9 @@ KLAYOUT       := klayout
 # rounds stops with markers left at the ports' core bus edges.
 FLOW_ROUTE_OPTIONS_afwd_top := -droute_time_limit 1800
 
+# layout hooks: scripts that hold the router's own commands, which the layout scripts source by FLOW_HOOKS
+FLOW_HOOKS    := $(TOOLS_DIR)/hooks
+
 # kit views
 FLOW_HOME     ?= /opt/orfs/flow
 KIT_DIR       := $(FLOW_HOME)/platforms/asap7
