@@ -205,10 +205,10 @@ for {set round 1} {$round <= 6 && $left > 0} {incr round} {
 # The top's repair keeps setup in hand, since fill and the final extraction took 2 ps from its stream inputs, which
 # ended at -1.0 ps at SS in run 14 after a repair that aimed at zero.
 set setup_margin [dict get {afwd_port 0 afwd_top 10} $level]
+# The repair command is the router's own, outside OpenROAD's set, so it stands in a hook of the tools folder.
+source $::env(FLOW_HOOKS)/routed_repair.tcl
 if {$left == 0} {
-  repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -setup_margin $setup_margin \
-    -hold_margin 5 \
-    -route_args [list -droute_end_iter 64 {*}$route_options]
+  routed_repair $platform/rcx_patterns.rules $setup_margin 5 [list -droute_end_iter 64 {*}$route_options]
 }
 
 if {[file exists $reports/eco_drc.rpt] && [marker_count $reports/eco_drc.rpt] > 0} {

@@ -52,7 +52,7 @@ define flow_run
 	    FLOW_MODE=$$mode \
 	    FLOW_PORT_VIEWS=$(FLOW_PORT_VIEWS) FLOW_PORT_REPORTS=$(FLOW_ROOT)/afwd_port/reports \
 	    FLOW_ABSTRACT_FROM=$(FLOW_PORT_ABSTRACT_FROM) \
-	    FLOW_ROUTE_OPTIONS="$(FLOW_ROUTE_OPTIONS_$(1))" \
+	    FLOW_ROUTE_OPTIONS="$(FLOW_ROUTE_OPTIONS_$(1))" FLOW_HOOKS=$(FLOW_HOOKS) \
 	    $(PNR) flow/$(2).tcl > $$log 2>&1 \
 	    || { tail -20 $$log; echo "flow: $(1) $(2) failed"; exit 1; }; \
 	done; done; \
@@ -167,7 +167,7 @@ flow_inputs_shift_balance = flow/shift_balance.tcl flow/corners.tcl constraints/
   $(FLOW_ROOT)/afwd_port/reports/final_latency_slow.rpt
 flow_inputs_route = flow/route.tcl flow/corners.tcl constraints/$(1).func.sdc $(if $(filter afwd_top,$(1)),tools/tools.mk)
 flow_inputs_eco = flow/eco.tcl flow/corners.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc \
-  $(if $(filter afwd_top,$(1)),tools/tools.mk)
+  $(FLOW_HOOKS)/routed_repair.tcl $(if $(filter afwd_top,$(1)),tools/tools.mk)
 flow_inputs_final = flow/final.tcl flow/corners.tcl constraints/$(1).func.sdc
 
 flow_previous = $(or $(flow_previous_$(2)_$(1)),$(flow_previous_$(2)))
