@@ -2,8 +2,10 @@ include = "signoff/afwd_top.limits.toml"
 design = "designs/afwd_top.json"
 # The constraint audit traces paths from each of the top's 1,667 input pins alone, before and after the exceptions,
 # at about 1.1 s a pin at SS whether or not the exceptions are read (runs/r12_closure.rst), so it needs about
-# 80 minutes a mode, past three times the default time-out.
-patience = 6
+# 80 minutes a mode, past three times the default time-out. Beside the rest of run 14 it took 1.8 s a pin (1,331 pins
+# in 40 minutes in shift), about 110 minutes a mode against the 120 of patience 6, and the run was stopped before it
+# ended. Patience 9 gives the audit 180 minutes a mode.
+patience = 9
 
 [files]
 synth = "build/afwd_top/synth/synth.v"
