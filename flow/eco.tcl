@@ -12,9 +12,17 @@ proc layout_cells {block} {
 }
 
 # time the routed wires, or the global routes where shorts stop extraction
+# The top's route is extracted beforehand as the sign-off extracts it (flow/extract.tcl). On run 18 the router's own
+# extraction, on which this stage had repaired hold to 5 ps, left a shift hold path of the top at -2.1 ps at FF on the
+# sign-off's wires, since it counts no via resistance in the clock trunk.
 file mkdir $build/eco
 file delete -force $build/eco/before.spef
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+set extracted $build/route/$level.extracted.spef
+if {$level eq "afwd_top"} {
+  if {![file exists $extracted]} { error "eco: $extracted is missing" }
+  puts "eco: timing on $extracted"
+  read_spef $extracted
+} elseif {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   puts "eco: no extraction ($message), timing on estimated wires"
   if {[catch {estimate_parasitics -global_routing}]} { estimate_parasitics -placement }
 } else {

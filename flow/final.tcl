@@ -29,14 +29,16 @@ foreach library [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_cells $final/$level.v
 
 # parasitics and timing
+# The stage's own timing reads the router's extraction. The parasitics that the views, the hand-off and the own checks
+# read ($level.spef) are extracted from final.def after this stage (flow/extract.tcl).
 # Shorts stop extraction, and the final layout then has no parasitics of its own; the sign-off extracts again.
 # An earlier run's file is removed first, so that nothing reads parasitics of another layout.
-file delete -force $final/$level.spef
+file delete -force $final/$level.router.spef
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
   puts "final: no extraction ($message)"
   estimate_parasitics -placement
 } else {
-  write_spef $final/$level.spef
-  read_spef $final/$level.spef
+  write_spef $final/$level.router.spef
+  read_spef $final/$level.router.spef
 }
 timing_summary final

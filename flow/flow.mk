@@ -28,7 +28,8 @@ flow_inputs_pdn = flow/pdn.tcl $(if $(filter afwd_top,$(1)),flow/pdn_top.tcl)
 flow_inputs_pins = flow/pins.tcl constraints/$(1).func.sdc $(if $(filter afwd_top,$(1)),flow/pins_top.tcl)
 flow_inputs_place = flow/place.tcl flow/scan_stitch.tcl constraints/$(1).func.sdc \
   $(if $(filter afwd_top,$(1)),flow/clock_gates_top.tcl)
-flow_inputs_abstract = flow/abstract.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc
+flow_inputs_abstract = flow/abstract.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc \
+  $(if $(filter final,$(if $(filter afwd_port,$(1)),$(FLOW_PORT_ABSTRACT_FROM),final)),$(FLOW_ROOT)/$(1)/final/$(1).spef)
 flow_views_afwd_top := $(FLOW_PORT_VIEWS)/afwd_port.lef $(FLOW_PORT_VIEWS)/afwd_port_slow.lib \
   $(FLOW_PORT_VIEWS)/afwd_port_typical.lib $(FLOW_PORT_VIEWS)/afwd_port_fast.lib
 
@@ -167,15 +168,42 @@ flow_inputs_shift_balance = flow/shift_balance.tcl flow/corners.tcl constraints/
   $(FLOW_ROOT)/afwd_port/reports/final_latency_slow.rpt
 flow_inputs_route = flow/route.tcl flow/corners.tcl constraints/$(1).func.sdc $(if $(filter afwd_top,$(1)),tools/tools.mk)
 flow_inputs_eco = flow/eco.tcl flow/corners.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc \
-  $(FLOW_HOOKS)/routed_repair.tcl $(if $(filter afwd_top,$(1)),tools/tools.mk)
+  $(FLOW_HOOKS)/routed_repair.tcl $(if $(filter afwd_top,$(1)),tools/tools.mk $(FLOW_ROOT)/afwd_top/route/afwd_top.extracted.spef)
 flow_inputs_final = flow/final.tcl flow/corners.tcl constraints/$(1).func.sdc
 
 flow_previous = $(or $(flow_previous_$(2)_$(1)),$(flow_previous_$(2)))
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(flow_layout_stages_$(level)), \
   $(eval $(call flow_stage,$(level),$(stage),$(call flow_output,$(level),$(call flow_previous,$(level),$(stage)))))))
 
-# The final stage also writes final.def, the netlist and the parasitics beside its database.
+# The final stage also writes final.def and the netlist beside its database.
 $(foreach level,$(FLOW_LEVELS),$(eval $(FLOW_ROOT)/$(level)/final/final.def: $(call flow_output,$(level),final)))
+
+# parasitics extracted from a stage's DEF as the sign-off extracts them (flow/extract.tcl), again only when the content
+# of the inputs changes: of each final layout, and of the top's route, on which its ECO stage repairs
+flow_extract_lefs_afwd_port := $(KIT_LEFS)
+flow_extract_lefs_afwd_top := $(KIT_LEFS) $(MACRO_LEFS) $(FLOW_PORT_VIEWS)/afwd_port.lef
+# $(call flow_extract,LEVEL,STAGE,DEF,SPEF)
+define flow_extract
+$(FLOW_ROOT)/$(1)/extract_$(2)/inputs.sha256: flow-force $(3) flow/extract.tcl flow/extraction.tcl \
+  $(flow_extract_lefs_$(1))
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out flow-force,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(4): $(FLOW_ROOT)/$(1)/extract_$(2)/inputs.sha256
+	@echo "flow: $(1) extraction of $(2)"
+	@start=$$$$(date +%s); \
+	FLOW_LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) FLOW_EXTRACT_LEFS="$(flow_extract_lefs_$(1))" \
+	  FLOW_EXTRACT_DEF=$(3) FLOW_EXTRACT_SPEF=$$@ \
+	  $(OPENROAD) flow/extract.tcl > $(FLOW_ROOT)/$(1)/extract_$(2)/extract.log 2>&1 \
+	  || { tail -20 $(FLOW_ROOT)/$(1)/extract_$(2)/extract.log; echo "flow: $(1) extraction of $(2) failed"; exit 1; }; \
+	echo "flow: $(1) extraction of $(2) done in $$$$(( $$$$(date +%s) - start )) s"
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_extract,$(level),final,$(FLOW_ROOT)/$(level)/final/final.def,$(strip \
+  $(FLOW_ROOT)/$(level)/final/$(level).spef))))
+$(eval $(call flow_extract,afwd_top,route,$(FLOW_ROOT)/afwd_top/route/afwd_top.def,$(strip \
+  $(FLOW_ROOT)/afwd_top/route/afwd_top.extracted.spef)))
+$(FLOW_ROOT)/afwd_top/route/afwd_top.def: $(call flow_output,afwd_top,route)
 
 # The top's GDS takes the port's layout, and the SRAMs stay empty cells with their LEF pins.
 flow_gds_inputs_afwd_top := $(FLOW_ROOT)/afwd_port/final/final.gds $(FLOW_PORT_VIEWS)/afwd_port.lef
@@ -202,8 +230,10 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_gds,$(level))))
 
 # views of the routed levels, the port's for the top and both for the chip, each corner in a session of its own
 .PHONY: flow-afwd_port-final flow-afwd_port-views flow-afwd_top-final flow-afwd_top-views
-flow-afwd_port-final: $(FLOW_ROOT)/afwd_port/final/final.def $(FLOW_ROOT)/afwd_port/final/final.gds
-flow-afwd_top-final: $(FLOW_ROOT)/afwd_top/final/final.def $(FLOW_ROOT)/afwd_top/final/final.gds
+flow-afwd_port-final: $(FLOW_ROOT)/afwd_port/final/final.def $(FLOW_ROOT)/afwd_port/final/final.gds \
+  $(FLOW_ROOT)/afwd_port/final/afwd_port.spef
+flow-afwd_top-final: $(FLOW_ROOT)/afwd_top/final/final.def $(FLOW_ROOT)/afwd_top/final/final.gds \
+  $(FLOW_ROOT)/afwd_top/final/afwd_top.spef
 flow-afwd_top-views: flow-afwd_top-final $(FLOW_ROOT)/afwd_top/abstract/afwd_top_slow.lib
 flow-afwd_port-views: flow-afwd_port-final
 	@$(MAKE) --no-print-directory FLOW_PORT_ABSTRACT_FROM=final $(FLOW_PORT_VIEWS)/afwd_port_slow.lib
