@@ -27,3 +27,5 @@ written by ``flow/picture.tcl`` (``make place``).
    14, both, "make signoff in one piece: port SIGNOFF PASS (27 groups, 28 with --release); top: 19 groups pass, setup and hold met, slack fails on a stale pending row, slew on one test_mode net, audit not finished; own checks pass but flat timing (func setup at SS)", "port +14.8; top flow -0.5; flat -0.1 (sign-off's extraction)", 0, "port +7.1; top +7.1 (FF, flow); flat +3.8", "none at global route, 0 markers", "0 (port, top)", "129,139 (with macros)", r14_release
    15, afwd_top, "ECO keeps 10 ps of setup; slack and electrical groups alone: slack passes, slew on one test_mode net fails", "+12.8 (sign-off); flat +11.3", 0, "+6.0 (sign-off); flat +5.6 (FF)", "none at global route, 0 markers", not run, , r15_eco_margin
    16, afwd_top, "ECO repairs the test_mode network's slew; flat timing passes in both modes at every corner", "+14.0 (flow); flat +13.5", 0, "+7.1 (FF, flow); flat +5.6", "none at global route, 0 markers", not run, , r15_eco_margin
+   17, both, "make signoff from an empty build at ef5063e: port SIGNOFF PASS; top electrical, slack and 16 more groups pass, the constraint audit was running when recorded; every own check passes but flat timing (shift hold at FF at a scan input, sign-off's parasitics against budgets counted on the router's)", "port +14.8; top +13.5 (working constraints); flat +16.9", 0, "port +7.1; top +6.1 (shift, FF, sign-off); flat -1.6 (shift, FF)", "none at global route, 0 markers", "0 (port, top)", "129,142 (with macros)", r17_release
+   18, both, "final layouts and the top's route extracted as the sign-off extracts them; flat timing passes every mode and corner; hand-off read back within 0.01 ps", "port +18.0, top +17.7 (working constraints); flat +17.7", 0, "port +7.9, top +7.05 (FF); flat +4.8 (func), +7.0 (shift)", "none at global route, 0 markers", not run, "129,582 (with macros)", r18_extraction
