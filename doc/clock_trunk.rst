@@ -55,7 +55,7 @@ subtree (run 7). Each gate's enable register goes beside its gate, with the inve
 them.
 
 The later steps do not hold these places. Repair and legalization after the move, and the clock tree stage, which
-also sizes the gates, may move a gate or its enable register again. In run 14 the gates of regions 11, 15 and 16
+also sizes the gates, may move a gate or its enable register again. In runs 14 and 17 the gates of regions 11, 15 and 16
 stand 54 to 81 um from the centre of the clock pins that they drive, with their enable registers 47 to 77 um from
 them, and every enable still keeps at least 432 ps of setup slack. The table Regional gates as placed gives each gate's distance to the pin or the centre that it drives, and its
 enable register's distance to the gate, on the final layout.

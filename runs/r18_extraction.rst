@@ -47,3 +47,8 @@ parasitics.
    "flat timing, shift: hold at FF", "-1.6 ps (``scan_in[36]``)", "+7.0 ps"
    ``make handoff-check``, passed, "passed, every corner and mode within 0.01 ps"
    "top area with macros", "129,142 um2", "129,582 um2"
+   "core_clk insertion at SS over the top and all ports (``make clock-insertion``)", "423.5 to 477.3 ps, skew 53.8 ps (router's extraction)", "446.8 to 508.8 ps, skew 62.0 ps (OpenROAD's extraction); PCS skew at most 25.5 ps"
+
+The hand-off budgets of the top's inputs, counted from the mean arrival at the top's own registers, lie 24 to 58 ps
+later than run 17's (``s_axis_tvalid`` at SS and FF in func, the scan inputs at FF in shift), because the top was
+rebuilt on the port's new views and its clock tree is now timed on the sign-off's parasitics.
