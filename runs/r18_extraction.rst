@@ -3,7 +3,7 @@ Run 18: the final parasitics extracted as the sign-off extracts them
 
 Run 18 rebuilt both levels in the working build folder after run 17's flat timing had failed in shift at FF
 (``runs/r17_release.rst``). It was judged at the flow's stages, by ``make handoff``, ``make handoff-check`` and
-``make flat-timing`` on the flow's new parasitics, and by the sign-off's slack and electrical groups alone; no whole
+``make flat-timing`` on the flow's new parasitics, and by the sign-off's slack and electrical groups of the top alone, which pass; no whole
 sign-off has judged it.
 
 Cause
@@ -45,6 +45,7 @@ parasitics.
    "top, working constraints on the final parasitics: setup at SS, hold at FF", "+13.5 ps, +7.1 ps (router's extraction)", "+17.7 ps, +7.05 ps (func and shift)"
    "flat timing, func: setup at SS, hold at FF", "+16.9 ps, +3.8 ps", "+17.7 ps, +4.8 ps"
    "flat timing, shift: hold at FF", "-1.6 ps (``scan_in[36]``)", "+7.0 ps"
+   "the top's sign-off, slack and electrical groups alone (``signoff run ... --only slack,electrical``)", "passed in the whole run: setup and hold met, slew under its limit", "passed: 36 of 36 slack items, setup +19.1 ps, hold +7.0 ps; 19 of 19 electrical items"
    ``make handoff-check``, passed, "passed, every corner and mode within 0.01 ps"
    "top area with macros", "129,142 um2", "129,582 um2"
    "core_clk insertion at SS over the top and all ports (``make clock-insertion``)", "423.5 to 477.3 ps, skew 53.8 ps (router's extraction)", "446.8 to 508.8 ps, skew 62.0 ps (OpenROAD's extraction); PCS skew at most 25.5 ps"
