@@ -3,8 +3,8 @@ Run 18: the final parasitics extracted as the sign-off extracts them
 
 Run 18 rebuilt both levels in the working build folder after run 17's flat timing had failed in shift at FF
 (``runs/r17_release.rst``). It was judged at the flow's stages, by ``make handoff``, ``make handoff-check`` and
-``make flat-timing`` on the flow's new parasitics, and by the sign-off's slack and electrical groups of the top alone, which pass; no whole
-sign-off has judged it.
+``make flat-timing`` on the flow's new parasitics, and by the sign-off's slack and electrical groups of the top
+alone, which pass; no whole sign-off has judged it.
 
 Cause
 -----
