@@ -51,7 +51,7 @@ The top's sign-off started at 19:06. These groups had passed when this record wa
    electrical, passed, "19 of 19: the test_mode net into the pclk mux copies, 283 ps in run 14, is now under the limit; the worst slew in shift at SS is 110 ps"
    "slack, corners, parasitics", passed, "36 of 36 slack items; setup and hold met in both modes at every corner (shift hold +6.1 ps at FF)"
    "grid, power", passed,
-   "clocks, sdc, constrained, exceptions", "audit running", "the audit of func started at 21:24, 2 hours 18 minutes into the run; the audit of shift follows it"
+   "clocks, sdc, constrained, exceptions", "audit running", "the audit of func ran from 21:24 to 23:22 (118 minutes, against 180 at patience 9); the audit of shift started at 23:22"
 
 Own checks
 ----------
