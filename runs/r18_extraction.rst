@@ -53,3 +53,7 @@ parasitics.
 The hand-off budgets of the top's inputs, counted from the mean arrival at the top's own registers, lie 24 to 58 ps
 later than run 17's (``s_axis_tvalid`` at SS and FF in func, the scan inputs at FF in shift), because the top was
 rebuilt on the port's new views and its clock tree is now timed on the sign-off's parasitics.
+
+The own checks that read the top's netlist or layout were run again on run 18 in the working build: ``make
+scan-flush-top`` (40 of 40 chains, 7,560 cycles), ``make slvt-share`` (3.3% port, 13.5% top, 7.1% chip),
+``make top-channels`` and ``make idle-power-top`` (10.1% of full load) all pass.
