@@ -34,7 +34,7 @@ repairs the slew of the test_mode network, and its repair on extracted wires is 
 Port
 ----
 
-**SIGNOFF PASS afwd_port**, 27 groups passed (excerpt ``runs/r17/afwd_port_signoff.txt``; the top's log as far as it had come, ``runs/r17/afwd_top_signoff.txt``). The port's layout and
+**SIGNOFF PASS afwd_port**, 27 groups passed (excerpt ``runs/r17/afwd_port_signoff.txt``; the top's, ``runs/r17/afwd_top_signoff.txt``). The port's layout and
 figures are those of run 14: setup +14.8 ps at SS, hold +7.1 ps at FF, 30,242 synthesized cells, die 11,926 um2,
 link data 969 per mille, wake-up 5 cycles, flit rate 1,000 per mille, lines and branches 99.7% and 99.0%, mutants
 29 of 30 and 16 of 20 (the five survivors of run 14).
@@ -42,7 +42,7 @@ link data 969 per mille, wake-up 5 cycles, flit rate 1,000 per mille, lines and 
 Top
 ---
 
-The top's sign-off started at 19:06. These groups had passed at 01:28, 6 hours 22 minutes into it:
+The top's sign-off started at 19:06 and ended at 01:41 with **SIGNOFF OPEN afwd_top**: 28 groups passed, and goals is open only on its two ``tool:`` rows (excerpt ``runs/r17/afwd_top_signoff.txt``).
 
 .. csv-table::
    :header: group, verdict, note
@@ -52,7 +52,8 @@ The top's sign-off started at 19:06. These groups had passed at 01:28, 6 hours 2
    "slack, corners, parasitics", passed, "36 of 36 slack items; setup and hold met in both modes at every corner (shift hold +6.1 ps at FF)"
    "grid, power", passed,
    "clocks, sdc, constrained, exceptions", passed, "the first whole run to judge them: 13, 38, 19 and 3 items; the audit of func ran from 21:24 to 23:22 (118 minutes, against 180 at patience 9) and that of shift from 23:22 to about 01:10"
-   "crossings, ir, macros", passed, "7, 2 and 15 items"
+   "crossings, ir, macros, routing, levels", passed, "7, 2, 15, 6 and 1 items"
+   goals, "open, under the ``tool:`` rows", "2 of 4: no figure bench_max_wake_cycles or bench_max_relay_cycles, as the rows say"
 
 Own checks
 ----------
