@@ -165,11 +165,13 @@ handoff-views:
 	@ls -l $(HANDOFF)/*
 
 # what CI runs at every landing: the function checks of both levels beside the port's flow and its checks
+# Give the top's function checks more jobs, since its mutants run long after the port's checks end.
+CI_TOP_JOBS ?= 9
 .PHONY: ci ci-port-function ci-top-function ci-flow
 ci-port-function:
 	signoff run signoff/afwd_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_port
 ci-top-function:
-	signoff run signoff/afwd_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/afwd_top.toml --only lock,design,bench,coverage,mutants -j $(CI_TOP_JOBS) --out $(BUILD)/signoff/ci_top
 ci-flow:
 	$(MAKE) x-after-reset x-after-reset-bad
 	$(MAKE) flow-check-port floorplan-check-bad equiv-port equiv-port-bad early-port
