@@ -1091,3 +1091,126 @@
         note($sformatf("phased relay: port %0d to stopped port %0d, head %0.3f ns as running", a, b, head_latency));
     end
   endtask
+
+  // Paused relay: 8-beat locals inside it, pclk cycles from its head to the first read, fewest judged reads
+  localparam int PAUSED_LOCALS = 12;
+  localparam int PAUSED_MARGIN_PCLK = 4;
+  localparam int PAUSED_READS_MIN = 3;
+
+  // A relay from port a that its far node interrupts after two flits with class 1 locals, so that direct port b sits
+  // inside the packet with nothing to send. Port b must keep its region running until the relay's last flit is on
+  // its link, so every STATUS read inside that span must show b's clock on.
+  task automatic paused_relay(input int a, input int b);
+    afwd_packet relay;
+    afwd_packet packets[$];
+    realtime head_at;
+    realtime tail_at;
+    realtime first_off;
+    realtime read_start[$];
+    realtime read_end[$];
+    bit read_on[$];
+    bit watching;
+    bit stopped;
+    bit delivered;
+    int judged;
+    int off_reads;
+    logic [31:0] status;
+
+    wait_region_off(REGION_PORT + b, stopped);
+    if (!stopped) begin
+      fail($sformatf("wake: port %0d region never stopped before the paused relay", b));
+      return;
+    end
+    note($sformatf("wake: relay from port %0d to stopped port %0d paused by %0d class 1 locals, STATUS read inside it",
+                   a, b, PAUSED_LOCALS));
+    relay = peers[a].make_relay(b + 1, 2);
+    packets.push_back(relay);
+    peers[a].push(relay);
+    head_at = 0;
+    tail_at = 0;
+    watching = 1;
+    fork
+      // relay on link b, head and last flit
+      begin
+        int left;
+        int relay_class;
+        int waited;
+        waited = 0;
+        do begin
+          @(negedge pcs_tx_clk[b]);
+          waited++;
+        end while (!(kind_is_head(pcs_tx_kind[b]) && header_tag(pcs_tx_data[b]) == relay.tag) && waited < 2000);
+        if (waited < 2000) begin
+          head_at = $realtime;
+          left = relay.num_flits() - 1;
+          relay_class = kind_class(pcs_tx_kind[b]);
+          while (left > 0 && waited < 4000) begin
+            @(negedge pcs_tx_clk[b]);
+            waited++;
+            if (kind_is_data(pcs_tx_kind[b]) && kind_class(pcs_tx_kind[b]) == relay_class)
+              left--;
+          end
+          if (left == 0)
+            tail_at = $realtime;
+        end
+        watching = 0;
+      end
+
+      // locals inside the relay, then STATUS reads
+      begin
+        int waited;
+        waited = 0;
+        while (!(peers[a].pin_tag[0] == relay.tag && peers[a].pin_index[0] >= 2) && waited < 2000) begin
+          @(negedge pcs_rx_clk[a]);
+          waited++;
+        end
+        for (int i = 0; i < PAUSED_LOCALS; i++) begin
+          packets.push_back(peers[a].make_local(1, 8));
+          peers[a].push(packets[$]);
+        end
+        while (head_at == 0 && watching)
+          @(posedge pclk);
+
+        // The core side takes STATUS only after a read's request has crossed from pclk, so a read that starts 4 pclk
+        // cycles after the head is on link b sees port b long after the head reached its crossbar input buffer.
+        if (head_at > 0)
+          #(head_at + PAUSED_MARGIN_PCLK * APB_PERIOD - $realtime);
+        while (watching) begin
+          read_start.push_back($realtime);
+          u_apb.read(REG_STATUS, status);
+          read_end.push_back($realtime);
+          read_on.push_back(status[REGION_PORT + b]);
+        end
+      end
+    join
+
+    if (tail_at == 0) begin
+      fail($sformatf("wake: paused relay from port %0d did not cross link %0d", a, b));
+      return;
+    end
+
+    // judge the reads that ended before the last flit
+    judged = 0;
+    off_reads = 0;
+    first_off = 0;
+    foreach (read_on[i])
+      if (read_end[i] < tail_at) begin
+        judged++;
+        if (!read_on[i]) begin
+          if (off_reads == 0)
+            first_off = read_start[i] - head_at;
+          off_reads++;
+        end
+      end
+    note($sformatf("wake: relay open on link %0d for %0.1f ns (%0d pclk cycles), %0d STATUS reads inside it",
+                   b, tail_at - head_at, int'((tail_at - head_at) / APB_PERIOD), judged));
+    if (off_reads > 0)
+      fail($sformatf("wake: port %0d region stopped inside a packet, off in %0d of %0d reads, first at +%0.1f ns",
+                     b, off_reads, judged, first_off));
+    if (judged < PAUSED_READS_MIN)
+      fail($sformatf("wake: only %0d STATUS reads inside the paused relay on link %0d, at least %0d needed", judged, b,
+                     PAUSED_READS_MIN));
+    wait_packets(packets, 3000, delivered);
+    if (!delivered)
+      fail($sformatf("wake: paused relay or its locals from port %0d not delivered", a));
+  endtask

@@ -429,6 +429,8 @@
     relay_pairs_stopped();
     report_relays();
     phased_relays_stopped();
+    for (int b = 0; b < PORTS; b++)
+      paused_relay((b + 1) % PORTS, b);
 
     note("wake: relay into a stopped port");
     wait_region_off(REGION_PORT + 6, stopped);
