@@ -54,11 +54,13 @@ otherwise pull all 18 gates to the clock control logic in the middle of the spin
 subtree (run 7). Each gate's enable register goes beside its gate, with the inverter that synthesis puts between
 them.
 
-The later steps do not hold these places. Repair and legalization after the move, and the clock tree stage, which
-also sizes the gates, may move a gate or its enable register again. In runs 14 and 17 the gates of regions 11, 15 and 16
-stand 54 to 81 um from the centre of the clock pins that they drive, with their enable registers 47 to 77 um from
-them, and every enable still keeps at least 432 ps of setup slack. The table Regional gates as placed gives each gate's distance to the pin or the centre that it drives, and its
-enable register's distance to the gate, on the final layout.
+The later steps do not hold these places. Repair and legalization after the move, and the clock tree stage, which also
+sizes the gates, may move a gate or its enable register again. In run 19 every gate stands within 24 um of the pin or
+the centre of the clock pins that it drives (the ejection gate is the farthest), every enable register within 27 um of
+its gate, and the lowest enable setup slack is 487.1 ps. In runs 14 and 17 the gates of regions 11, 15 and 16 stood 54
+to 81 um from the centre of their clock pins, and every enable still kept at least 432 ps. The table Regional gates as
+placed gives each gate's distance to the pin or the centre that it drives, and its enable register's distance to the
+gate, on the final layout.
 
 The enable register is clocked from the ungated trunk, but the tree builder balances it with its region's registers,
 so it launches at about the same time as the region, and the gate sees the clock earlier by the region's own subtree.
