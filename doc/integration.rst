@@ -100,11 +100,11 @@ through a lockup latch. Every scan flop has only an inverting output, so a chain
    :header: chains, ``scan_in`` and ``scan_out`` bits, flops each, lockup latches, layout
    :widths: 25, 25, 15, 15, 20
 
-   "4 in each port, c = 0 to 3", 4p + c for port p, "3,459 (c = 0, 2), 3,458 (c = 1, 3)", 4 in each port, run 17
-   "8 of the top", 32 to 39, "3,680 (32 to 38), 3,679 (39)", 20, run 17
+   "4 in each port, c = 0 to 3", 4p + c for port p, "3,459 (c = 0, 2), 3,458 (c = 1, 3)", 4 in each port, run 19
+   "8 of the top", 32 to 39, "3,680 (32 to 38), 3,679 (39)", 20, run 19
 
 The 40 chains hold 140,111 flops, and the longest takes 3,680 shift cycles. ``make scan-flush-top`` shifted a pattern
-through all 40 chains of run 17's top netlist with the ports' netlists inside and found each chain at its reported
+through all 40 chains of run 19's top netlist with the ports' netlists inside and found each chain at its reported
 length and inversion (7,560 shift cycles).
 
 Power
@@ -134,7 +134,7 @@ and your grid's drop above M7 is not in them.
 
 Each SRAM is counted at 2 mW in the top's IR analysis, and each SRAM wrapper gates the macro's clock pins with its
 own enables, so an idle macro draws no clock power. The standard-cell power of the top with its eight ports, from
-gate-level activity at TT, was 167.4 mW in the sustained workload and 16.9 mW idle with every link up (run 17,
+gate-level activity at TT, was 167.6 mW in the sustained workload and 16.9 mW idle with every link up (run 19,
 ``make idle-power-top``). The SRAM models have a typical corner only, so figures that rest on them are estimates.
 
 Abstracts and timing views
@@ -204,12 +204,10 @@ taken out when a run closes it.
    :header: item, effect on integration, record
    :widths: 40, 40, 20
 
-   "No whole sign-off has passed the top. Run 17's (``make signoff`` from an empty build) passed every group that it had judged when these notes were written, electrical and slack among them, with setup and hold met in both modes at every corner; its constraint audit was still running.", "The top's views and figures may still change.", run 17
-   "Run 17's flat timing misses shift hold at FF by 1.6 ps from ``scan_in[36]``: its hand-off budgets were counted on the router's extraction, which counts no via resistance, while the sign-off's puts the scan clock up to 19 ps later. The committed flow (run 18) extracts the final layouts as the sign-off does; its flat timing passes in both modes at every corner, but no whole sign-off has judged it.", "Take the views, SPEF and SDC from run 18's build, whose budgets follow the sign-off's parasitics. Run 18's input budgets lie 24 to 58 ps later than run 17's (the stream input ``s_axis_tvalid`` at SS and FF in func, the scan inputs at FF in shift), since its clock tree is timed on those parasitics (core_clk insertion 446.8 to 508.8 ps at SS, against 423.5 to 477.3 ps).", "runs 17 and 18"
+   "No whole sign-off has passed the top. Run 19 (``make signoff`` from an empty build at release 1.0) had passed 20 groups when these notes were written, electrical and slack among them, with setup and hold met in both modes at every corner, and its constraint audit was running. Run 17's whole run ended at SIGNOFF OPEN, open only on the two rows below.", "Take the views, SPEF and SDC from run 19's build. Its final parasitics are the sign-off's, and flat timing on them passes in both modes at every corner.", runs 19 and 17
    "The sign-off does not judge the top's wake-up and relay goals, because its bench may not reach inside a port. The figures come from the system bench with port probes, on RTL and at gate level: 5 and 9 cycles.", "None.", "``signoff/pending``, tool rows"
    "Workload mixes with many class 0 local packets, or with relays that arrive slowly, reach 840 to 907 per mille of link data (the bench's ``class_mix`` run gave 854 in run 17), against 969 for the bench's chosen mix. A relay that waits for its crossbar output holds the class 0 flits behind it.", "Expect less than the goal of 950 per mille with such traffic.", top bench
-   "Three regional gates (regions 11, 15 and 16) stand 54 to 81 um from the clock pins that they drive, with their enable registers 47 to 77 um from them.", "None. Every enable keeps at least 432 ps of setup slack.", "run 17, core_clk trunk"
-   "The always-on legs are balanced at SS. At FF the always-on registers in the ports still arrive a little after the gated ones, and flat hold inside the ports is +4.8 ps at FF (run 18), against +7.9 ps in the port alone.", "None at the pins.", "runs 17 and 18"
+   "The always-on legs are balanced at SS. At FF the always-on registers in the ports still arrive a little after the gated ones, and flat hold inside the ports is +4.8 ps at FF (run 19), against +7.9 ps in the port alone.", "None at the pins.", run 19
    "The SRAM models have a typical corner only, and their derates are doubled in the constraints.", "Timing and power that rest on them are estimates.", constraints of both modes
 
 The README's open items also list matters that do not change the block's pins, views or timing (mutant survivors
