@@ -70,6 +70,8 @@ Own checks
    ``make slvt-share``, passed, "3.3% port, 13.5% top, 7.1% chip"
    ``make port-utilization``, passed, "57.78% at the floorplan, 63.91% routed"
    ``make top-channels``, passed, "3.5 um to the die side, 4.0 um between stacked ports, 10.0 um in an SRAM pair, 11.4 to 11.7 um to the spine"
+   ``make bench-timing-gates`` (by hand on this build), passed, "wake 5 cycles over 947 wake-ups and relay 9 cycles in a zero-delay simulation of this run's final netlists, with the bench of ``fe3c9fa``"
+   ``make bench-timing`` (at ``7216bc6``), passed, "wake 5 cycles over 1,147 wake-ups and relay 9 cycles over all 56 ordered pairs on RTL, with the paused-relay check added after ``fe3c9fa``"
    ``make port-views-compare`` (by hand on this build), reported, "the top's worst slack is the same through the port views and flat at SS (setup +17.66 ps, hold +15.20 ps) and in setup at FF; flat hold at FF is +4.75 ps against +7.05 ps through the views (the always-on legs inside the ports, see the README's open items); 8,647 of 8,880 pins within 3 ps in setup at SS and 8,829 of 8,856 in hold at FF, the reset pins 132 ps apart at SS as in run 10"
 
 Flat timing
