@@ -165,8 +165,9 @@ handoff-views:
 	@ls -l $(HANDOFF)/*
 
 # what CI runs at every landing: the function checks of both levels beside the port's flow and its checks
-# Give the top's function checks more jobs, since its mutants run long after the port's checks end.
-CI_TOP_JOBS ?= 9
+# Give the top's function checks more jobs, since its mutants run long after the port's checks end. At 9 jobs CI
+# kept about 10 of the 15 cores busy.
+CI_TOP_JOBS ?= 12
 .PHONY: ci ci-port-function ci-top-function ci-flow
 ci-port-function:
 	signoff run signoff/afwd_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_port
