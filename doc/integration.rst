@@ -128,9 +128,9 @@ and your grid's drop above M7 is not in them.
    :header: static IR drop, limit, VDD, VSS, run
    :widths: 30, 15, 15, 15, 25
 
-   ``afwd_port``, 1%, 0.65%, 0.75%, run 14 (sign-off)
-   ``afwd_top``, 2%, 1.67%, 1.36%, run 14 (sign-off)
-   "both levels added (``make ir-drop-levels``)", 3%, 2.33%, 2.11%, run 14
+   ``afwd_port``, 1%, 0.65%, 0.75%, run 19 (sign-off)
+   ``afwd_top``, 2%, 1.24%, 1.10%, run 19 (sign-off)
+   "both levels added (``make ir-drop-levels``)", 3%, 1.89%, 1.84%, run 19
 
 Each SRAM is counted at 2 mW in the top's IR analysis, and each SRAM wrapper gates the macro's clock pins with its
 own enables, so an idle macro draws no clock power. The standard-cell power of the top with its eight ports, from
@@ -204,7 +204,7 @@ taken out when a run closes it.
    :header: item, effect on integration, record
    :widths: 40, 40, 20
 
-   "No whole sign-off has passed the top. Run 19 (``make signoff`` from an empty build at release 1.0) had passed 20 groups when these notes were written, electrical and slack among them, with setup and hold met in both modes at every corner, and its constraint audit was running. Run 17's whole run ended at SIGNOFF OPEN, open only on the two rows below.", "Take the views, SPEF and SDC from run 19's build. Its final parasitics are the sign-off's, and flat timing on them passes in both modes at every corner.", runs 19 and 17
+   "No whole sign-off has passed the top. Run 19 (``make signoff`` from an empty build at release 1.0) had passed 21 groups when these notes were written, electrical, slack and IR among them, with setup and hold met in both modes at every corner, and its constraint audit was running. Run 17's whole run ended at SIGNOFF OPEN, open only on the two rows below.", "Take the views, SPEF and SDC from run 19's build. Its final parasitics are the sign-off's, and flat timing on them passes in both modes at every corner.", runs 19 and 17
    "The sign-off does not judge the top's wake-up and relay goals, because its bench may not reach inside a port. The figures come from the system bench with port probes, on RTL and at gate level on run 19's netlists: 5 and 9 cycles.", "None.", "``signoff/pending``, tool rows"
    "Workload mixes with many class 0 local packets, or with relays that arrive slowly, reach 840 to 907 per mille of link data (the bench's ``class_mix`` run gave 854 in run 17), against 969 for the bench's chosen mix. A relay that waits for its crossbar output holds the class 0 flits behind it.", "Expect less than the goal of 950 per mille with such traffic.", top bench
    "The always-on legs are balanced at SS. At FF the always-on registers in the ports still arrive a little after the gated ones, and flat hold inside the ports is +4.8 ps at FF (run 19), against +7.9 ps in the port alone.", "None at the pins.", run 19

@@ -23,9 +23,9 @@ was built in the working build folder, so the figures of run 18 stand for this l
    slvt-share, passed, 6 s
    port-utilization, passed, 5 s
    top-channels, passed, 39 s
-   top-signoff, "20 groups passed by 05:30, the constraint audit then running",
-   ir-drop-levels, IR_STEP,
-   flat-timing, FLAT_STEP,
+   top-signoff, "21 groups passed by 07:35, the audit of func then running",
+   ir-drop-levels, "waits for the top's sign-off; run by hand once its IR group had passed (below)",
+   flat-timing, "waits for the top's sign-off; run by hand on its netlist and parasitics (below)",
 
 Port
 ----
@@ -40,7 +40,7 @@ Top
 ---
 
 The top's sign-off started at 03:16. By 05:30 it had passed 20 groups (excerpt ``runs/r19/afwd_top_signoff.txt``,
-the log as far as it had come):
+the log as far as it had come when this record was written):
 
 .. csv-table::
    :header: group, verdict, note
@@ -50,7 +50,9 @@ the log as far as it had come):
    "grid, drc, power", passed, "DRC on 350 of 1,750 windows"
    "parasitics, electrical, slack, corners", passed, "19 of 19 electrical items and 36 of 36 slack items: setup +19.1 ps at SS, hold +7.0 ps at FF in both modes (from the sign-off's reports)"
 
-TOP_LATER
+The constraint audit of shift ran from 05:32 to 07:24 (112 minutes, against 180 at patience 9), and the IR group
+passed at 07:35 (static drop 8.68 mV on VDD and 7.67 mV on VSS, 1.24% and 1.10% of the supply against the top's 2%).
+The audit of func started at 07:35; in run 17 it took 118 minutes, and macros and routing followed it.
 
 Own checks
 ----------
@@ -72,6 +74,7 @@ Own checks
    ``make top-channels``, passed, "3.5 um to the die side, 4.0 um between stacked ports, 10.0 um in an SRAM pair, 11.4 to 11.7 um to the spine"
    ``make bench-timing-gates`` (by hand on this build), passed, "wake 5 cycles over 947 wake-ups and relay 9 cycles in a zero-delay simulation of this run's final netlists, with the bench of ``fe3c9fa``"
    ``make bench-timing`` (at ``7216bc6``), passed, "wake 5 cycles over 1,147 wake-ups and relay 9 cycles over all 56 ordered pairs on RTL, with the paused-relay check added after ``fe3c9fa``"
+   ``make ir-drop-levels`` (by hand on this build once the top's IR group had passed), passed, "VDD 4.58 mV in the port and 8.68 mV at the top, 1.89% added; VSS 5.23 and 7.67 mV, 1.84% (limit 3%)"
    ``make port-views-compare`` (by hand on this build), reported, "the top's worst slack is the same through the port views and flat at SS (setup +17.66 ps, hold +15.20 ps) and in setup at FF; flat hold at FF is +4.75 ps against +7.05 ps through the views (the always-on legs inside the ports, see the README's open items); 8,647 of 8,880 pins within 3 ps in setup at SS and 8,829 of 8,856 in hold at FF, the reset pins 132 ps apart at SS as in run 10"
 
 Flat timing
