@@ -204,7 +204,7 @@ taken out when a run closes it.
    :header: item, effect on integration, record
    :widths: 40, 40, 20
 
-   "No whole sign-off has passed the top. Run 19 (``make signoff`` from an empty build at release 1.0) had passed 21 groups when these notes were written, electrical, slack and IR among them, with setup and hold met in both modes at every corner, and its constraint audit was running. Run 17's whole run ended at SIGNOFF OPEN, open only on the two rows below.", "Take the views, SPEF and SDC from run 19's build. Its final parasitics are the sign-off's, and flat timing on them passes in both modes at every corner.", runs 19 and 17
+   "The top is not signed off. Run 19 (``make signoff`` from an empty build at release 1.0) ended at SIGNOFF OPEN: 28 groups passed, with setup and hold met in both modes at every corner, and goals is open only on the two rows below.", "Take the views, SPEF and SDC from run 19's build. Its final parasitics are the sign-off's, and flat timing on them passes in both modes at every corner.", run 19
    "The sign-off does not judge the top's wake-up and relay goals, because its bench may not reach inside a port. The figures come from the system bench with port probes, on RTL and at gate level on run 19's netlists: 5 and 9 cycles.", "None.", "``signoff/pending``, tool rows"
    "Workload mixes with many class 0 local packets, or with relays that arrive slowly, reach 840 to 907 per mille of link data (the bench's ``class_mix`` run gave 854 in run 17), against 969 for the bench's chosen mix. A relay that waits for its crossbar output holds the class 0 flits behind it.", "Expect less than the goal of 950 per mille with such traffic.", top bench
    "The always-on legs are balanced at SS. At FF the always-on registers in the ports still arrive a little after the gated ones, and flat hold inside the ports is +4.8 ps at FF (run 19), against +7.9 ps in the port alone.", "None at the pins.", run 19

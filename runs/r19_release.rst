@@ -23,9 +23,9 @@ was built in the working build folder, so the figures of run 18 stand for this l
    slvt-share, passed, 6 s
    port-utilization, passed, 5 s
    top-channels, passed, 39 s
-   top-signoff, "21 groups passed by 07:35, the audit of func then running",
-   ir-drop-levels, "waits for the top's sign-off; run by hand once its IR group had passed (below)",
-   flat-timing, "waits for the top's sign-off; run by hand on its netlist and parasitics (below)",
+   top-signoff, "passed (the command ran through), SIGNOFF OPEN", "23,518 s"
+   ir-drop-levels, passed, 11 s
+   flat-timing, passed, 137 s
 
 Port
 ----
@@ -39,8 +39,10 @@ them (excerpt ``runs/r19/afwd_port_release.txt``).
 Top
 ---
 
-The top's sign-off started at 03:16. By 05:30 it had passed 20 groups (excerpt ``runs/r19/afwd_top_signoff.txt``,
-the log as far as it had come when this record was written):
+The top's sign-off started at 03:16 and ended at 09:48 with **SIGNOFF OPEN afwd_top**: 28 groups passed, and goals
+is open only on its two ``tool:`` rows (excerpt ``runs/r19/afwd_top_signoff.txt``). ``make signoff`` then ran its
+last two steps, the IR of both levels added and flat timing, which pass, and ended with every step passed at 09:51.
+By 05:30 the top had passed these 20 groups:
 
 .. csv-table::
    :header: group, verdict, note
@@ -52,7 +54,10 @@ the log as far as it had come when this record was written):
 
 The constraint audit of shift ran from 05:32 to 07:24 (112 minutes, against 180 at patience 9), and the IR group
 passed at 07:35 (static drop 8.68 mV on VDD and 7.67 mV on VSS, 1.24% and 1.10% of the supply against the top's 2%).
-The audit of func started at 07:35; in run 17 it took 118 minutes, and macros and routing followed it.
+The audit of func ran from 07:35 to 09:33 (118 minutes), and its clocks, sdc, constrained and exceptions groups passed
+with 13, 38, 19 and 3 items, then macros (15 items) and routing (6), and levels. The figures line gives setup
++19.1 ps, hold +7.0 ps, 98,256 cells in the sign-off's synthesis, die 171,761 um2 and 223.1 mW, and
+``runs/signoff.csv`` holds them (written by the run's ``--record``).
 
 Own checks
 ----------

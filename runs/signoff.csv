@@ -22,16 +22,16 @@ afwd_top,bench_ingress_beats_per_cycle_permille,1000
 afwd_top,bench_link_data_permille,969
 afwd_top,bench_load_end_ns,10003
 afwd_top,bench_load_start_ns,4339
-afwd_top,cell_area_um2,23880.3
+afwd_top,cell_area_um2,24319.8
 afwd_top,core_area_um2,170852
 afwd_top,die_area_um2,171761
 afwd_top,excepted_endpoints,1060
 afwd_top,exceptions,10
-afwd_top,hold_slack_ns,0.006115
+afwd_top,hold_slack_ns,0.007043
 afwd_top,max_delays_ns,0.943
 afwd_top,period_ns,0.943
-afwd_top,power_mw,221.836
-afwd_top,setup_slack_ns,0.020834
-afwd_top,synth_cells,96901
+afwd_top,power_mw,223.108
+afwd_top,setup_slack_ns,0.019052
+afwd_top,synth_cells,98256
 afwd_top,timed_endpoints,143088
-afwd_top,wire_length_um,1.76006e+06
+afwd_top,wire_length_um,1.80157e+06
