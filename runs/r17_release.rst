@@ -42,7 +42,7 @@ link data 969 per mille, wake-up 5 cycles, flit rate 1,000 per mille, lines and 
 Top
 ---
 
-The top's sign-off started at 19:06 and ended at 01:41 with **SIGNOFF OPEN afwd_top**: 28 groups passed, and goals is open only on its two ``tool:`` rows (excerpt ``runs/r17/afwd_top_signoff.txt``).
+The top's sign-off started at 19:06 and ended at 01:41 with **SIGNOFF OPEN afwd_top**: 28 groups passed, and goals is open only on its two pending rows for the wake-up and relay goals, which the top's limits later dropped (excerpt ``runs/r17/afwd_top_signoff.txt``).
 
 .. csv-table::
    :header: group, verdict, note
@@ -53,7 +53,7 @@ The top's sign-off started at 19:06 and ended at 01:41 with **SIGNOFF OPEN afwd_
    "grid, power", passed,
    "clocks, sdc, constrained, exceptions", passed, "the first whole run to judge them: 13, 38, 19 and 3 items; the audit of func ran from 21:24 to 23:22 (118 minutes, against 180 at patience 9) and that of shift from 23:22 to about 01:10"
    "crossings, ir, macros, routing, levels", passed, "7, 2, 15, 6 and 1 items"
-   goals, "open, under the ``tool:`` rows", "2 of 4: no figure bench_max_wake_cycles or bench_max_relay_cycles, as the rows say"
+   goals, "open, under the pending rows", "2 of 4: no figure bench_max_wake_cycles or bench_max_relay_cycles, as the rows say"
 
 Own checks
 ----------

@@ -40,7 +40,7 @@ Top
 ---
 
 The top's sign-off started at 03:16 and ended at 09:48 with **SIGNOFF OPEN afwd_top**: 28 groups passed, and goals
-is open only on its two ``tool:`` rows (excerpt ``runs/r19/afwd_top_signoff.txt``). ``make signoff`` then ran its
+is open only on its two pending rows for the wake-up and relay goals, which the top's limits later dropped (excerpt ``runs/r19/afwd_top_signoff.txt``). ``make signoff`` then ran its
 last two steps, the IR of both levels added and flat timing, which pass, and ended with every step passed at 09:51.
 By 05:30 the top had passed these 20 groups:
 

@@ -37,4 +37,5 @@ Top goals retried
 
 The top's design group was run again with the port probe among the bench's files (signoff 1.6d, 2026-12-22). It fails
 ``bench/inside: 1 places where the bench reaches inside the design: tb/top/afwd_top_probe.sv:107 bind afwd_port`` as
-before, so the two goal rows stay as ``tool:`` rows.
+before. The top's limits have since dropped both goals, and the project's timing bench judges the two figures
+(run 21).

@@ -29,5 +29,5 @@ written by ``flow/picture.tcl`` (``make place``).
    16, afwd_top, "ECO repairs the test_mode network's slew; flat timing passes in both modes at every corner", "+14.0 (flow); flat +13.5", 0, "+7.1 (FF, flow); flat +5.6", "none at global route, 0 markers", not run, , r15_eco_margin
    17, both, "make signoff from an empty build at ef5063e: port SIGNOFF PASS; top electrical, slack and 16 more groups pass, the constraint audit was running when recorded; every own check passes but flat timing (shift hold at FF at a scan input, sign-off's parasitics against budgets counted on the router's)", "port +14.8; top +13.5 (working constraints); flat +16.9", 0, "port +7.1; top +6.1 (shift, FF, sign-off); flat -1.6 (shift, FF)", "none at global route, 0 markers", "0 (port, top)", "129,142 (with macros)", r17_release
    18, both, "final layouts and the top's route extracted as the sign-off extracts them; flat timing passes every mode and corner; hand-off read back within 0.01 ps", "port +18.0, top +17.7 (working constraints); flat +17.7", 0, "port +7.9, top +7.05 (FF); flat +4.8 (func), +7.0 (shift)", "none at global route, 0 markers", not run, "129,582 (with macros)", r18_extraction
-   19, both, "make signoff from an empty build at fe3c9fa, the committed flow: layouts byte for byte those of run 18; port SIGNOFF PASS, and with --release; top SIGNOFF OPEN, 28 groups passed, goals open only on the two tool rows; every make signoff step passes, flat timing and IR of both levels among them", "port +14.8; top +19.1 (sign-off); flat +17.7", 0, "port +7.1; top +7.0 (FF, sign-off); flat +4.8 (func), +7.0 (shift)", "none at global route, 0 markers", "0 (port, top)", "129,582 (with macros)", r19_release
+   19, both, "make signoff from an empty build at fe3c9fa, the committed flow: layouts byte for byte those of run 18; port SIGNOFF PASS, and with --release; top SIGNOFF OPEN, 28 groups passed, goals open only on the wake-up and relay rows; every make signoff step passes, flat timing and IR of both levels among them", "port +14.8; top +19.1 (sign-off); flat +17.7", 0, "port +7.1; top +7.0 (FF, sign-off); flat +4.8 (func), +7.0 (shift)", "none at global route, 0 markers", "0 (port, top)", "129,582 (with macros)", r19_release
    20, both, "layouts rebuilt on a new machine at a247200 (flow as at fe3c9fa); port SIGNOFF PASS; hand-off, clock insertion, SLVT, utilization and channels pass with run 19's figures; the top's sign-off not run", "port +14.8; top +17.66 (flow)", 0, "port +7.1; top +7.05 (FF, flow)", , "0 (port)", , r20_new_machine

@@ -72,16 +72,9 @@ fakeram7_128x64 = 2.0
 figure = "bench_link_data_permille"
 min = 950
 
-# worst wake-up of a gated port over all runs, core cycles from its rx write pointer moving
-[[goal]]
-figure = "bench_max_wake_cycles"
-max = 6
-
-# uncontended relay, core cycles from the arrival port's rx FIFO read to the other port's tx FIFO write, worst over
-# every relay that the bench times, with the far port running or stopped
-[[goal]]
-figure = "bench_max_relay_cycles"
-max = 9
+# Wake-up (at most 6 core cycles) and relay latency (at most 9) are counted between events inside the ports, where
+# the sign-off's bench may not reach, so the project's own timing bench holds the top to them. The port's wake-up
+# is a goal of the port's limits, where its bench sees both events at the pins.
 
 # outline at RTL freeze: eight 58% ports, their transit columns and the spine, channels at most 12 um
 [[goal]]
