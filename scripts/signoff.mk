@@ -42,7 +42,7 @@ signoff-step-top-signoff: signoff-step-top-layout signoff-step-port-signoff
 # beside the top's sign-off. The lane runs at most 4 threads, and its largest step, the top's idle-power build, took
 # at most 7.1 GB on run 10's layouts.
 SIGNOFF_LANE := scan-flush-port idle-power-port idle-power-top scan-flush-top handoff \
-  $(filter-out flat-timing ir-drop-levels,$(OWN_CHECK_TARGETS))
+  $(filter-out flat-timing ir-drop-levels,$(OWN_CHECK_TARGETS)) bench-timing-gates
 SIGNOFF_PORT_ONLY := scan-flush-port idle-power-port port-utilization
 signoff_needs = $(if $(filter $(SIGNOFF_PORT_ONLY),$(1)),port-layout,port-layout top-layout)
 
@@ -61,9 +61,9 @@ endef
 $(foreach index,$(shell seq $(words $(SIGNOFF_LANE))),$(eval $(call signoff_lane_step,$(word $(index),$(SIGNOFF_LANE)),$(strip \
   $(word $(index),port-layout $(SIGNOFF_LANE))))))
 
-# checks that read both sign-off runs, and the check after reset, which needs only the RTL
+# checks that read both sign-off runs, and the checks that need only the RTL
 # Flat timing reads the runs' netlists and parasitics and the hand-off constraints.
-.PHONY: signoff-step-ir-drop-levels signoff-step-flat-timing signoff-step-x-after-reset
+.PHONY: signoff-step-ir-drop-levels signoff-step-flat-timing signoff-step-x-after-reset signoff-step-bench-timing
 signoff-step-ir-drop-levels: signoff-step-port-signoff signoff-step-top-signoff
 	@$(call signoff_run,ir-drop-levels,port-layout top-layout,$(MAKE) -j 1 ir-drop-levels)
 
@@ -73,8 +73,11 @@ signoff-step-flat-timing: signoff-step-port-signoff signoff-step-top-signoff sig
 signoff-step-x-after-reset:
 	@$(call signoff_run,x-after-reset,,$(MAKE) -j 1 x-after-reset)
 
+signoff-step-bench-timing:
+	@$(call signoff_run,bench-timing,,$(MAKE) -j 1 bench-timing)
+
 # every step, then the verdicts
-SIGNOFF_STEP_NAMES := x-after-reset port-layout top-layout port-signoff top-signoff $(SIGNOFF_LANE) ir-drop-levels \
+SIGNOFF_STEP_NAMES := x-after-reset bench-timing port-layout top-layout port-signoff top-signoff $(SIGNOFF_LANE) ir-drop-levels \
   flat-timing
 
 .PHONY: signoff signoff-steps signoff-verdict

@@ -67,7 +67,7 @@ if [ -z "$netlists" ]; then
   list_rtl > "$out/files.f"
   label="port probes"
   options=()
-  run_seconds=0
+  run_seconds=${TIMING_RUN_SECONDS:-3600}
 else
   list_gates > "$out/files.f" || exit 2
   label="the final netlists of $netlists and gate-level port probes"
@@ -90,12 +90,16 @@ failures=0
 for test in "${tests[@]}"; do
   log=$out/$test.log
   start=$SECONDS
-  if timeout "$run_seconds" "$out/verilator/afwd_top_tb" "+test=$test" +period_ns=0.943 > "$log" 2>&1 \
-    && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-    echo "timing: $test passed in $((SECONDS - start)) s $(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ')"
+  status=0
+  timeout "$run_seconds" "$out/verilator/afwd_top_tb" "+test=$test" +period_ns=0.943 > "$log" 2>&1 || status=$?
+  figures=$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' ' || true)
+  if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    echo "timing: $test passed in $((SECONDS - start)) s $figures"
+  elif [ "$status" -eq 124 ]; then
+    echo "timing: $test FAILED, not finished in $run_seconds s, see $log"
+    failures=$((failures + 1))
   else
-    echo "timing: $test FAILED after $((SECONDS - start)) s" \
-      "$(grep '^FIGURE' "$log" | cut -d' ' -f2- | tr '\n' ' '), see $log"
+    echo "timing: $test FAILED after $((SECONDS - start)) s $figures, see $log"
     failures=$((failures + 1))
   fi
 done

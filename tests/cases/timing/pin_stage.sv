@@ -1,0 +1,26 @@
+// Extra register stages on a port pin
+
+module afwd_pin_stage #(
+  parameter int WIDTH = 1,
+  parameter int DEPTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage [DEPTH];
+
+  initial
+    foreach (stage[i])
+      stage[i] = '0;
+
+  always_ff @(posedge clk) begin
+    stage[0] <= d;
+    for (int i = 1; i < DEPTH; i++)
+      stage[i] <= stage[i - 1];
+  end
+
+  assign q = stage[DEPTH - 1];
+
+endmodule
