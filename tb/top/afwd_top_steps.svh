@@ -1214,3 +1214,94 @@
     if (!delivered)
       fail($sformatf("wake: paused relay or its locals from port %0d not delivered", a));
   endtask
+
+  // Core falling edges from the last beat of a local packet to the pclk edge of a timed STATUS read
+  int transit_read_cycles = 8;
+
+  // Timed STATUS read in flight
+  logic [31:0] held_status;
+  bit held_done = 1;
+
+  // Start a STATUS read and hold pclk low ahead of the edge that sends its request to the core side
+  task automatic held_read_open(output bit opened);
+    int waited;
+    held_done = 0;
+    fork
+      begin
+        u_apb.read(REG_STATUS, held_status);
+        held_done = 1;
+      end
+    join_none
+
+    // Look 1 ns after each falling edge, so that the master has set its strobes for that edge.
+    waited = 0;
+    while (!(apb_psel && apb_penable) && waited < 100) begin
+      @(negedge pclk);
+      #1;
+      waited++;
+    end
+    opened = apb_psel && apb_penable;
+    if (opened)
+      pclk_held = 1;
+  endtask
+
+  // Let pclk run again and wait for the read's data
+  task automatic held_read_close(output logic [31:0] status);
+    pclk_held = 0;
+    wait (held_done);
+    status = held_status;
+  endtask
+
+  // A 2-beat class 0 local from the far node of a port, and a STATUS read whose pclk edge comes a set number of
+  // core cycles after the packet's last beat on m_axis. The transit of the port must still read running there.
+  task automatic transit_hold_read(input int port);
+    afwd_packet packet;
+    logic [31:0] status;
+    realtime beat_at;
+    realtime release_at;
+    bit stopped;
+    bit opened;
+    int waited;
+
+    wait_region_off(REGION_TRANSIT + port, stopped);
+    if (!stopped) begin
+      fail($sformatf("wake: transit %0d region never stopped before its timed read", port));
+      return;
+    end
+
+    // open the read, then send the packet
+    held_read_open(opened);
+    packet = peers[port].make_local(0, 2);
+    peers[port].push(packet);
+
+    // The last beat shows at the falling edge after the core edge that loads it. The transit's last active
+    // edge is that loading edge, and the request reaches the STATUS sample two core edges after pclk rises.
+    waited = 0;
+    beat_at = 0;
+    while (opened && beat_at == 0 && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+      if (m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1 && m_axis_tid === 3'(port))
+        beat_at = $realtime;
+    end
+    if (beat_at > 0)
+      repeat (transit_read_cycles) @(negedge core_clk);
+    release_at = $realtime;
+    held_read_close(status);
+
+    if (!opened) begin
+      fail($sformatf("wake: timed STATUS read for transit %0d never reached its access phase", port));
+      return;
+    end
+    if (beat_at == 0) begin
+      fail($sformatf("wake: last beat of the local packet from port %0d never reached m_axis", port));
+      return;
+    end
+    if (!status[REGION_TRANSIT + port])
+      fail($sformatf(
+          "wake: transit %0d region stopped inside its hold, read issued %0.1f core cycles after the last beat",
+          port, (release_at - beat_at) / core_period + 0.5));
+    else
+      note($sformatf("wake: transit %0d region running in a STATUS read issued %0.1f core cycles after the last beat",
+                     port, (release_at - beat_at) / core_period + 0.5));
+  endtask

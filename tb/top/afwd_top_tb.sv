@@ -53,9 +53,17 @@ module afwd_top_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // A held pclk stays low past its half period and rises when released, so that a read can be placed in time
+  bit pclk_held = 0;
+
   initial begin
     #3.1;
-    forever #(APB_PERIOD / 2.0) pclk = ~pclk;
+    forever begin
+      #(APB_PERIOD / 2.0);
+      if (!pclk && pclk_held)
+        wait (!pclk_held);
+      pclk = ~pclk;
+    end
   end
 
   initial begin

@@ -415,6 +415,7 @@
     for (int p = 0; p < PORTS; p++)
       peers[p].delay = 0;
     extra_weights[41] = 64'h05 << 24;
+    void'($value$plusargs("transit_read_cycles=%d", transit_read_cycles));
     bring_up(1'b0, 1, 8, 1'b1);
 
     note("wake: latency with every clock running");
@@ -489,6 +490,11 @@
                    HOLD_GAP_CYCLES));
     for (int p = 0; p < PORTS; p++)
       hold_check(p, awake[p]);
+
+    note($sformatf("wake: STATUS read %0d.5 core cycles after a local packet's last beat must find its transit running",
+                   transit_read_cycles));
+    for (int p = 0; p < PORTS; p++)
+      transit_hold_read(p);
     report_wake();
   endtask
 
