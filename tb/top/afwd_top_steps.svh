@@ -1305,3 +1305,99 @@
       note($sformatf("wake: transit %0d region running in a STATUS read issued %0.1f core cycles after the last beat",
                      port, (release_at - beat_at) / core_period + 0.5));
   endtask
+
+  // Core cycles from the first sampling of an UPDATE's write pointer to the pclk edge of a timed STATUS read, less
+  // half a cycle. The line must be quiet for PORT_READ_QUIET PCS cycles before the UPDATE.
+  int port_read_cycles = 18;
+  localparam int PORT_READ_QUIET = 32;
+  localparam int PORT_READ_TRIES = 4;
+
+  // An UPDATE from the far node wakes a stopped port for a few cycles. A STATUS read whose pclk edge comes a set
+  // number of core cycles after the first core edge that can see the UPDATE in the receive FIFO must find the
+  // port's region still running. Any other word near the UPDATE moves the port's wake-up, so such a try is
+  // discarded and made again.
+  task automatic port_hold_read(input int port);
+    logic [31:0] status;
+    realtime seen_at;
+    realtime release_at;
+    bit stopped;
+    bit opened;
+    bit clean;
+    int quiet;
+    int waited;
+    int tries;
+
+    tries = 0;
+    clean = 0;
+    while (!clean && tries < PORT_READ_TRIES) begin
+      tries++;
+      wait_region_off(REGION_PORT + port, stopped);
+      if (!stopped) begin
+        fail($sformatf("wake: port %0d region never stopped before its timed read", port));
+        return;
+      end
+
+      // open the read and wait for a quiet line
+      held_read_open(opened);
+      quiet = 0;
+      waited = 0;
+      while (opened && quiet < PORT_READ_QUIET && waited < 2000) begin
+        @(negedge pcs_rx_clk[port]);
+        waited++;
+        quiet = pcs_rx_kind[port] == KIND_IDLE ? quiet + 1 : 0;
+      end
+
+      // The far node sets each word on a falling edge of pcs_rx_clk, so the receive FIFO registers the UPDATE at
+      // the rising edge before the bench sees it and steps its write pointer at the next one. The first core edge
+      // after that samples the pointer into its synchronizer.
+      peers[port].update_now = 1;
+      waited = 0;
+      seen_at = 0;
+      clean = quiet >= PORT_READ_QUIET;
+      while (opened && clean && seen_at == 0 && waited < 2000) begin
+        @(negedge pcs_rx_clk[port]);
+        waited++;
+        if (pcs_rx_kind[port] == KIND_CTRL && pcs_rx_data[port][3:0] == CTRL_UPDATE)
+          seen_at = $realtime;
+        else if (pcs_rx_kind[port] != KIND_IDLE)
+          clean = 0;
+      end
+
+      // Every word spans a falling edge of core_clk, because the PCS period is the longer one.
+      if (seen_at > 0) begin
+        @(posedge pcs_rx_clk[port]);
+        if (pcs_rx_kind[port] != KIND_IDLE)
+          clean = 0;
+        @(posedge core_clk);
+        seen_at = $realtime;
+        repeat (port_read_cycles) begin
+          @(negedge core_clk);
+          if (pcs_rx_kind[port] != KIND_IDLE)
+            clean = 0;
+        end
+        @(negedge core_clk);
+      end
+      release_at = $realtime;
+      held_read_close(status);
+
+      if (!opened) begin
+        fail($sformatf("wake: timed STATUS read for port %0d never reached its access phase", port));
+        return;
+      end
+      if (clean && seen_at == 0) begin
+        fail($sformatf("wake: no UPDATE from the far node of port %0d", port));
+        return;
+      end
+      if (!clean)
+        note($sformatf("wake: another word near the UPDATE on link %0d, timed read made again", port));
+    end
+
+    if (!clean)
+      fail($sformatf("wake: no timed read of port %0d with a quiet line in %0d tries", port, tries));
+    else if (!status[REGION_PORT + port])
+      fail($sformatf("wake: port %0d region stopped inside its hold, read issued %0.1f core cycles after an UPDATE",
+                     port, (release_at - seen_at) / core_period));
+    else
+      note($sformatf("wake: port %0d region running in a STATUS read issued %0.1f core cycles after an UPDATE",
+                     port, (release_at - seen_at) / core_period));
+  endtask

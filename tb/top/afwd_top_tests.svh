@@ -416,6 +416,7 @@
       peers[p].delay = 0;
     extra_weights[41] = 64'h05 << 24;
     void'($value$plusargs("transit_read_cycles=%d", transit_read_cycles));
+    void'($value$plusargs("port_read_cycles=%d", port_read_cycles));
     bring_up(1'b0, 1, 8, 1'b1);
 
     note("wake: latency with every clock running");
@@ -495,6 +496,11 @@
                    transit_read_cycles));
     for (int p = 0; p < PORTS; p++)
       transit_hold_read(p);
+
+    note($sformatf("wake: STATUS read %0d.5 core cycles after an UPDATE from the far node must find its port running",
+                   port_read_cycles));
+    for (int p = 0; p < PORTS; p++)
+      port_hold_read(p);
     report_wake();
   endtask
 
