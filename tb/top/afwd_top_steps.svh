@@ -1401,3 +1401,64 @@
       note($sformatf("wake: port %0d region running in a STATUS read issued %0.1f core cycles after an UPDATE",
                      port, (release_at - seen_at) / core_period));
   endtask
+
+  // Stalled transmit side: PCS cycles to watch after the release, and the closest spacing of two equal UPDATEs
+  localparam int STALL_WATCH_CYCLES = 200;
+  localparam int STALL_REPEAT_CYCLES = 32;
+
+  // Stop pcs_tx_clk of a port while a relay fills its transmit FIFO and its far node sends locals, so that one
+  // UPDATE waits for the FIFO and the next is built behind it. Once the clock runs again both must leave in order.
+  // Within STALL_REPEAT_CYCLES an UPDATE with the same totals could only answer a START, because the owed timer,
+  // the refresh and the repeat before a stop all wait longer, so an equal pair there fails the run.
+  task automatic stalled_updates(input int port);
+    afwd_packet packets[$];
+    afwd_packet locals[$];
+    logic [55:0] updates[$];
+    int update_cycles[$];
+    int cycle;
+    int repeats;
+    bit delivered;
+
+    note($sformatf("full: transmit side of port %0d stalled while a relay and locals arrive", port));
+    @(negedge pcs_tx_clk[port]);
+    pcs_tx_held[port] = 1'b1;
+
+    // fill the transmit FIFO with a relay, then free credits with locals
+    packets.push_back(peers[(port + 1) % PORTS].make_relay(port + 1, 8));
+    peers[(port + 1) % PORTS].push(packets[$]);
+    core_cycles(100);
+    for (int i = 0; i < 4; i++) begin
+      locals.push_back(peers[port].make_local(i % 2, 8));
+      peers[port].push(locals[$]);
+      packets.push_back(locals[$]);
+    end
+    wait_packets(locals, 3000, delivered);
+    if (!delivered)
+      fail($sformatf("full: locals into port %0d not delivered while its transmit side stalled", port));
+    core_cycles(100);
+
+    // release the clock and list the UPDATEs that leave
+    pcs_tx_held[port] = 1'b0;
+    for (cycle = 0; cycle < STALL_WATCH_CYCLES; cycle++) begin
+      @(negedge pcs_tx_clk[port]);
+      if (pcs_tx_kind[port] == KIND_CTRL && pcs_tx_data[port][3:0] == CTRL_UPDATE) begin
+        updates.push_back(pcs_tx_data[port][55:0]);
+        update_cycles.push_back(cycle);
+      end
+    end
+    wait_packets(packets, 3000, delivered);
+    if (!delivered)
+      fail($sformatf("full: relay or locals of the stalled port %0d not delivered", port));
+
+    repeats = 0;
+    for (int i = 1; i < updates.size(); i++)
+      if (updates[i] == updates[i - 1] && update_cycles[i] - update_cycles[i - 1] < STALL_REPEAT_CYCLES)
+        repeats++;
+    if (updates.size() < 2)
+      fail($sformatf("full: only %0d UPDATEs on link %0d after its transmit stall", updates.size(), port));
+    else if (repeats > 0)
+      fail($sformatf("full: port %0d sent an UPDATE twice after its transmit stall (%0d of %0d UPDATEs)", port,
+                     repeats, updates.size()));
+    else
+      note($sformatf("full: port %0d sent %0d distinct UPDATEs after its transmit stall", port, updates.size()));
+  endtask

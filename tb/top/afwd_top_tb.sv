@@ -71,6 +71,9 @@ module afwd_top_tb;
     forever #(APB_PERIOD / 2.0) scan_clk = ~scan_clk;
   end
 
+  // A held pcs_tx_clk stays low until released, which stalls the link's transmit side
+  logic [7:0] pcs_tx_held = '0;
+
   // Start each PCS clock at its own phase, since all clocks are asynchronous
   for (genvar p = 0; p < 8; p++) begin : g_pcs_clock
     initial begin
@@ -79,7 +82,12 @@ module afwd_top_tb;
     end
     initial begin
       #(0.31 + 0.09 * p);
-      forever #(PCS_PERIOD / 2.0) pcs_tx_clk[p] = ~pcs_tx_clk[p];
+      forever begin
+        #(PCS_PERIOD / 2.0);
+        if (!pcs_tx_clk[p] && pcs_tx_held[p])
+          wait (!pcs_tx_held[p]);
+        pcs_tx_clk[p] = ~pcs_tx_clk[p];
+      end
     end
   end
 

@@ -402,6 +402,9 @@
     drain(8000);
     class0_fill();
     class1_fill();
+
+    for (int p = 0; p < PORTS; p++)
+      stalled_updates(p);
   endtask
 
   // Regional gating: wake-up time, traffic into stopped regions, reset of a stopped port
