@@ -1214,3 +1214,251 @@
     if (!delivered)
       fail($sformatf("wake: paused relay or its locals from port %0d not delivered", a));
   endtask
+
+  // Core falling edges from the last beat of a local packet to the pclk edge of a timed STATUS read
+  int transit_read_cycles = 8;
+
+  // Timed STATUS read in flight
+  logic [31:0] held_status;
+  bit held_done = 1;
+
+  // Start a STATUS read and hold pclk low ahead of the edge that sends its request to the core side
+  task automatic held_read_open(output bit opened);
+    int waited;
+    held_done = 0;
+    fork
+      begin
+        u_apb.read(REG_STATUS, held_status);
+        held_done = 1;
+      end
+    join_none
+
+    // Look 1 ns after each falling edge, so that the master has set its strobes for that edge.
+    waited = 0;
+    while (!(apb_psel && apb_penable) && waited < 100) begin
+      @(negedge pclk);
+      #1;
+      waited++;
+    end
+    opened = apb_psel && apb_penable;
+    if (opened)
+      pclk_held = 1;
+  endtask
+
+  // Let pclk run again and wait for the read's data
+  task automatic held_read_close(output logic [31:0] status);
+    pclk_held = 0;
+    wait (held_done);
+    status = held_status;
+  endtask
+
+  // A 2-beat class 0 local from the far node of a port, and a STATUS read whose pclk edge comes a set number of
+  // core cycles after the packet's last beat on m_axis. The transit of the port must still read running there.
+  task automatic transit_hold_read(input int port);
+    afwd_packet packet;
+    logic [31:0] status;
+    realtime beat_at;
+    realtime release_at;
+    bit stopped;
+    bit opened;
+    int waited;
+
+    wait_region_off(REGION_TRANSIT + port, stopped);
+    if (!stopped) begin
+      fail($sformatf("wake: transit %0d region never stopped before its timed read", port));
+      return;
+    end
+
+    // open the read, then send the packet
+    held_read_open(opened);
+    packet = peers[port].make_local(0, 2);
+    peers[port].push(packet);
+
+    // The last beat shows at the falling edge after the core edge that loads it. The transit's last active
+    // edge is that loading edge, and the request reaches the STATUS sample two core edges after pclk rises.
+    waited = 0;
+    beat_at = 0;
+    while (opened && beat_at == 0 && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+      if (m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1 && m_axis_tid === 3'(port))
+        beat_at = $realtime;
+    end
+    if (beat_at > 0)
+      repeat (transit_read_cycles) @(negedge core_clk);
+    release_at = $realtime;
+    held_read_close(status);
+
+    if (!opened) begin
+      fail($sformatf("wake: timed STATUS read for transit %0d never reached its access phase", port));
+      return;
+    end
+    if (beat_at == 0) begin
+      fail($sformatf("wake: last beat of the local packet from port %0d never reached m_axis", port));
+      return;
+    end
+    if (!status[REGION_TRANSIT + port])
+      fail($sformatf(
+          "wake: transit %0d region stopped inside its hold, read issued %0.1f core cycles after the last beat",
+          port, (release_at - beat_at) / core_period + 0.5));
+    else
+      note($sformatf("wake: transit %0d region running in a STATUS read issued %0.1f core cycles after the last beat",
+                     port, (release_at - beat_at) / core_period + 0.5));
+  endtask
+
+  // Core cycles from the first sampling of an UPDATE's write pointer to the pclk edge of a timed STATUS read, less
+  // half a cycle. The line must be quiet for PORT_READ_QUIET PCS cycles before the UPDATE.
+  int port_read_cycles = 18;
+  localparam int PORT_READ_QUIET = 32;
+  localparam int PORT_READ_TRIES = 4;
+
+  // An UPDATE from the far node wakes a stopped port for a few cycles. A STATUS read whose pclk edge comes a set
+  // number of core cycles after the first core edge that can see the UPDATE in the receive FIFO must find the
+  // port's region still running. Any other word near the UPDATE moves the port's wake-up, so such a try is
+  // discarded and made again.
+  task automatic port_hold_read(input int port);
+    logic [31:0] status;
+    realtime seen_at;
+    realtime release_at;
+    bit stopped;
+    bit opened;
+    bit clean;
+    int quiet;
+    int waited;
+    int tries;
+
+    tries = 0;
+    clean = 0;
+    while (!clean && tries < PORT_READ_TRIES) begin
+      tries++;
+      wait_region_off(REGION_PORT + port, stopped);
+      if (!stopped) begin
+        fail($sformatf("wake: port %0d region never stopped before its timed read", port));
+        return;
+      end
+
+      // open the read and wait for a quiet line
+      held_read_open(opened);
+      quiet = 0;
+      waited = 0;
+      while (opened && quiet < PORT_READ_QUIET && waited < 2000) begin
+        @(negedge pcs_rx_clk[port]);
+        waited++;
+        quiet = pcs_rx_kind[port] == KIND_IDLE ? quiet + 1 : 0;
+      end
+
+      // The far node sets each word on a falling edge of pcs_rx_clk, so the receive FIFO registers the UPDATE at
+      // the rising edge before the bench sees it and steps its write pointer at the next one. The first core edge
+      // after that samples the pointer into its synchronizer.
+      peers[port].update_now = 1;
+      waited = 0;
+      seen_at = 0;
+      clean = quiet >= PORT_READ_QUIET;
+      while (opened && clean && seen_at == 0 && waited < 2000) begin
+        @(negedge pcs_rx_clk[port]);
+        waited++;
+        if (pcs_rx_kind[port] == KIND_CTRL && pcs_rx_data[port][3:0] == CTRL_UPDATE)
+          seen_at = $realtime;
+        else if (pcs_rx_kind[port] != KIND_IDLE)
+          clean = 0;
+      end
+
+      // Every word spans a falling edge of core_clk, because the PCS period is the longer one.
+      if (seen_at > 0) begin
+        @(posedge pcs_rx_clk[port]);
+        if (pcs_rx_kind[port] != KIND_IDLE)
+          clean = 0;
+        @(posedge core_clk);
+        seen_at = $realtime;
+        repeat (port_read_cycles) begin
+          @(negedge core_clk);
+          if (pcs_rx_kind[port] != KIND_IDLE)
+            clean = 0;
+        end
+        @(negedge core_clk);
+      end
+      release_at = $realtime;
+      held_read_close(status);
+
+      if (!opened) begin
+        fail($sformatf("wake: timed STATUS read for port %0d never reached its access phase", port));
+        return;
+      end
+      if (clean && seen_at == 0) begin
+        fail($sformatf("wake: no UPDATE from the far node of port %0d", port));
+        return;
+      end
+      if (!clean)
+        note($sformatf("wake: another word near the UPDATE on link %0d, timed read made again", port));
+    end
+
+    if (!clean)
+      fail($sformatf("wake: no timed read of port %0d with a quiet line in %0d tries", port, tries));
+    else if (!status[REGION_PORT + port])
+      fail($sformatf("wake: port %0d region stopped inside its hold, read issued %0.1f core cycles after an UPDATE",
+                     port, (release_at - seen_at) / core_period));
+    else
+      note($sformatf("wake: port %0d region running in a STATUS read issued %0.1f core cycles after an UPDATE",
+                     port, (release_at - seen_at) / core_period));
+  endtask
+
+  // Stalled transmit side: PCS cycles to watch after the release, and the closest spacing of two equal UPDATEs
+  localparam int STALL_WATCH_CYCLES = 200;
+  localparam int STALL_REPEAT_CYCLES = 32;
+
+  // Stop pcs_tx_clk of a port while a relay fills its transmit FIFO and its far node sends locals, so that one
+  // UPDATE waits for the FIFO and the next is built behind it. Once the clock runs again both must leave in order.
+  // Within STALL_REPEAT_CYCLES an UPDATE with the same totals could only answer a START, because the owed timer,
+  // the refresh and the repeat before a stop all wait longer, so an equal pair there fails the run.
+  task automatic stalled_updates(input int port);
+    afwd_packet packets[$];
+    afwd_packet locals[$];
+    logic [55:0] updates[$];
+    int update_cycles[$];
+    int cycle;
+    int repeats;
+    bit delivered;
+
+    note($sformatf("full: transmit side of port %0d stalled while a relay and locals arrive", port));
+    @(negedge pcs_tx_clk[port]);
+    pcs_tx_held[port] = 1'b1;
+
+    // fill the transmit FIFO with a relay, then free credits with locals
+    packets.push_back(peers[(port + 1) % PORTS].make_relay(port + 1, 8));
+    peers[(port + 1) % PORTS].push(packets[$]);
+    core_cycles(100);
+    for (int i = 0; i < 4; i++) begin
+      locals.push_back(peers[port].make_local(i % 2, 8));
+      peers[port].push(locals[$]);
+      packets.push_back(locals[$]);
+    end
+    wait_packets(locals, 3000, delivered);
+    if (!delivered)
+      fail($sformatf("full: locals into port %0d not delivered while its transmit side stalled", port));
+    core_cycles(100);
+
+    // release the clock and list the UPDATEs that leave
+    pcs_tx_held[port] = 1'b0;
+    for (cycle = 0; cycle < STALL_WATCH_CYCLES; cycle++) begin
+      @(negedge pcs_tx_clk[port]);
+      if (pcs_tx_kind[port] == KIND_CTRL && pcs_tx_data[port][3:0] == CTRL_UPDATE) begin
+        updates.push_back(pcs_tx_data[port][55:0]);
+        update_cycles.push_back(cycle);
+      end
+    end
+    wait_packets(packets, 3000, delivered);
+    if (!delivered)
+      fail($sformatf("full: relay or locals of the stalled port %0d not delivered", port));
+
+    repeats = 0;
+    for (int i = 1; i < updates.size(); i++)
+      if (updates[i] == updates[i - 1] && update_cycles[i] - update_cycles[i - 1] < STALL_REPEAT_CYCLES)
+        repeats++;
+    if (updates.size() < 2)
+      fail($sformatf("full: only %0d UPDATEs on link %0d after its transmit stall", updates.size(), port));
+    else if (repeats > 0)
+      fail($sformatf("full: port %0d sent an UPDATE twice after its transmit stall (%0d of %0d UPDATEs)", port,
+                     repeats, updates.size()));
+    else
+      note($sformatf("full: port %0d sent %0d distinct UPDATEs after its transmit stall", port, updates.size()));
+  endtask

@@ -53,15 +53,26 @@ module afwd_top_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // A held pclk stays low past its half period and rises when released, so that a read can be placed in time
+  bit pclk_held = 0;
+
   initial begin
     #3.1;
-    forever #(APB_PERIOD / 2.0) pclk = ~pclk;
+    forever begin
+      #(APB_PERIOD / 2.0);
+      if (!pclk && pclk_held)
+        wait (!pclk_held);
+      pclk = ~pclk;
+    end
   end
 
   initial begin
     #1.7;
     forever #(APB_PERIOD / 2.0) scan_clk = ~scan_clk;
   end
+
+  // A held pcs_tx_clk stays low until released, which stalls the link's transmit side
+  logic [7:0] pcs_tx_held = '0;
 
   // Start each PCS clock at its own phase, since all clocks are asynchronous
   for (genvar p = 0; p < 8; p++) begin : g_pcs_clock
@@ -71,7 +82,12 @@ module afwd_top_tb;
     end
     initial begin
       #(0.31 + 0.09 * p);
-      forever #(PCS_PERIOD / 2.0) pcs_tx_clk[p] = ~pcs_tx_clk[p];
+      forever begin
+        #(PCS_PERIOD / 2.0);
+        if (!pcs_tx_clk[p] && pcs_tx_held[p])
+          wait (!pcs_tx_held[p]);
+        pcs_tx_clk[p] = ~pcs_tx_clk[p];
+      end
     end
   end
 

@@ -402,6 +402,9 @@
     drain(8000);
     class0_fill();
     class1_fill();
+
+    for (int p = 0; p < PORTS; p++)
+      stalled_updates(p);
   endtask
 
   // Regional gating: wake-up time, traffic into stopped regions, reset of a stopped port
@@ -415,6 +418,8 @@
     for (int p = 0; p < PORTS; p++)
       peers[p].delay = 0;
     extra_weights[41] = 64'h05 << 24;
+    void'($value$plusargs("transit_read_cycles=%d", transit_read_cycles));
+    void'($value$plusargs("port_read_cycles=%d", port_read_cycles));
     bring_up(1'b0, 1, 8, 1'b1);
 
     note("wake: latency with every clock running");
@@ -489,6 +494,16 @@
                    HOLD_GAP_CYCLES));
     for (int p = 0; p < PORTS; p++)
       hold_check(p, awake[p]);
+
+    note($sformatf("wake: STATUS read %0d.5 core cycles after a local packet's last beat must find its transit running",
+                   transit_read_cycles));
+    for (int p = 0; p < PORTS; p++)
+      transit_hold_read(p);
+
+    note($sformatf("wake: STATUS read %0d.5 core cycles after an UPDATE from the far node must find its port running",
+                   port_read_cycles));
+    for (int p = 0; p < PORTS; p++)
+      port_hold_read(p);
     report_wake();
   endtask
 
