@@ -49,6 +49,38 @@ In every case the bench itself passed, since the credit loop and the region hold
 the figure moved. ``make bench-timing-bad`` took 326 s and ``make bench-timing-gates-bad`` 859 s, most of each in
 builds.
 
+Mutant survivors
+----------------
+
+The sign-off's mutation check (``--only lock,design,bench,coverage,mutants -j 8``) on the bench of ``e26af35`` left
+four survivors, which it describes as follows:
+
+.. code-block:: text
+
+   survivor 19 (all): rtl/top/afwd_clock_region.sv:24: bit 1 of the value after 'if (!rst_n) begin' stuck at 0, in the logic of u_clock_control.g_region[2].u_region.hold (Yosys's $mux, pin Y, bit 1 of 4)
+   survivor 27 (all): rtl/common/afwd_clock_gate.sv:12: u_clock_control.g_region[12].u_region.u_gate.gated_clk inverted at pin CLK of u_transit4.u_bank0.u_write_gate.u_icg
+   survivor 103 (control): rtl/top/afwd_clock_region.sv:23: u_clock_control.g_region[13].u_region.hold[3] stuck at 0 (Yosys's $dff, pin Q, bit 3 of 4)
+   survivor 108 (control): rtl/port/afwd_port_credit.sv:398: u_port6.u_credit.stage_move stuck at 1 as the condition of 'if (stage_move) begin', in the logic of u_port6.u_credit.control_flit
+
+The bench README had taken 27 for the transit hold cut and 19 for a change of the reset value alone. Survivor 19
+holds the bit in every cycle, so port 2's hold counts 13, 12, 9, 8, 5, 4, 1, 0 and its status falls after 7 cycles.
+Three checks were added to the system bench, each first run on a copy of the RTL with the mutant:
+
+.. csv-table::
+   :header: survivor, check, failing line on the copy
+
+   103 (transit 5 hold cut to 7), "``wake``: STATUS read released 8.5 core cycles after a local packet's last ``m_axis`` beat, every transit must read running", "``BENCH FAIL at 36603.3 ns: wake: transit 5 region stopped inside its hold, read issued 8.5 core cycles after the last beat``"
+   19 (port 2 hold counts 7), "``wake``: STATUS read released 18.5 core cycles after an UPDATE from the far node, every port must read running", "``BENCH FAIL at 37556.7 ns: wake: port 2 region stopped inside its hold, read issued 18.5 core cycles after an UPDATE``"
+   108 (control flit register loads every cycle), "``full``: each link's transmit clock held while two UPDATEs queue; none may repeat the one before it within 32 PCS cycles", "``BENCH FAIL at 17939.8 ns: full: port 6 sent an UPDATE twice after its transmit stall (1 of 3 UPDATEs)``"
+
+``make bench-top`` then passed all twelve runs in Verilator and in the four-state simulator (seed 1) in 7.3 minutes,
+and the mutation check caught 29 of 30 mutants and 20 of 20 in control logic in 1,301 s, leaving survivor 27 (the
+write happens half a cycle earlier with the same address, data and enable; the bench README gives the reason, which
+was worked out from the RTL and not simulated). The sweeps of the timed reads over five core periods and two seeds
+are in the bench README. They found two failures that the bench had before these checks, which stay in as misses:
+``full`` in the four-state simulator with seed 2 (the stalled far node held 224 class 0 and 24 class 1 flits, against
+at least 32 of each), and ``wake`` in Verilator at 1.1 ns (a local packet 1.5 cycles late on port 7).
+
 Not run
 -------
 
