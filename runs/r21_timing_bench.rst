@@ -79,7 +79,10 @@ write happens half a cycle earlier with the same address, data and enable; the b
 was worked out from the RTL and not simulated). The sweeps of the timed reads over five core periods and two seeds
 are in the bench README. They found two failures that the bench had before these checks, which stay in as misses:
 ``full`` in the four-state simulator with seed 2 (the stalled far node held 224 class 0 and 24 class 1 flits, against
-at least 32 of each), and ``wake`` in Verilator at 1.1 ns (a local packet 1.5 cycles late on port 7).
+at least 32 of each), and ``wake`` in Verilator at 1.1 ns (a local packet 1.5 cycles late on port 7). The first is likely the run's wish, not the
+design: a class may start a packet only when all its flits are free (section "Credit flow control" of the
+specification), so with 24 class 1 flits held and 8 free a longer relay waits. This was reasoned from the held counts
+and not traced.
 
 Not run
 -------
