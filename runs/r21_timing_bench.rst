@@ -84,8 +84,15 @@ design: a class may start a packet only when all its flits are free (section "Cr
 specification), so with 24 class 1 flits held and 8 free a longer relay waits. This was reasoned from the held counts
 and not traced.
 
+Bench on the netlists
+---------------------
+
+With the three checks in the bench, ``signoff run signoff/afwd_top.toml --only gatesim -j 10`` on this build passed
+24 of 24 items in 934 s (every run on the synthesized and the final netlist, from three random starts and from all
+ones), and ``make bench-timing-gates`` passed again with wake_cycles 5 and relay_cycles 9 (733 s build, 116 s run).
+
 Not run
 -------
 
-Neither sign-off, flat timing, IR, idle power, scan flush or the four-state check ran on this build. The whole
+Neither whole sign-off, flat timing, IR, idle power, scan flush or the four-state check ran on this build. The whole
 ``make signoff`` under the present limits is the release run.
