@@ -113,10 +113,15 @@ early-top-synth: $(BUILD)/afwd_top/synth/synth.v
 # the sign-off command on one level, built to GDS first, the port before the top, whose level check reads the port's run
 # make signoff (scripts/signoff.mk) runs both with every own check. The top's run took 4 hours at 8 jobs in run 10.
 # SIGNOFF_RECORD=--record writes the runs' figures into runs/signoff.csv, after a change that moves them.
+# SIGNOFF_RELEASE=--release judges both levels with the release bars in the same run, which adds the check of the
+# figures against runs/signoff.csv and leaves nothing open; the top's run is too long to repeat for a release.
 SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_RECORD ?=
-SIGNOFF_PORT_RUN = signoff run signoff/afwd_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/afwd_port
-SIGNOFF_TOP_RUN = signoff run signoff/afwd_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/afwd_top
+SIGNOFF_RELEASE ?=
+SIGNOFF_PORT_RUN = signoff run signoff/afwd_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+  --out $(BUILD)/signoff/afwd_port
+SIGNOFF_TOP_RUN = signoff run signoff/afwd_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+  --out $(BUILD)/signoff/afwd_top
 
 .PHONY: signoff-port signoff-top
 signoff-port: flow-afwd_port-final
