@@ -82,7 +82,9 @@ are in the bench README. They found two failures that the bench had before these
 at least 32 of each), and ``wake`` in Verilator at 1.1 ns (a local packet 1.5 cycles late on port 7). The first is likely the run's wish, not the
 design: a class may start a packet only when all its flits are free (section "Credit flow control" of the
 specification), so with 24 class 1 flits held and 8 free a longer relay waits. This was reasoned from the held counts
-and not traced.
+and not traced. The second was repeated in a Verilator build of the sign-off's bench files at 1.1 ns (port 7, 1.5
+cycles, the run's limit being 1.5), while the timing build, whose relay timing moves the clocks' phases by that
+point, passes the same run with 0.0 cycles on port 7. At 0.943 ns both builds pass.
 
 Bench on the netlists
 ---------------------
