@@ -9,7 +9,8 @@ levels (``make bench-timing-gates``), and both runs are steps of ``make signoff`
 
 Run 21 rebuilt both layouts with ``make flow-afwd_top-final`` at commit ``e26af35`` from an empty build folder on a
 replaced machine (about 15 minutes at 4 threads; RTL, constraints and flow as at ``fe3c9fa``), ran both timing builds
-on it, and ran each check once on its bad inputs. No sign-off run and no other own check was run on this build.
+on it, and ran each check once on its bad inputs. It then ran the top's gate-level group of the sign-off, the port's
+whole sign-off with the release bars, and the own checks that read the final layouts alone.
 
 Timing builds
 -------------
@@ -93,8 +94,16 @@ With the three checks in the bench, ``signoff run signoff/afwd_top.toml --only g
 24 of 24 items in 934 s (every run on the synthesized and the final netlist, from three random starts and from all
 ones), and ``make bench-timing-gates`` passed again with wake_cycles 5 and relay_cycles 9 (733 s build, 116 s run).
 
+Port with the release bars
+--------------------------
+
+``signoff run signoff/afwd_port.toml -j 6 --release`` on this build gave **SIGNOFF PASS afwd_port** with 28 groups
+passed, the record group among them (excerpt ``runs/r21/afwd_port_release.txt``), with run 19's figures: setup
++14.844 ps, hold +7.098 ps, 30,242 cells. It took 965 s, where run 19's port sign-off took 2,229 s at the same job
+count on the earlier machine.
+
 Not run
 -------
 
-Neither whole sign-off, flat timing, IR, idle power, scan flush or the four-state check ran on this build. The whole
-``make signoff`` under the present limits is the release run.
+The top's sign-off was not run on this build, nor flat timing, the IR of both levels added or the top's idle power,
+which read its outputs or take long. The whole ``make signoff`` under the present limits is the release run.
