@@ -102,6 +102,23 @@ passed, the record group among them (excerpt ``runs/r21/afwd_port_release.txt``)
 +14.844 ps, hold +7.098 ps, 30,242 cells. It took 965 s, where run 19's port sign-off took 2,229 s at the same job
 count on the earlier machine.
 
+Own checks on the final layouts
+-------------------------------
+
+Each passed with run 19's figures:
+
+.. csv-table::
+   :header: target, result, time
+
+   ``make x-after-reset``, "none unknown at either level over 2,000 core cycles", 1 s
+   ``make scan-flush``, "port 4 of 4 chains, top 40 of 40, 7,560 shift cycles", 68 s
+   ``make handoff`` and ``make handoff-check``, "every port slack within 0.00 ps of the working constraints", 197 s
+   ``make clock-insertion``, "core_clk 446.8 to 508.8 ps over 129,394 registers, skew 62.0 ps", 101 s
+   ``make slvt-share``, "13.5% (top), 7.1% (chip)", 4 s
+   ``make port-utilization``, "63.91% routed", 3 s
+   ``make top-channels``, passed, 20 s
+   ``make idle-power-port``, "14.8% of full load", 221 s
+
 Not run
 -------
 
