@@ -27,7 +27,7 @@ help:
 	@echo "make bench         both benches in Verilator and in the four-state simulator"
 	@echo "make bench-timing  wake-up and relay figures from the system bench with port probes, on RTL"
 	@echo "make bench-timing-gates   wake-up and relay figures in a gate-level simulation of the final netlists"
-	@echo "make bench-timing-bad, make bench-timing-gates-bad   each timing check on a design with one stage too many"
+	@echo "make bench-timing-bad, make bench-timing-gates-bad   each timing check on a design with extra register stages"
 	@echo "make model         protocol models (outside CI)"
 	@echo "make synth         synthesis of both levels, cells per unit"
 	@echo "make place         floorplan, grid, scan and placement of both levels"
