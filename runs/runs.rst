@@ -31,4 +31,7 @@ written by ``flow/picture.tcl`` (``make place``).
    18, both, "final layouts and the top's route extracted as the sign-off extracts them; flat timing passes every mode and corner; hand-off read back within 0.01 ps", "port +18.0, top +17.7 (working constraints); flat +17.7", 0, "port +7.9, top +7.05 (FF); flat +4.8 (func), +7.0 (shift)", "none at global route, 0 markers", not run, "129,582 (with macros)", r18_extraction
    19, both, "make signoff from an empty build at fe3c9fa, the committed flow: layouts byte for byte those of run 18; port SIGNOFF PASS, and with --release; top SIGNOFF OPEN, 28 groups passed, goals open only on the wake-up and relay rows; every make signoff step passes, flat timing and IR of both levels among them", "port +14.8; top +19.1 (sign-off); flat +17.7", 0, "port +7.1; top +7.0 (FF, sign-off); flat +4.8 (func), +7.0 (shift)", "none at global route, 0 markers", "0 (port, top)", "129,582 (with macros)", r19_release
    20, both, "layouts rebuilt on a new machine at a247200 (flow as at fe3c9fa); port SIGNOFF PASS; hand-off, clock insertion, SLVT, utilization and channels pass with run 19's figures; the top's sign-off not run", "port +14.8; top +17.66 (flow)", 0, "port +7.1; top +7.05 (FF, flow)", , "0 (port)", , r20_new_machine
-   21, both, "layouts rebuilt at e26af35 from an empty build; the timing bench judges wake-up and relay on RTL and on the final netlists (5 and 9 cycles), and each check fails on its bad inputs; the bench's new checks leave mutant survivor 27 alone; no sign-off run", , , , , , , r21_timing_bench
+   21, both, "layouts rebuilt at e26af35 from an empty build; the timing bench judges wake-up and relay on RTL and on the final netlists (5 and 9 cycles), and each check fails on its bad inputs; the bench's new checks leave mutant survivor 27 alone; the port's sign-off with the release bars passes, the top's whole sign-off was not run", "port +14.8", 0, "port +7.1", , "0 (port)", , r21_timing_bench
+   22, both, "make signoff with the release bars from an empty build at 4ce3a37; cut off after 2 hours 40 minutes, during the top's constraint audit of func, when its machine was replaced; every step that had ended had passed", , , , , , , r24_release
+   23, both, "the same at b9c4763; stopped by hand after 26 minutes, since its sign-off reported the lock as not applicable (the locked limits were not found beside the clean checkout)", "port +14.8", 0, "port +7.1", , , , r24_release
+   24, both, "release 1.1: make signoff with the release bars from an empty build at b9c4763; port SIGNOFF PASS (28 groups) and top SIGNOFF PASS (30 groups), the lock and the record among them; every own check passes, the two timing-bench steps, flat timing and the IR of both levels among them; 3 hours 1 minute", "port +14.8; top +19.1 (sign-off); flat +17.7", 0, "port +7.1; top +7.0 (FF, sign-off); flat +4.8 (func), +7.0 (shift)", "none at global route, 0 markers", "0 (port, top)", "129,582 (with macros)", r24_release
