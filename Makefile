@@ -111,7 +111,7 @@ early-top-synth: $(BUILD)/afwd_top/synth/synth.v
 	signoff run signoff/afwd_top.toml --early $(BUILD)/afwd_top/synth/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_top_synth
 
 # the sign-off command on one level, built to GDS first, the port before the top, whose level check reads the port's run
-# make signoff (scripts/signoff.mk) runs both with every own check. The top's run took 4 hours at 8 jobs in run 10.
+# make signoff (scripts/signoff.mk) runs both with every own check. The top's run took 2 hours 46 minutes at 11 jobs in run 24.
 # SIGNOFF_RECORD=--record writes the runs' figures into runs/signoff.csv, after a change that moves them.
 # SIGNOFF_RELEASE=--release judges both levels with the release bars in the same run, which adds the check of the
 # figures against runs/signoff.csv and leaves nothing open; the top's run is too long to repeat for a release.

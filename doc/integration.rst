@@ -8,7 +8,10 @@ edge, and to eight PHYs through PCS words at its west and east edges, each besid
 need to place, connect, time and test it. The pins and registers are specified in the interface specification, and
 the clock trunk with its measured insertion in the document core_clk trunk.
 
-The block is not signed off yet (section `Open items`_).
+Both levels are signed off in release 1.1: run 24, ``make signoff`` from an empty build at that release, gave
+SIGNOFF PASS for ``afwd_port`` and ``afwd_top`` with the release bars, and every own check passed. Its figures equal
+run 19's wherever both runs measured them, so the tables below that name run 19 hold for release 1.1. What stays open
+is in section `Open items`_.
 
 Outline and pins
 ----------------
@@ -204,10 +207,9 @@ taken out when a run closes it.
    :header: item, effect on integration, record
    :widths: 40, 40, 20
 
-   "The top is not signed off. Run 19 (``make signoff`` from an empty build at release 1.0) ended at SIGNOFF OPEN: 28 groups passed, with setup and hold met in both modes at every corner, and goals was open only on the wake-up and relay goals, which the top's limits no longer hold.", "Take the views, SPEF and SDC from run 19's build. Its final parasitics are the sign-off's, and flat timing on them passes in both modes at every corner.", run 19
-   "The top's wake-up (at most 6 core cycles) and relay latency (at most 9) are counted between events inside the ports, which the sign-off's bench may not reach, so the project's timing bench judges them. It runs on RTL and on the final netlists of both levels as two steps of ``make signoff``, and gave 5 and 9 cycles on run 19's netlists.", "None.", "``make bench-timing``, ``make bench-timing-gates``"
-   "Workload mixes with many class 0 local packets, or with relays that arrive slowly, reach 840 to 907 per mille of link data (the bench's ``class_mix`` run gave 854 in run 17), against 969 for the bench's chosen mix. A relay that waits for its crossbar output holds the class 0 flits behind it.", "Expect less than the goal of 950 per mille with such traffic.", top bench
-   "The always-on legs are balanced at SS. At FF the always-on registers in the ports still arrive a little after the gated ones, and flat hold inside the ports is +4.8 ps at FF (run 19), against +7.9 ps in the port alone.", "None at the pins.", run 19
+   "The top's wake-up (at most 6 core cycles) and relay latency (at most 9) are counted between events inside the ports, which the sign-off's bench may not reach, so the project's timing bench judges them. It runs on RTL and on the final netlists of both levels as two steps of ``make signoff``, and gave 5 and 9 cycles on RTL and on run 24's netlists.", "None.", "``make bench-timing``, ``make bench-timing-gates``, run 24"
+   "Workload mixes with many class 0 local packets, or with relays that arrive slowly, reach 840 to 907 per mille of link data (the bench's ``class_mix`` run gave 854 in runs 17, 19 and 24), against 969 for the bench's chosen mix. A relay that waits for its crossbar output holds the class 0 flits behind it.", "Expect less than the goal of 950 per mille with such traffic.", top bench
+   "The always-on legs are balanced at SS. At FF the always-on registers in the ports still arrive a little after the gated ones, and flat hold inside the ports is +4.8 ps at FF (runs 19 and 24), against +7.9 ps in the port alone.", "None at the pins.", "runs 19 and 24"
    "The SRAM models have a typical corner only, and their derates are doubled in the constraints.", "Timing and power that rest on them are estimates.", constraints of both modes
 
 The README's open items also list matters that do not change the block's pins, views or timing (mutant survivors
