@@ -5,8 +5,9 @@ Run 24 is one ``make signoff SIGNOFF_RELEASE=--release SIGNOFF_TOP_JOBS=11`` at 
 checkout of that commit whose build folder was empty, under the present limits. It judges release 1.1.
 ``SIGNOFF_RELEASE=--release`` makes each level's sign-off inside ``make signoff`` a ``signoff run --release``, each
 with its own output folder (``build/signoff/afwd_port`` and ``build/signoff/afwd_top``), so the release bars, the
-check of the figures against ``runs/signoff.csv`` among them, were judged on this build in the same run. The top's
-sign-off is too long to repeat by hand after the run.
+check of the figures against ``runs/signoff.csv`` among them, were judged on this build in the same run. The port's
+sign-off was repeated by hand on the build and passed again; the top's repeat was stopped in its constraint audits
+(section Top).
 
 Two earlier starts did not finish:
 
@@ -81,6 +82,15 @@ first whole run that signs off the top. The groups with their times from the sta
 The two constraint audits ran one after the other with a single thread, about 52 minutes each (run 19: 112 and 118
 minutes). The figures line gives 98,256 cells in the sign-off's synthesis, die 171,761 um2 and core 170,850 um2,
 24,320 um2 of cells and 1.80 m of wire, 10 timing exceptions over 1,060 endpoints, all as in run 19.
+
+``signoff run signoff/afwd_top.toml -j 10 --release`` was started again by hand on this build at 05:19, with its own
+output folder, while the run's constraint audits used one core. By 07:11 it had passed 21 groups (lock, size,
+design, structure, placement, grid, bench, coverage, crossings, gatesim, macros, equiv, mutants, rtl, drc, power,
+electrical, parasitics, slack, corners and ir) with the run's verdicts and notes, and it was stopped then, in its
+constraint audits, because they could not end within the working time. LVS, the audit groups, routing, levels, goals
+and record were not judged by that repeat. One note differs: its equivalence left 13 of 101,307 compare points to
+20,000 random cycles, as in runs 17 and 19, where the run left 15 of 101,321; the split between proved and simulated
+points moved between runs of the same netlist.
 
 Own checks
 ----------
