@@ -212,6 +212,26 @@ def run_layers(arguments):
     print(f"layers: every shape is on {arguments.top_layer} or below")
 
 
+def run_size(arguments):
+    port_cells = vt_counts(arguments.port_def)[1]
+    top_cells = vt_counts(arguments.top_def)[1]
+    top = components(arguments.top_def)
+    ports = sum(1 for name, master in top if master == "afwd_port")
+    memories = sum(1 for name, master in top if master in ("fakeram7_128x64", "fakeregfile_128x64"))
+    if ports != 8:
+        raise CheckError(f"{arguments.top_def} places {ports} afwd_port instances, not 8")
+    total = top_cells + ports * port_cells
+    over = 100.0 * (total - arguments.limit) / arguments.limit
+    print(f"block_size: afwd_port {port_cells} cells as placed, eight of them {ports * port_cells}")
+    print(f"block_size: afwd_top {top_cells} cells of its own as placed, {memories} SRAMs")
+    print(f"block_size: {total} cells in all, {over:+.1f}% against {arguments.limit}")
+    if memories != arguments.memories:
+        fail("block_size", f"{memories} SRAMs are placed, not {arguments.memories}")
+    if total > arguments.limit:
+        fail("block_size", f"{total} cells are placed, over {arguments.limit}")
+    print("block_size: passed")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -234,8 +254,14 @@ def main():
     layers.add_argument("--lef", nargs="+", required=True)
     layers.add_argument("--top-layer", required=True)
     layers.set_defaults(run=run_layers)
+    size = commands.add_parser("size", help="standard cells of the whole block as placed")
+    size.add_argument("--port-def", required=True)
+    size.add_argument("--top-def", required=True)
+    size.add_argument("--limit", type=int, default=220000)
+    size.add_argument("--memories", type=int, default=33)
+    size.set_defaults(run=run_size)
     arguments = parser.parse_args()
-    check = {"vt": "slvt_share", "utilization": "port_utilization", "layers": "layers"}[arguments.command]
+    check = {"vt": "slvt_share", "utilization": "port_utilization", "layers": "layers", "size": "block_size"}[arguments.command]
     try:
         arguments.run(arguments)
     except CheckError as error:

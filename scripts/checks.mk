@@ -205,6 +205,22 @@ top-channels-bad:
 	@awk -f $(OWN_CASES)/port_moves_north.awk $(TOP_DEF) > $(OWN_BAD)/top_port_moved.def
 	$(call must_fail,top-channels-bad,$(call top_channels,$(OWN_BAD)/top_port_moved.def),top_channels: FAIL$(own_comma) u_port1 to u_port2 is)
 
+# standard cells of the whole block as placed, the eight ports included
+PORT_PLACED_DEF ?= $(BUILD)/afwd_port/place/afwd_port.def
+TOP_PLACED_DEF ?= $(BUILD)/afwd_top/place/afwd_top.def
+block_size = $(OWN_PYTHON) scripts/cell_share.py size --port-def $(1) --top-def $(2)
+
+.PHONY: block-size block-size-bad
+block-size:
+	@$(call block_size,$(PORT_PLACED_DEF),$(TOP_PLACED_DEF))
+
+# The bad input is the top with u_port7 placed as an SRAM.
+block-size-bad: SHELL := /bin/bash
+block-size-bad:
+	@mkdir -p $(OWN_BAD)
+	@awk -f $(OWN_CASES)/port_as_sram.awk $(TOP_PLACED_DEF) > $(OWN_BAD)/top_port_as_sram.def
+	$(call must_fail,block-size-bad,$(call block_size,$(PORT_PLACED_DEF),$(OWN_BAD)/top_port_as_sram.def),afwd_port instances$(own_comma) not 8)
+
 # IR drop of both levels added
 ir_levels = $(OWN_PYTHON) scripts/ir_levels.py --port-run $(1) --top-run $(2)
 

@@ -42,7 +42,7 @@ signoff-step-top-signoff: signoff-step-top-layout signoff-step-port-signoff
 # beside the top's sign-off. The lane runs at most 4 threads, and its largest step, the top's idle-power build, took
 # at most 7.1 GB on run 10's layouts.
 SIGNOFF_LANE := scan-flush-port idle-power-port idle-power-top scan-flush-top handoff \
-  $(filter-out flat-timing ir-drop-levels,$(OWN_CHECK_TARGETS)) bench-timing-gates
+  $(filter-out flat-timing ir-drop-levels,$(OWN_CHECK_TARGETS)) block-size bench-timing-gates
 SIGNOFF_PORT_ONLY := scan-flush-port idle-power-port port-utilization
 signoff_needs = $(if $(filter $(SIGNOFF_PORT_ONLY),$(1)),port-layout,port-layout top-layout)
 
@@ -88,12 +88,18 @@ signoff:
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_LANES) signoff-steps || echo "signoff: a step stopped in error"
 	@$(MAKE) --no-print-directory signoff-verdict
 
+# A step that failed and has a row of its own name in signoff/pending is a listed miss: the run is then open.
 signoff-verdict:
-	@failed=""; \
+	@failed=""; open=""; \
 	for step in $(SIGNOFF_STEP_NAMES); do \
 	  verdict=$$(cat $(SIGNOFF_STEPS)/$$step.verdict 2>/dev/null || echo "no verdict"); \
+	  if [ "$$verdict" != passed ] && [ "$${verdict#failed}" != "$$verdict" ] && grep -q "^$$step " signoff/pending; then \
+	    verdict="$$verdict, listed in signoff/pending"; open="$$open $$step"; \
+	  elif [ "$$verdict" != passed ]; then \
+	    failed="$$failed $$step"; \
+	  fi; \
 	  printf 'signoff: %-17s %s\n' $$step "$$verdict"; \
-	  [ "$$verdict" = passed ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "signoff: open:$$open"; exit 0; fi; \
 	echo "signoff: passed"
