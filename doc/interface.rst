@@ -112,8 +112,8 @@ for it.
 ``m_axis`` follows AXI4-Stream: once ``tvalid`` is high, the beat stays unchanged until ``tready``. Beats of one packet
 come in order with one ``tid``, and ``tlast`` is set on the last. Beats of packets from different ports may
 interleave; their order is free. Each port has at most one packet open on ``m_axis`` at a time, so a class 0 and a
-class 1 local packet arriving interleaved on one link leave one after the other, in the order in which their heads
-reached the transit buffer.
+class 1 local packet arriving interleaved on one link leave one after the other. Each class keeps its order, and the
+order between the classes is free.
 
 Registers
 ~~~~~~~~~

@@ -200,7 +200,7 @@ sets both counts to 0.
      - IDLE; control flits received are ignored
      - every reset on the link's path has ended
    * - SYNC
-     - START every 32 core cycles, with ``ack`` set once the peer's START was seen; no data
+     - START every 33 core cycles, with ``ack`` set once the peer's START was seen; no data
      - a START with ``ack`` set whose echo equals the node's own count brings the link UP
    * - UP
      - data and updates
