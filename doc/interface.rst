@@ -20,7 +20,7 @@ Header flit
 .. csv-table::
    :header: bits, field, notes
 
-   "[7:0]", dest, "destination node; tables are indexed by dest[5:0]"
+   "[7:0]", dest, "destination node; tables are indexed by dest[5:0]. [7:6] must be 0, and the outcome of other values is free."
    "[15:8]", via, "intermediate node, ``0xFF`` for none"
    "[23:16]", src, "source node"
    "[26:24]", len, "beats minus 1; 1 to 7 are valid"
@@ -154,8 +154,8 @@ Outcomes where requests meet
    :header: case, outcome
 
    "APB and the sprayer on the weight SRAM", "The sprayer's header read has priority. An APB access takes the next free cycle; the sprayer reads at most every other cycle, so the access waits at most 2 core cycles there."
-   "WEIGHT_LO then WEIGHT_HI", "A write of LO is held in a register and changes nothing else. A write of HI writes the whole shadow entry {HI, held LO}. Reads of LO or HI read the shadow entry from the SRAM."
-   "swap during a packet", "A packet uses the bank that was active when its header was read. A SWAP write wakes the sprayer, and its pready returns once the request has reached it. The banks flip in the first cycle without a header read, within a few core cycles whether or not traffic flows; SWAP[0] reads 1 until then. A WEIGHT access after SWAP[0] reads 0 goes to the new shadow bank."
+   "WEIGHT_LO then WEIGHT_HI", "A write of LO is held in a register and changes nothing else. A write of HI writes the whole shadow entry {HI, held LO}. Reads of LO or HI read the shadow entry from the SRAM. The held LO keeps its value over either reset and is unknown after power-up."
+   "swap during a packet", "A packet uses the bank that was active when its header was read. A SWAP write wakes the sprayer, and its pready returns once the request has reached it. The banks flip in the first cycle without a header read, within 3 core cycles of the request reaching the sprayer and before the SWAP write's pready returns, whether or not traffic flows. SWAP[0] reads 1 until then. A WEIGHT access after SWAP[0] reads 0 goes to the new shadow bank."
    "partial update, then swap", "After a swap the shadow bank is the bank that was active, with its old entries. Software writes every shadow entry it uses before a swap; an entry it did not write keeps the weights it had two swaps earlier."
    "config write during traffic", "A DIRECT or NODE_ID write has reached every port before its pready returns, and takes effect for headers checked after that. A packet whose decision is made keeps it."
    "grant and debit of one port in one cycle", "Both take effect: the allotment becomes a + grant - flits."

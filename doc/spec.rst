@@ -212,6 +212,8 @@ The other rules are these.
   fields, sets its record of the peer's last totals to 0, and is answered with a START. A node's own running totals
   restart only at its own restart.
 - A START with ``ack`` set and a known count, received in UP, is answered with an update and changes nothing.
+- A START that restarts a link in UP is also taken as the peer's START of the new SYNC. Its fields are loaded, and the
+  answer has ``ack`` set.
 - An update received in SYNC after the peer's START means that the peer's answer was lost. The node asks again with a
   START without ``ack``, and the link does not come up on the update.
 - A START's fields carry the flits that the node holds, plus those it freed since its last restart, plus the padding
@@ -222,10 +224,10 @@ The other rules are these.
 At a restart the receiver pads each class's open packet to its header length with A0 or A1 words of zero data, so
 everything downstream sees whole packets. Padding follows a cleared receive FIFO, a START without ``ack``, a fresh
 START, or a START received before the peer's START was seen. A transmit reset alone pads nothing, because the peer
-pads at its own restart. A body word of a class that arrives while its packet is being padded takes the place of the
-next padding word, and its data is discarded. A body word that arrives after the padded packet is complete has no open
-packet, so it is dropped and its credit freed. A head of a class that is still being padded waits until that packet
-is complete. The START does not wait for the padding: its fields count the padding words still owed, so the counts
+pads at its own restart. A late body word of the cut packet itself takes the place of the next padding word, and its
+data is discarded. A body word that arrives after the padded packet is complete has no open packet, so it is dropped
+and its credit freed. A head of a class that is still being padded waits until that packet is complete, and the words
+behind the waiting head wait with it. The START does not wait for the padding: its fields count the padding words still owed, so the counts
 are the same as if the padding had happened at once. A padded local packet ends on ``m_axis`` with ``tlast`` and ``tuser`` set, and a padded relay
 keeps its A1 marking to its destination. The transmitter discards the rest of a packet that it had started. It keeps
 the class 0 packets that it had not started, and it drops the class 1 packets that reach the front of its crossbar
@@ -568,7 +570,8 @@ synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
      - port N's transmit FIFO is cleared on both sides and sends IDLE; link N restarts; a started packet is discarded;
        relays for port N are dropped until link N is UP
    * - ``core_rst_n``
-     - all core logic and every register return to reset values, all eight links restart, all FIFOs are cleared;
+     - all core logic and every register of the interface specification's register table return to reset values, all
+       eight links restart, all FIFOs are cleared;
        ``s_axis_tready`` and ``m_axis_tvalid`` are low; the weight SRAM keeps its contents
    * - ``presetn``
      - the APB side of the handshake restarts; an access in progress is abandoned; core registers keep their values
