@@ -76,7 +76,7 @@ whose region is stopped.
    :header: reset, minimum assertion, what it does alone
    :widths: 20, 20, 60
 
-   ``core_rst_n``, 4 core cycles, "Every register in the interface specification's register table returns to its reset value, all eight links restart and every PCS FIFO is cleared. ``s_axis_tready`` and ``m_axis_tvalid`` are low. The weight SRAM keeps its contents."
+   ``core_rst_n``, 4 core cycles, "Every register of the register table (Interface specification, Registers) returns to its reset value, all eight links restart and every PCS FIFO is cleared. ``s_axis_tready`` and ``m_axis_tvalid`` are low. The weight SRAM keeps its contents."
    ``presetn``, 4 ``pclk`` cycles, "The APB side of the bridge restarts, and an access in progress is abandoned. The core registers keep their values."
    ``pcs_rx_rst_n_N``, 4 PCS cycles, "Both sides of port N's receive FIFO are cleared and link N restarts. The other ports run on."
    ``pcs_tx_rst_n_N``, 4 PCS cycles, "Both sides of port N's transmit FIFO are cleared, it sends IDLE, and link N restarts. The other ports run on."

@@ -227,8 +227,8 @@ START, or a START received before the peer's START was seen. A transmit reset al
 pads at its own restart. A late body word of the cut packet itself takes the place of the next padding word, and its
 data is discarded. A body word that arrives after the padded packet is complete has no open packet, so it is dropped
 and its credit freed. A head of a class that is still being padded waits until that packet is complete, and the words
-behind the waiting head wait with it. The START does not wait for the padding: its fields count the padding words still owed, so the counts
-are the same as if the padding had happened at once. A padded local packet ends on ``m_axis`` with ``tlast`` and ``tuser`` set, and a padded relay
+behind the waiting head wait with it. The START does not wait for the padding: its fields count the padding words
+still owed, so the counts are the same as if the padding had happened at once. A padded local packet ends on ``m_axis`` with ``tlast`` and ``tuser`` set, and a padded relay
 keeps its A1 marking to its destination. The transmitter discards the rest of a packet that it had started. It keeps
 the class 0 packets that it had not started, and it drops the class 1 packets that reach the front of its crossbar
 input buffer before the link is UP again (section `Relays at a link that is not up`_).
@@ -570,9 +570,9 @@ synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
      - port N's transmit FIFO is cleared on both sides and sends IDLE; link N restarts; a started packet is discarded;
        relays for port N are dropped until link N is UP
    * - ``core_rst_n``
-     - all core logic and every register of the interface specification's register table return to reset values, all
-       eight links restart, all FIFOs are cleared;
-       ``s_axis_tready`` and ``m_axis_tvalid`` are low; the weight SRAM keeps its contents
+     - the core logic restarts, every register of the register table (Interface specification, Registers) returns to
+       its reset value, all eight links restart and all FIFOs are cleared; ``s_axis_tready`` and ``m_axis_tvalid``
+       are low; the weight SRAM and the held WEIGHT_LO keep their contents
    * - ``presetn``
      - the APB side of the handshake restarts; an access in progress is abandoned; core registers keep their values
 
