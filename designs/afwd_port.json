@@ -75,7 +75,7 @@
       "+test=reset_tx",
       "+test=errors",
       "+test=relay,link_down",
-      "+test=restart",
+      "+test=restart,pad_overrun",
       "+test=inject_pause",
       "+test=two_owners,full_rate",
       "+test=link_start",

@@ -17,6 +17,9 @@ class afwd_link;
   bit restart_request = 0;
   bit update_now = 0;
 
+  // Restart after this many words of the packet being sent (0 for never), so the START follows the last word
+  int cut_after = 0;
+
   // START(ack=1) hooks: keep a copy of the next one to send later, or corrupt the next one
   bit hold_start = 0;
   bit send_held_start = 0;

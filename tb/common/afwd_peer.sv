@@ -302,6 +302,10 @@ module afwd_peer #(
         word.data = sending[c].flits[send_index[c]];
         word.kind = send_index[c] == 0 ? head_kind(c) : body_kind(c);
         send_index[c]++;
+        if (peer.cut_after > 0 && send_index[c] == peer.cut_after) begin
+          peer.cut_after = 0;
+          peer.restart_request = 1;
+        end
         if (send_index[c] == sending[c].num_flits())
           sending[c] = null;
         return word;
@@ -401,6 +405,10 @@ module afwd_peer #(
       eject();
       word = next_word();
       tx_line.push_back(word);
+
+      // A cable shortened in mid-run gives up its leading IDLE words, so no word in flight is lost.
+      while (tx_line.size() > peer.delay + 1 && tx_line[0].kind == KIND_IDLE)
+        void'(tx_line.pop_front());
       out.data = '0;
       out.kind = KIND_IDLE;
       if (tx_line.size() > peer.delay)
@@ -449,6 +457,8 @@ module afwd_peer #(
         end
       end
       rx_line.push_back(word);
+      while (rx_line.size() > peer.delay + 1 && rx_line[0].kind == KIND_IDLE)
+        void'(rx_line.pop_front());
       if (rx_line.size() > peer.delay)
         receive(rx_line.pop_front());
     end

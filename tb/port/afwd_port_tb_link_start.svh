@@ -300,3 +300,154 @@
     peer_traffic(1, 1, 20, 2, 8);
     cycles(1500);
   endtask
+
+
+  // Packets that arrive while a cut packet is padded. The cable is shortened to no delay, so the far node is UP
+  // again while the port still writes the padding words of the packet that the far restart cut.
+  localparam int PAD_CUT_BEATS = 8;
+  localparam int PAD_NEXT_BEATS = 2;
+  localparam int PAD_NEXT_PACKETS = 3;
+  localparam int PAD_LAST_OFFSET = 8;
+  localparam int PAD_CASE_CYCLES = 600;
+  int pad_cuts[$] = '{1, 4, 8, 16, 24, 30};
+  realtime last_pad_ns = 0.0;
+
+  // time the last padding word on rxo
+  always @(posedge core_clk_aon)
+    if (transit_running && rxo_valid === 1'b1 && rxo_abort === 1'b1)
+      last_pad_ns = $realtime;
+
+  // change the cable delay of both directions
+  task automatic set_cable(input int pcs_cycles);
+    int waited;
+    peer.delay = pcs_cycles;
+    waited = 0;
+    while ((u_peer.tx_line.size() > pcs_cycles || u_peer.rx_line.size() > pcs_cycles) && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (u_peer.tx_line.size() > pcs_cycles || u_peer.rx_line.size() > pcs_cycles)
+      fail($sformatf("the cable still holds %0d and %0d words after %0d cycles", u_peer.tx_line.size(),
+                     u_peer.rx_line.size(), waited));
+  endtask
+
+  function automatic bit pad_case_pending(input afwd_packet cut_packet, input afwd_packet next[PAD_NEXT_PACKETS]);
+    if (board().is_pending(cut_packet.tag) || u_transit.outstanding() > 0 || !peer.credits_home() ||
+        sts_link_up !== 1'b1)
+      return 1;
+    foreach (next[i])
+      if (board().is_pending(next[i].tag))
+        return 1;
+    return 0;
+  endfunction
+
+  // cut one packet and send the next ones behind it
+  task automatic pad_case(input int cut, input int offset, output bit passed, output bit overlap);
+    afwd_packet cut_packet;
+    afwd_packet next[PAD_NEXT_PACKETS];
+    string label;
+    string verdict;
+    int errors_before;
+    int restarts_before;
+    int waited;
+    label = $sformatf("cut after %0d words, next packets %0d cycles after UP", cut, offset);
+    errors_before = error_count;
+    overlap = 0;
+    u_control_watch.enabled = 0;
+
+    // cut a 32-flit packet by a far restart
+    cut_packet = peer.make_local(0, PAD_CUT_BEATS);
+    restarts_before = peer.restarts;
+    peer.cut_after = cut;
+    peer.push(cut_packet);
+    waited = 0;
+    while (peer.restarts == restarts_before && waited < PAD_CASE_CYCLES) begin
+      cycles(1);
+      waited++;
+    end
+    if (peer.restarts == restarts_before) begin
+      fail($sformatf("pad_overrun, %s: the far node never restarted", label));
+      passed = 0;
+      return;
+    end
+    board().require_padded(cut_packet.tag);
+
+    // send three packets once the far node is UP
+    while (peer.state != LINK_UP && waited < PAD_CASE_CYCLES) begin
+      cycles(1);
+      waited++;
+    end
+    cycles(offset);
+    for (int i = 0; i < PAD_NEXT_PACKETS; i++) begin
+      next[i] = peer.make_local(0, PAD_NEXT_BEATS);
+      peer.push(next[i]);
+    end
+
+    // wait for every packet and the credits
+    while (pad_case_pending(cut_packet, next) && waited < PAD_CASE_CYCLES) begin
+      cycles(1);
+      waited++;
+    end
+    if (board().is_pending(cut_packet.tag))
+      fail($sformatf("pad_overrun, %s: the cut packet %0d never left rxo", label, cut_packet.tag));
+    foreach (next[i])
+      if (board().is_pending(next[i].tag))
+        fail($sformatf("pad_overrun, %s: packet %0d never left rxo", label, next[i].tag));
+    if (!peer.credits_home())
+      fail($sformatf("pad_overrun, %s: credits not back, %s", label, peer.credit_report()));
+
+    // A missing packet is counted once here, so the end of the run does not wait for it.
+    if (board().is_pending(cut_packet.tag))
+      board().pending[cut_packet.tag].mode = EXPECT_LOSSY;
+    foreach (next[i])
+      if (board().is_pending(next[i].tag))
+        board().pending[next[i].tag].mode = EXPECT_LOSSY;
+
+    overlap = next[0].sent_time > 0.0 && last_pad_ns > next[0].sent_time;
+    cycles(50);
+    u_control_watch.start();
+    passed = error_count == errors_before;
+    verdict = $sformatf("%s after %0d cycles", passed ? "passed" : "FAILED", waited);
+    if (overlap)
+      verdict = {verdict, ", the next head came in while padding words still left"};
+    note($sformatf("pad_overrun: %s: %s", label, verdict));
+  endtask
+
+  // sweep the cut and the start of the next packets
+  task automatic run_pad_overrun();
+    int cable;
+    int cut_only;
+    int offset_only;
+    int cases;
+    int overlaps;
+    bit passed;
+    bit overlap;
+    drain("before the padding cuts");
+    cable = peer.delay;
+    set_cable(0);
+    note("pad_overrun: cable shortened to no delay");
+    cut_only = -1;
+    offset_only = -1;
+    void'($value$plusargs("pad_cut=%d", cut_only));
+    void'($value$plusargs("pad_offset=%d", offset_only));
+    cases = 0;
+    overlaps = 0;
+    passed = 1;
+    foreach (pad_cuts[i])
+      for (int offset = 0; offset <= PAD_LAST_OFFSET && passed; offset++) begin
+        if ((cut_only >= 0 && pad_cuts[i] != cut_only) || (offset_only >= 0 && offset != offset_only))
+          continue;
+        pad_case(pad_cuts[i], offset, passed, overlap);
+        cases++;
+        overlaps += overlap;
+      end
+
+    // A failed case leaves the port's held counts wrong, so later cases would fail for that alone.
+    if (!passed)
+      note("pad_overrun: sweep stopped at the first failed case, +pad_cut and +pad_offset run one case alone");
+    if (cases == 0)
+      fail("pad_overrun: no case selected");
+    note($sformatf("pad_overrun: %0d cases run, in %0d the next head reached pcs_rx before the last padding word left",
+                   cases, overlaps));
+    set_cable(cable);
+  endtask

@@ -1174,6 +1174,7 @@
           "idle":         run_idle();
           "link_down":    run_link_down();
           "full_rate":    run_full_rate();
+          "pad_overrun":  run_pad_overrun();
           default:        fail($sformatf("unknown run %s", test_name.substr(start, i - 1)));
         endcase
         start = i + 1;
