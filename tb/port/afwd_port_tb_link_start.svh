@@ -345,6 +345,7 @@
   task automatic pad_case(input int cut, input int offset, output bit passed, output bit overlap);
     afwd_packet cut_packet;
     afwd_packet next[PAD_NEXT_PACKETS];
+    afwd_scoreboard view;
     string label;
     string verdict;
     int errors_before;
@@ -397,11 +398,12 @@
       fail($sformatf("pad_overrun, %s: credits not back, %s", label, peer.credit_report()));
 
     // A missing packet is counted once here, so the end of the run does not wait for it.
-    if (board().is_pending(cut_packet.tag))
-      board().pending[cut_packet.tag].mode = EXPECT_LOSSY;
+    view = board();
+    if (view.pending.exists(cut_packet.tag))
+      view.pending[cut_packet.tag].mode = EXPECT_LOSSY;
     foreach (next[i])
-      if (board().is_pending(next[i].tag))
-        board().pending[next[i].tag].mode = EXPECT_LOSSY;
+      if (view.pending.exists(next[i].tag))
+        view.pending[next[i].tag].mode = EXPECT_LOSSY;
 
     overlap = next[0].sent_time > 0.0 && last_pad_ns > next[0].sent_time;
     cycles(50);
