@@ -127,4 +127,25 @@ module afwd_port_rx_fifo
   // would hold the first word for a stopped transit in the skid for one cycle.
   assign data_read = read_enable && (memory_kind_q[read_pointer_q[ADDR_BITS-1:0]] >= KIND_HEAD0);
 
+  // never write over a word not yet read
+  // Only a simulation can compare the two pointers directly. The check starts at the first write reset and pauses
+  // while the read side is in reset, because a reset reaches the write side two PCS cycles after the read side.
+`ifndef SYNTHESIS
+  logic write_reset_seen;
+
+  initial write_reset_seen = 1'b0;
+
+  always_ff @(posedge pcs_rx_clk) begin
+    if (!write_rst_n) begin
+      write_reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pcs_rx_clk) begin
+    if (write_enable && write_reset_seen && read_rst_n) begin
+      assert (32'(POINTER_BITS'(write_pointer_q - read_pointer_q)) < PCS_FIFO_DEPTH);
+    end
+  end
+`endif
+
 endmodule
