@@ -76,7 +76,8 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 # read side has seen it, so both directions are bounded to one core period and have no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks pcs_rx_clk] -to [get_clocks {core_clk core_clk_aon}]
 set_false_path -hold -from [get_clocks pcs_rx_clk] -to [get_clocks {core_clk core_clk_aon}]
-# The read pointer and the core reset return through two-flop synchronizers on pcs_rx_clk, bounded in the same way.
+# Only the read side's reset returns, through the two-flop reset synchronizer on pcs_rx_clk, bounded in the same way.
+# No read pointer returns, because the far node can't be held off.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks {core_clk core_clk_aon}] -to [get_clocks pcs_rx_clk]
 set_false_path -hold -from [get_clocks {core_clk core_clk_aon}] -to [get_clocks pcs_rx_clk]
 

@@ -46,7 +46,7 @@ alone. Findings V1 to V15 are faults with a failing case; V16 to V23 are points 
    :header: no., failing case, severity, fix or reason for none, covered by
    :widths: 5, 35, 8, 32, 20
 
-   V1, "A START sent while padding is still owed counts fewer flits than the receiver will hold, so the sender can commit 280 flits.", serious, "A START counts the padding words still owed; a word of the cut packet arriving during padding takes a padding word's place.", "port ``link_start``, ``sync_frees``"
+   V1, "A START sent while padding is still owed counts fewer flits than the receiver will hold, so the sender can commit 280 flits.", serious, "A START waits until the padding is complete, so it counts every padding word; a word of the cut packet arriving during padding takes a padding word's place.", "port ``link_start``, ``sync_frees``"
    V2, "Injection credits returned while the sprayer's clock is stopped are lost, and a port is never eligible again.", serious, "None needed in the design: the sprayer's region stays on until every port's injection room is back at 16. The specification now says so.", "top ``wake`` (isolated packets with gating on)"
    V3, "64 flits of unspent class 0 allotment leave class 1 192 flits, so a relay-only link reaches about 92%.", moderate, "At most 32 flits stay unspent at the sprayer.", "port ``two_owners``, top ``full``"
    V4, "The 256-cycle refresh and gating contradict each other.", moderate, "The refresh runs while the clock runs, and a port sends its final totals once more before its clock may stop.", "port update watch in every port run"

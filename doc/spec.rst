@@ -216,8 +216,8 @@ The other rules are these.
   answer has ``ack`` set.
 - An update received in SYNC after the peer's START means that the peer's answer was lost. The node asks again with a
   START without ``ack``, and the link does not come up on the update.
-- A START's fields carry the flits that the node holds, plus those it freed since its last restart, plus the padding
-  words still owed, because the running totals restart only at a restart.
+- A START's fields carry the flits that the node holds, plus those it freed since its last restart, because the
+  running totals restart only at a restart.
 - Data waits until the node's own pending START has gone out. Data words received in any state are kept, except when
   the receive FIFO is cleared. A body word with no open packet is dropped and frees its credit.
 
@@ -227,11 +227,13 @@ START, or a START received before the peer's START was seen. A transmit reset al
 pads at its own restart. A late body word of the cut packet itself takes the place of the next padding word, and its
 data is discarded. A body word that arrives after the padded packet is complete has no open packet, so it is dropped
 and its credit freed. A head of a class that is still being padded waits until that packet is complete, and the words
-behind the waiting head wait with it. The START does not wait for the padding: its fields count the padding words
-still owed, so the counts are the same as if the padding had happened at once. A padded local packet ends on ``m_axis`` with ``tlast`` and ``tuser`` set, and a padded relay
-keeps its A1 marking to its destination. The transmitter discards the rest of a packet that it had started. It keeps
-the class 0 packets that it had not started, and it drops the class 1 packets that reach the front of its crossbar
-input buffer before the link is UP again (section `Relays at a link that is not up`_).
+behind the waiting head wait with it. A node sends no START while it pads, so its next START leaves only once the
+padding (up to 62 words, one a core cycle) is complete. That START counts every padding word, so the counts are the
+same as if the padding had happened at once. Because the peer sends no data before this START brings it UP, no head
+arrives while its class is still being padded. A padded local packet ends on ``m_axis`` with ``tlast`` and ``tuser``
+set, and a padded relay keeps its A1 marking to its destination. The transmitter discards the rest of a packet that
+it had started. It keeps the class 0 packets that it had not started, and it drops the class 1 packets that reach the
+front of its crossbar input buffer before the link is UP again (section `Relays at a link that is not up`_).
 
 These rules were model-checked before the RTL was final (the run records list the models, their sizes and what they
 leave out). The models showed why the restart count is needed. Without it, a START answer that belongs to an earlier
@@ -428,8 +430,9 @@ Sizes
      - credit loop of 180 flits, under the 224-flit class cap with 32 reserved for the other class
    * - PCS FIFOs
      - 8 words each way
-     - pointer round trip of about 6 cycles at full rate; the receive FIFO also holds the 5 flits that arrive during a
-       6-cycle wake-up
+     - covers the transmit FIFO's pointer round trip of about 6 cycles at full rate. The receive FIFO can't hold off
+       the far node, so it has no full check and no read pointer returns. The longest stall of its read is a 6-cycle
+       wake-up, in which 5 flits arrive, and padding never stalls it (section `Link start`_).
    * - injection queue
      - 16 beats
      - two largest packets: one is sent while the next, sent only when complete, loads

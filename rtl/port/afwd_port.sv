@@ -194,7 +194,6 @@ module afwd_port
   logic         pad_event;
   logic         pad_request;
   logic         pad_done;
-  logic [4:0]   pad_owed [2];
   logic [1:0]   pad_made;
   logic         received_pad;
   logic         rx_data_pending;
@@ -231,7 +230,6 @@ module afwd_port
     .pad_event      (pad_event),
     .pad_request    (pad_request),
     .pad_done       (pad_done),
-    .pad_owed       (pad_owed),
     .pad_made       (pad_made),
     .received_pad   (received_pad),
     .fifo_reset_n   (rx_read_reset_n),
@@ -372,7 +370,6 @@ module afwd_port
     .pad_event       (pad_event),
     .pad_request     (pad_request),
     .pad_done        (pad_done),
-    .pad_owed        (pad_owed),
     .pad_made        (pad_made),
     .received_pad    (received_pad),
     .link_up         (link_up),

@@ -22,7 +22,6 @@ module afwd_port_credit
   output logic        pad_event,
   output logic        pad_request,
   input  logic        pad_done,
-  input  logic [4:0]  pad_owed [2],
   input  logic [1:0]  pad_made,
   input  logic        received_pad,
 
@@ -226,7 +225,7 @@ module afwd_port_credit
       end
     end
 
-    // Keep held plus freed as one running sum, so that a START adds only the padding still owed.
+    // Keep held plus freed as one running sum, which a START carries.
     // A padding word counts a cycle after rx check makes it. The held part, padding words on their
     // way included, is kept beside it, because a restart reloads the sum with it.
     logic                arrived_here;
@@ -277,9 +276,9 @@ module afwd_port_credit
   logic       report;
 
   assign update_request = link_up && (owed_q[5] || ((owed_q != '0) && (owed_age_q == 7'd127)) || (refresh_age_q == 8'd255) || answer_update_q);
-  // A START may leave while padding is still under way, because it counts the padding words
-  // still owed as held. It waits only in the cycle that sets the owed packets.
-  assign build_start = !stage_valid_q && start_request_q && (state_q != LINK_RESET) && !pad_event;
+  // Hold the START until the padding is complete. The far node sends no data before this START, so no
+  // head can reach the receive FIFO while its class is padded, and the FIFO is never stalled for padding.
+  assign build_start = !stage_valid_q && start_request_q && (state_q != LINK_RESET) && !pad_event && !pad_request;
   // an UPDATE never overtakes a START that is due
   assign build_update = !stage_valid_q && !start_request_q && update_request;
   assign report = build_start || build_update;
@@ -353,7 +352,7 @@ module afwd_port_credit
   logic [15:0] report_field [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_report
-    assign report_field[c] = build_start ? start_count_q[c] + 16'(pad_owed[c]) + 16'(pad_made[c]) : total_q[c];
+    assign report_field[c] = build_start ? start_count_q[c] : total_q[c];
   end
 
   assign stage_move = stage_valid_q && (!control_pending || control_take);

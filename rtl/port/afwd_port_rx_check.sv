@@ -42,7 +42,6 @@ module afwd_port_rx_check
   input  logic         pad_event,
   input  logic         pad_request,
   output logic         pad_done,
-  output logic [4:0]   pad_owed [2],
   output logic [1:0]   pad_made,
   output logic         received_pad,
   input  logic         fifo_reset_n,
@@ -140,6 +139,8 @@ module afwd_port_rx_check
   assign control_crc_match = control_crc == word_data[CTRL_CRC_LSB +: 8];
 
   // stall the pipeline while the skid of the waiting word is full
+  // The transit takes every rxo flit and returns its entry two cycles later, so a skid fills only while the
+  // transit's clock comes on. That stall lasts a few cycles at most, within the receive FIFO's slack.
   logic skid_full;
 
   assign skid_full = out_valid && !skid_accept[out_class];
@@ -148,6 +149,8 @@ module afwd_port_rx_check
   // A cut packet's own words can still arrive behind a START that was held up on the far side.
   // Each such body word is replaced by the next padding word, and a head of a class still being
   // padded waits, so no real word ever follows the padding and the padding keeps pace with them.
+  // A head can wait here only behind a far node that breaks the link start, because the far node sends
+  // no packet before this port's START, and the START waits until the padding is complete.
   logic [1:0] pad_owed_q;
   logic [1:0] pad_pending;
   logic       read_owed;
@@ -378,7 +381,7 @@ module afwd_port_rx_check
     end
   end
 
-  // report padding words still owed and those just made
+  // report the padding words just made
   logic pad_made_q;
   logic pad_made_class_q;
 
@@ -396,8 +399,7 @@ module afwd_port_rx_check
     end
   end
 
-  for (genvar c = 0; c < 2; c++) begin : g_pad_owed
-    assign pad_owed[c] = pad_pending[c] ? remaining_q[c] : '0;
+  for (genvar c = 0; c < 2; c++) begin : g_pad_made
     assign pad_made[c] = pad_made_q && (pad_made_class_q == c);
   end
 

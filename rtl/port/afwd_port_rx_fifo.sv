@@ -94,6 +94,8 @@ module afwd_port_rx_fifo
   );
 
   // compare in Gray code on the core side
+  // The writer can't be held off, so the read stalls only briefly: a stopped clock for at most 6 cycles after a
+  // write, or a skid filling while the transit's clock comes on. Either fits in the 8 words at 0.737 words a cycle.
   assign read_gray = read_pointer_q ^ (read_pointer_q >> 1);
   assign not_empty = read_run && (write_gray_sync != read_gray);
   assign read_enable = not_empty && !stall;
