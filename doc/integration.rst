@@ -81,7 +81,9 @@ whose region is stopped.
    ``pcs_rx_rst_n_N``, 4 PCS cycles, "Both sides of port N's receive FIFO are cleared and link N restarts. The other ports run on."
    ``pcs_tx_rst_n_N``, 4 PCS cycles, "Both sides of port N's transmit FIFO are cleared, it sends IDLE, and link N restarts. The other ports run on."
 
-After either side's reset the APB bridge takes no transfer for 127 core cycles (``apb_pready`` stays low).
+After either side's reset the APB bridge takes no transfer for 127 core cycles (``apb_pready`` stays low), and a
+waiting transfer completes within 133 core cycles and 7 ``pclk`` cycles of the release of ``core_rst_n`` alone, and
+within 133 core cycles and 10 ``pclk`` cycles of the later release in every other case.
 ``CONTROL.GATE_EN`` resets to 0, so the regional gates stay open until software allows gating. The specification,
 section Resets, gives the full effect of each reset.
 

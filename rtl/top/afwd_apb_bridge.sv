@@ -50,10 +50,12 @@ module afwd_apb_bridge (
   assign done = busy & issued & core_ready_sync & (acknowledge_sync == request_toggle);
 
   // handshake state
+  // A reset drops bridge_ready first and clears the request a cycle later, once bridge_ready is low. The core side
+  // then sees the pclk side go down before the request moves, and never takes the cleared toggle for a new transfer.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       bridge_ready <= 1'b0;
-      request_toggle <= 1'b0;
+      request_toggle <= request_toggle & bridge_ready;
       busy <= 1'b0;
       issued <= 1'b0;
       pready <= 1'b0;
@@ -102,5 +104,26 @@ module afwd_apb_bridge (
       pslverr <= core_error;
     end
   end
+
+  // a withdrawn request stays withdrawn while the core side is down
+`ifndef SYNTHESIS
+  logic reset_seen;
+  logic core_down;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    core_down <= !core_ready_sync;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(core_down && !core_ready_sync && (request_toggle || issued || pready)));
+    end
+  end
+`endif
 
 endmodule

@@ -55,6 +55,7 @@ module afwd_apb_registers (
   logic             request_sync;
   logic             bridge_ready_sync;
   logic [6:0]       settle;
+  logic             ready;
   state_t           state;
   logic             start;
   logic             weight_access;
@@ -106,6 +107,9 @@ module afwd_apb_registers (
       core_ready <= (settle == SETTLE_CYCLES);
     end
   end
+
+  // core_ready falls a cycle after the reset, so take no request in the reset's first cycle either
+  assign ready = core_ready & rst_n;
 
   // decode the held address
   assign aligned = (command_addr[1:0] == 2'd0);
@@ -160,7 +164,7 @@ module afwd_apb_registers (
   end
 
   // A write of WEIGHT_LO stays here; other weight accesses and a swap wait for the sprayer.
-  assign start = core_ready & (state == STATE_IDLE) & (request_sync != acknowledge_toggle);
+  assign start = ready & (state == STATE_IDLE) & (request_sync != acknowledge_toggle);
   assign weight_access = select_weight & ~(command_write & ~command_addr[2]);
   assign swap_access = select_swap & command_write & command_wdata[0];
   assign complete = (start & ~weight_access & ~swap_access)
@@ -208,7 +212,7 @@ module afwd_apb_registers (
   always_ff @(posedge clk) begin
     if (settle == SETTLE_CLEAR) begin
       acknowledge_toggle <= 1'b0;
-    end else if (core_ready && complete) begin
+    end else if (ready && complete) begin
       acknowledge_toggle <= ~acknowledge_toggle;
     end
   end
@@ -271,5 +275,24 @@ module afwd_apb_registers (
       read_high <= command_addr[2];
     end
   end
+
+  // no transfer starts once the pclk side's reset has arrived
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(start && !bridge_ready_sync));
+    end
+  end
+`endif
 
 endmodule
