@@ -81,9 +81,10 @@ whose region is stopped.
    ``pcs_rx_rst_n_N``, 4 PCS cycles, "Both sides of port N's receive FIFO are cleared and link N restarts. The other ports run on."
    ``pcs_tx_rst_n_N``, 4 PCS cycles, "Both sides of port N's transmit FIFO are cleared, it sends IDLE, and link N restarts. The other ports run on."
 
-After either side's reset the APB bridge takes no transfer for 127 core cycles (``apb_pready`` stays low), and a
-waiting transfer completes within 133 core cycles and 7 ``pclk`` cycles of the release of ``core_rst_n`` alone, and
-within 133 core cycles and 10 ``pclk`` cycles of the later release in every other case.
+``core_rst_n`` takes ``apb_pready`` low within 5 ns of its assertion, and the transfer that it catches is performed
+again after the reset. After either side's reset the APB bridge takes no transfer for 127 core cycles (``apb_pready``
+stays low), and a waiting transfer completes within 133 core cycles and 7 ``pclk`` cycles of the release of
+``core_rst_n`` alone, and within 133 core cycles and 10 ``pclk`` cycles of the later release in every other case.
 ``CONTROL.GATE_EN`` resets to 0, so the regional gates stay open until software allows gating. The specification,
 section Resets, gives the full effect of each reset.
 
@@ -99,7 +100,9 @@ Modes and test
 
 ``test_mode`` is static in each mode. There is no capture mode. While the chains shift, hold every reset inactive
 and every other input steady. The chains are stitched by location, each within one clock branch or across branches
-through a lockup latch. Every scan flop has only an inverting output, so a chain of odd length inverts its data.
+through a lockup latch. Every scan flop has only an inverting output, so a chain of odd length inverts its data. The
+two flops of the APB bridge that ``core_rst_n`` clears have no scan twin, so they stay out of the chains, and in
+test mode the bridge takes ``core_rst_n`` in their place.
 
 .. csv-table::
    :header: chains, ``scan_in`` and ``scan_out`` bits, flops each, lockup latches, layout

@@ -138,14 +138,14 @@ Registers are 32 bits wide at byte addresses. Unused bits read as 0 and ignore w
 Any other address returns ``pslverr`` = 1 and read data 0, and has no effect.
 
 An APB transfer crosses to ``core_clk`` by a request and acknowledge toggle handshake, and ``pready`` stays low until
-the core side has done it. Accesses take effect in program order. After either side's reset the bridge takes no
-transfer for 127 core cycles (``pready`` stays low), and a waiting transfer completes within 133 core cycles and 7
-``pclk`` cycles of the release of ``core_rst_n`` alone, and within 133 core cycles and 10 ``pclk`` cycles of the later
-release in every other case. These figures do not cover WEIGHT and SWAP accesses, which also wait for the sprayer. A
-transfer that a core reset catches is withdrawn and performed again after the reset, on the reset registers. The
-bridge takes the core side's acknowledge two ``pclk`` cycles before ``pready`` rises, so a core reset that reaches the
-core side after that point finds the transfer done. Its ``pready`` still rises, and the reset then returns the
-registers to their reset values. ``presetn`` abandons a transfer in progress, which may or may not have taken effect.
+the core side has done it. Accesses take effect in program order. The assertion of ``core_rst_n`` takes ``pready`` low
+within 5 ns, without waiting for ``pclk``, so a transfer completes only at a ``pclk`` edge at which ``core_rst_n`` is
+high. A transfer that a core reset catches is withdrawn, whether or not the core side has done it, and performed again
+after the reset, on the reset registers. After either side's reset the bridge takes no transfer for 127 core cycles
+(``pready`` stays low), and a waiting transfer completes within 133 core cycles and 7 ``pclk`` cycles of the release
+of ``core_rst_n`` alone, and within 133 core cycles and 10 ``pclk`` cycles of the later release in every other case.
+These figures do not cover WEIGHT and SWAP accesses, which also wait for the sprayer. ``presetn`` abandons a transfer
+in progress, which may or may not have taken effect.
 
 Each reset input must stay asserted for at least four cycles of every clock that samples it: ``core_rst_n`` 4 core
 cycles, ``pcs_rx_rst_n_N`` and ``pcs_tx_rst_n_N`` 4 PCS cycles, ``presetn`` 4 ``pclk`` cycles. The ports' reset

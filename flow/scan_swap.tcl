@@ -34,15 +34,24 @@ foreach inst [$block getInsts] {
 }
 
 # check that no plain flop is left
+# Flops with a clear have no scan twin and stay out of the chains. Synthesis never infers them, and the RTL places
+# them only behind a test-mode bypass, so they are counted apart.
 set left 0
+set cleared 0
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF} [[$inst getMaster] getName]]} { incr left }
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^DFFASRHQN} $master_name]} {
+    incr cleared
+  } elseif {[regexp {^DFF} $master_name]} {
+    incr left
+  }
 }
 set report [open $reports/scan_swap.rpt w]
 puts $report "scan_flops $swapped"
 puts $report "plain_flops $left"
+puts $report "cleared_flops $cleared"
 close $report
-puts "scan_swap: $swapped flops swapped, $left plain flops left"
+puts "scan_swap: $swapped flops swapped, $left plain flops left, $cleared flops with a clear left out"
 if {$left} { error "scan_swap: $left flops have no scan twin" }
 
 file mkdir $build/scan_swap

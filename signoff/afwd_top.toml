@@ -106,6 +106,13 @@ modes = ["func"]
 reason = "each port releases its resets through its own two-flop synchronizers, which the port's sign-off checks"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_apb.u_bridge.*"]
+modes = ["func"]
+reason = "core_rst_n clears the bridge's two-flop core flag at once and the flag is released through both flops on pclk; the flag holds back the acknowledge, withdraws the transfer and gates pready, so a flop that samples it as it falls is sampled again while it is still low"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "presetn"]
 modes = ["func"]

@@ -14,6 +14,8 @@ module afwd_apb (
 
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             core_rst_n,
+  input  logic             test_mode,
 
   output logic [5:0]       node_id,
   output logic [7:0][5:0]  peer_id,
@@ -64,6 +66,8 @@ module afwd_apb (
     .prdata             (apb_prdata),
     .pready             (apb_pready),
     .pslverr            (apb_pslverr),
+    .core_rst_n         (core_rst_n),
+    .test_mode          (test_mode),
     .bridge_ready       (bridge_ready),
     .request_toggle     (request_toggle),
     .command_addr       (command_addr),

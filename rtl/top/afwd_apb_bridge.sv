@@ -13,6 +13,9 @@ module afwd_apb_bridge (
   output logic        pready,
   output logic        pslverr,
 
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+
   output logic        bridge_ready,
   output logic        request_toggle,
   output logic [11:0] command_addr,
@@ -26,6 +29,10 @@ module afwd_apb_bridge (
 
   logic acknowledge_sync;
   logic core_ready_sync;
+  logic core_up_first_n;
+  logic core_up_synced;
+  logic core_up;
+  logic pready_q;
   logic busy;
   logic issued;
   logic start;
@@ -42,12 +49,49 @@ module afwd_apb_bridge (
     .q   ({acknowledge_sync, core_ready_sync})
   );
 
+  // Clear the core side's up flag at once on core_rst_n and set it through two flops. The kit has no scan flop with
+  // a clear, so these two stay out of the chains, and test mode takes the pin through the bypass instead.
+  (* dont_touch = "true" *)
+  DFFASRHQNx1_ASAP7_75t_R u_core_up_first (
+    .CLK    (pclk),
+    .D      (1'b1),
+    .RESETN (core_rst_n),
+    .SETN   (1'b1),
+    .QN     (core_up_first_n)
+  );
+
+  (* dont_touch = "true" *)
+  DFFASRHQNx1_ASAP7_75t_R u_core_up_second (
+    .CLK    (pclk),
+    .D      (core_up_first_n),
+    .RESETN (1'b1),
+    .SETN   (core_rst_n),
+    .QN     (core_up_synced)
+  );
+
+  logic test_mode_n;
+
+  assign test_mode_n = ~test_mode;
+
+  (* dont_touch = "true" *)
+  AO22x2_ASAP7_75t_R u_core_up_bypass (
+    .A1 (core_up_synced),
+    .A2 (test_mode_n),
+    .B1 (core_rst_n),
+    .B2 (test_mode),
+    .Y  (core_up)
+  );
+
   // The request goes out only once the core side is out of reset and its previous
   // acknowledge has arrived. While the core side is in reset, the request is withdrawn and
   // sent again afterwards, so the access completes on the freshly reset registers.
-  assign start = psel & penable & ~busy & ~pready;
-  assign issue = (start | (busy & ~issued)) & core_ready_sync & (acknowledge_sync == request_toggle);
-  assign done = busy & issued & core_ready_sync & (acknowledge_sync == request_toggle);
+  assign start = psel & penable & ~busy & ~pready_q;
+  assign issue = (start | (busy & ~issued)) & core_up & core_ready_sync & (acknowledge_sync == request_toggle);
+  assign done = busy & issued & core_up & core_ready_sync & (acknowledge_sync == request_toggle);
+
+  // A core reset takes pready down at once, also in the cycle in which the master samples it. core_up falls without
+  // regard to pclk, so a register that samples it as it falls is loaded again while it is still low.
+  assign pready = pready_q & core_up;
 
   // handshake state
   // A reset drops bridge_ready first and clears the request a cycle later, once bridge_ready is low. The core side
@@ -58,10 +102,10 @@ module afwd_apb_bridge (
       request_toggle <= request_toggle & bridge_ready;
       busy <= 1'b0;
       issued <= 1'b0;
-      pready <= 1'b0;
+      pready_q <= 1'b0;
     end else begin
       bridge_ready <= 1'b1;
-      pready <= done;
+      pready_q <= done;
 
       if (start) begin
         busy <= 1'b1;
@@ -69,8 +113,11 @@ module afwd_apb_bridge (
         busy <= 1'b0;
       end
 
+      // The request itself stays until core_ready falls, so the core side never sees it move before its own reset.
       if (!core_ready_sync) begin
         request_toggle <= 1'b0;
+        issued <= 1'b0;
+      end else if (!core_up) begin
         issued <= 1'b0;
       end else if (issue) begin
         request_toggle <= ~request_toggle;
@@ -121,7 +168,7 @@ module afwd_apb_bridge (
 
   always_ff @(posedge pclk) begin
     if (rst_n && reset_seen) begin
-      assert (!(core_down && !core_ready_sync && (request_toggle || issued || pready)));
+      assert (!(core_down && !core_ready_sync && (request_toggle || issued || pready_q)));
     end
   end
 `endif

@@ -309,6 +309,8 @@ module afwd_top (
     .apb_pslverr  (apb_pslverr),
     .clk          (core_root_clk),
     .rst_n        (core_rst_n_sync),
+    .core_rst_n   (core_rst_n),
+    .test_mode    (test_mode),
     .node_id      (node_id),
     .peer_id      (peer_id),
     .gate_enable  (gate_enable),
