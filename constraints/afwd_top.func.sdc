@@ -96,8 +96,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
 
 # asynchronous resets
 # In this mode each reset pin reaches the logic only through two-flop synchronizers, here and in the ports, so its
-# path is bounded to one core period and has no hold check. Those of the APB bridge's core flag are cleared by
-# core_rst_n directly, so the bound and the missing hold check also stand for their recovery and removal.
+# path is bounded to one core period and has no hold check. The two flops of the APB bridge's core flag are cleared by
+# core_rst_n directly, so the bound and the missing hold check also stand for their recovery and removal. The flag
+# gates apb_pready, and its clear reaches that pin through the flop's clear arc, which is not a timed path.
 # The input delays name each reset's home clock only so that no endpoint is left unconstrained.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
@@ -108,10 +109,3 @@ foreach port {0 1 2 3 4 5 6 7} {
 set reset_inputs [get_ports {core_rst_n presetn pcs_rx_rst_n_* pcs_tx_rst_n_*}]
 set_max_delay 943 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
-
-# core reset into the APB bridge
-# core_rst_n also clears the bridge's two-flop core flag at once, and the flag gates apb_pready, so that a core reset
-# takes pready low without waiting for pclk. The flag's release goes through both flops and falls under the bound
-# above. The pin-to-pin path gets one pclk period less the 5 ns outside of apb_pready, the budget that pready has from
-# its own register, so the reset reaches apb_pready within 5 ns.
-set_max_delay 10000 -from [get_ports core_rst_n] -to [get_ports apb_pready]

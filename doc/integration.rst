@@ -81,7 +81,7 @@ whose region is stopped.
    ``pcs_rx_rst_n_N``, 4 PCS cycles, "Both sides of port N's receive FIFO are cleared and link N restarts. The other ports run on."
    ``pcs_tx_rst_n_N``, 4 PCS cycles, "Both sides of port N's transmit FIFO are cleared, it sends IDLE, and link N restarts. The other ports run on."
 
-``core_rst_n`` takes ``apb_pready`` low within 5 ns of its assertion, and the transfer that it catches is performed
+``core_rst_n`` takes ``apb_pready`` low at once, without waiting for ``pclk``, and the transfer that it catches is performed
 again after the reset. After either side's reset the APB bridge takes no transfer for 127 core cycles (``apb_pready``
 stays low), and a waiting transfer completes within 133 core cycles and 7 ``pclk`` cycles of the release of
 ``core_rst_n`` alone, and within 133 core cycles and 10 ``pclk`` cycles of the later release in every other case.

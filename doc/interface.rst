@@ -138,9 +138,8 @@ Registers are 32 bits wide at byte addresses. Unused bits read as 0 and ignore w
 Any other address returns ``pslverr`` = 1 and read data 0, and has no effect.
 
 An APB transfer crosses to ``core_clk`` by a request and acknowledge toggle handshake, and ``pready`` stays low until
-the core side has done it. Accesses take effect in program order. The assertion of ``core_rst_n`` takes ``pready`` low
-within 5 ns, without waiting for ``pclk``, so a transfer completes only at a ``pclk`` edge at which ``core_rst_n`` is
-high. A transfer that a core reset catches is withdrawn, whether or not the core side has done it, and performed again
+the core side has done it. Accesses take effect in program order. The assertion of ``core_rst_n`` takes ``pready`` low at
+once, without waiting for ``pclk``, so a transfer completes only at a ``pclk`` edge at which ``core_rst_n`` is high. A transfer that a core reset catches is withdrawn, whether or not the core side has done it, and performed again
 after the reset, on the reset registers. After either side's reset the bridge takes no transfer for 127 core cycles
 (``pready`` stays low), and a waiting transfer completes within 133 core cycles and 7 ``pclk`` cycles of the release
 of ``core_rst_n`` alone, and within 133 core cycles and 10 ``pclk`` cycles of the later release in every other case.
