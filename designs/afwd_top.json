@@ -219,7 +219,7 @@
       "+test=class_mix",
       "+test=ingress",
       "+test=single_class",
-      "+test=mixed",
+      "+test=mixed,relay_share",
       "+test=weights",
       "+test=errors,link_down",
       "+test=full",

@@ -1462,3 +1462,165 @@
     else
       note($sformatf("full: port %0d sent %0d distinct UPDATEs after its transmit stall", port, updates.size()));
   endtask
+
+  // Relay share: relays for port b from several far nodes oversubscribe link b, while the host offers packets
+  // whose weights name port b alone. Both kinds must keep a share of link b, s_axis must keep taking packets, and
+  // a packet for another port must get through the host stream.
+  localparam int SHARE_RELAYS = 120;
+  localparam int SHARE_HOST_PACKETS = 200;
+  localparam int SHARE_BEATS = 8;
+  localparam int SHARE_WARM_UP = 1000;
+  localparam int SHARE_WINDOW = 4000;
+  localparam int SHARE_MIN_PERMILLE = 250;
+  localparam int SHARE_STALL_LIMIT = 1000;
+  localparam int SHARE_PROBE_LIMIT = 2000;
+
+  // Add weight entries to the active bank and keep every other entry, by writing both banks
+  task automatic add_weights(input int dests[$], input logic [63:0] weights[$]);
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (dests[i])
+        write_weights(dests[i], weights[i]);
+      swap_banks();
+    end
+  endtask
+
+  task automatic relay_share_round(input int port, input int inputs[$], input int host_dest, input int probe_dest);
+    afwd_packet probe;
+    int host_pushed;
+    int window_start;
+    int words[2];
+    int heads[2];
+    int stall;
+    int longest;
+    int share[2];
+    int total;
+    bit offering;
+    bit measuring;
+    string sources;
+
+    sources = "";
+    foreach (inputs[i])
+      sources = {sources, i == 0 ? "" : (i == inputs.size() - 1 ? " and " : ", "), $sformatf("%0d", inputs[i])};
+    note($sformatf("relay share: %0d relays of %0d beats each from ports %s for port %0d, %0d host packets for node %0d (port %0d alone)",
+                   SHARE_RELAYS, SHARE_BEATS, sources, port, SHARE_HOST_PACKETS, host_dest, port));
+    foreach (inputs[i])
+      for (int k = 0; k < SHARE_RELAYS; k++)
+        peers[inputs[i]].push(peers[inputs[i]].make_relay(port + 1, SHARE_BEATS));
+    words = '{default: 0};
+    heads = '{default: 0};
+    longest = 0;
+    stall = 0;
+    host_pushed = 0;
+    offering = 1;
+    measuring = 0;
+
+    fork
+      // Offer host packets back to back, with at most two in the source
+      while (offering) begin
+        if (u_source.waiting() < 2 && host_pushed < SHARE_HOST_PACKETS) begin
+          u_source.push(host_packet(host_dest, SHARE_BEATS));
+          host_pushed++;
+        end
+        @(posedge core_clk);
+      end
+
+      // Count data words and heads per class on link b
+      begin
+        wait (measuring);
+        while (measuring) begin
+          @(negedge pcs_tx_clk[port]);
+          if (kind_is_data(pcs_tx_kind[port])) begin
+            words[kind_class(pcs_tx_kind[port])]++;
+            if (kind_is_head(pcs_tx_kind[port]))
+              heads[kind_class(pcs_tx_kind[port])]++;
+          end
+        end
+      end
+
+      // Find the longest run of cycles in which s_axis holds a beat without tready
+      begin
+        wait (measuring);
+        while (measuring) begin
+          @(negedge core_clk);
+          stall = s_axis_tvalid && !s_axis_tready ? stall + 1 : 0;
+          if (stall > longest)
+            longest = stall;
+        end
+      end
+
+      // Send a packet for another port at the start and in the middle of the window
+      begin
+        wait (measuring);
+        for (int k = 0; k < 2; k++) begin
+          int ahead;
+          int waited;
+          int taken_before;
+          ahead = u_source.waiting();
+          taken_before = u_source.packets;
+          probe = host_packet(probe_dest, 2);
+          u_source.push(probe);
+          waited = 0;
+          while (u_source.packets <= taken_before + ahead && waited < SHARE_PROBE_LIMIT) begin
+            core_cycles(1);
+            waited++;
+          end
+          if (u_source.packets <= taken_before + ahead)
+            fail($sformatf("relay share: s_axis did not take a packet for node %0d (port %0d alone) within %0d core cycles, with %0d packets ahead of it",
+                           probe_dest, (port + 1) % PORTS, SHARE_PROBE_LIMIT, ahead));
+          else
+            note($sformatf("relay share: s_axis took a packet for node %0d in %0d core cycles, with %0d packets ahead of it",
+                           probe_dest, waited, ahead));
+          if (waited < SHARE_WINDOW / 2)
+            core_cycles(SHARE_WINDOW / 2 - waited);
+        end
+      end
+
+      // Warm up, then measure
+      begin
+        note("relay share: warm-up");
+        core_cycles(SHARE_WARM_UP);
+        window_start = u_source.packets;
+        measuring = 1;
+        note($sformatf("relay share: measuring for %0d core cycles", SHARE_WINDOW));
+        core_cycles(SHARE_WINDOW / 2);
+        note($sformatf("relay share: %0d host packets and %0d relays on port %0d so far", heads[0], heads[1], port));
+        core_cycles(SHARE_WINDOW / 2);
+        measuring = 0;
+
+        // Both kinds must still be offered when the window closes, else the shares say nothing
+        foreach (inputs[i])
+          if (peers[inputs[i]].queued() == 0)
+            fail($sformatf("relay share: the relays from port %0d ran out before the window closed", inputs[i]));
+        if (u_source.waiting() == 0)
+          fail("relay share: the host packets ran out before the window closed");
+        offering = 0;
+      end
+    join
+
+    // Per-kind counts on link b
+    total = words[0] + words[1];
+    for (int c = 0; c < 2; c++)
+      share[c] = total == 0 ? 0 : words[c] * 1000 / total;
+    note($sformatf("relay share: port %0d with %0d relaying inputs carried %0d host packets (%0d words, %0d per mille) and %0d relays (%0d words, %0d per mille) in %0d core cycles",
+                   port, inputs.size(), heads[0], words[0], share[0], heads[1], words[1], share[1], SHARE_WINDOW));
+    note($sformatf("relay share: s_axis took %0d packets in the window, longest hold of a beat without tready %0d core cycles",
+                   u_source.packets - window_start, longest));
+
+    if (total == 0)
+      fail($sformatf("relay share: port %0d sent no data words in the window", port));
+    else if (share[0] < SHARE_MIN_PERMILLE)
+      fail($sformatf("relay share: host packets got %0d of %0d data words on port %0d (%0d per mille) beside %0d relaying inputs, below %0d per mille",
+                     words[0], total, port, share[0], inputs.size(), SHARE_MIN_PERMILLE));
+    if (total != 0 && share[1] < SHARE_MIN_PERMILLE)
+      fail($sformatf("relay share: relays got %0d of %0d data words on port %0d (%0d per mille) beside the host packets, below %0d per mille",
+                     words[1], total, port, share[1], SHARE_MIN_PERMILLE));
+    if (longest >= SHARE_STALL_LIMIT)
+      fail($sformatf("relay share: s_axis held a beat without tready for %0d core cycles, limit %0d",
+                     longest, SHARE_STALL_LIMIT));
+
+    // Withdraw what the far nodes and the host have not started, and let the rest drain
+    foreach (inputs[i])
+      peers[inputs[i]].purge();
+    u_source.queue.delete();
+    drain(8000);
+  endtask

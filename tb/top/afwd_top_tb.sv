@@ -348,6 +348,7 @@ module afwd_top_tb;
         "reset_pcs": test_reset_pcs();
         "scan": test_scan();
         "link_down": test_link_down();
+        "relay_share": test_relay_share();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
     finish_run();

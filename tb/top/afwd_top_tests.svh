@@ -814,3 +814,25 @@
     drain(8000);
     check_drop_counters(1'b1);
   endtask
+
+  // Relays that oversubscribe one link beside host packets that can leave on that link alone
+  task automatic test_relay_share();
+    int port;
+    int host_dest;
+    int probe_dest;
+    port = 3;
+    host_dest = 50;
+    probe_dest = 51;
+    if (!node_up) begin
+      extra_weights[host_dest] = 64'h07 << (8 * port);
+      extra_weights[probe_dest] = 64'h07 << (8 * ((port + 1) % PORTS));
+      bring_up(1'b0, 1, 8, 1'b0);
+    end else begin
+      drain(8000);
+      note($sformatf("relay share: weights 7 on port %0d alone for node %0d and on port %0d alone for node %0d",
+                     port, host_dest, (port + 1) % PORTS, probe_dest));
+      add_weights('{host_dest, probe_dest}, '{64'h07 << (8 * port), 64'h07 << (8 * ((port + 1) % PORTS))});
+    end
+    relay_share_round(port, '{1, 6}, host_dest, probe_dest);
+    relay_share_round(port, '{1, 5, 6}, host_dest, probe_dest);
+  endtask
