@@ -224,7 +224,7 @@
       "+test=errors,link_down",
       "+test=full",
       "+test=wake",
-      "+test=reset_core",
+      "+test=reset_core,apb_reset",
       "+test=reset_pcs",
       "+test=scan"
     ]

@@ -1624,3 +1624,119 @@
     u_source.queue.delete();
     drain(8000);
   endtask
+
+  // Lockout after either side's reset, in core cycles
+  localparam int APB_LOCKOUT_CYCLES = 127;
+
+  // Count clock edges, and note the edge counts at each rise of pready
+  int core_edges = 0;
+  int pclk_edges = 0;
+  int ready_core_edge = 0;
+  int ready_pclk_edge = 0;
+  realtime ready_rise = 0;
+  bit ready_in_core_reset = 0;
+
+  always @(posedge core_clk)
+    core_edges++;
+
+  always @(posedge pclk)
+    pclk_edges++;
+
+  always @(posedge apb_pready) begin
+    ready_rise = $realtime;
+    ready_core_edge = core_edges;
+    ready_pclk_edge = pclk_edges;
+    ready_in_core_reset = core_rst_n !== 1'b1;
+  end
+
+  // Put the register image at its reset values after a core reset
+  task automatic model_core_reset();
+    afwd_config model;
+    model = dut_config();
+    model.node_id = 0;
+    for (int p = 0; p < PORTS; p++)
+      model.peer_id[p] = 0;
+    for (int d = 0; d < NODES; d++)
+      model.direct[d] = 4'h0;
+    board().clear_drop_counts();
+  endtask
+
+  // Wait for every link to come up again after a core reset, without a transfer on the bus
+  task automatic links_up_again(input string label);
+    int waited;
+    bit all_up;
+    waited = 0;
+    do begin
+      all_up = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (peers[p].state != LINK_UP)
+          all_up = 0;
+      if (!all_up) begin
+        core_cycles(8);
+        waited += 8;
+      end
+    end while (!all_up && waited < 4000);
+    if (!all_up)
+      fail($sformatf("%s: links not up again 4000 cycles after a core reset", label));
+  endtask
+
+  // Start a transfer of NODE_ID and assert core_rst_n for some core cycles from a time after its setup phase. The
+  // reset catches the transfer if pready has not risen before it. The edge counts run from the release to pready.
+  task automatic caught_transfer(input bit write, input logic [31:0] wdata, input real offset, input int length,
+                                 output bit caught, output int core_count, output int pclk_count,
+                                 output bit in_reset, output logic [31:0] rdata);
+    bit error;
+    bit done;
+    realtime setup;
+    int release_core;
+    int release_pclk;
+    fork
+      u_apb.transfer(REG_NODE_ID, write, wdata, rdata, error, done);
+    join_none
+
+    // find the setup phase's pclk edge
+    do
+      @(posedge pclk);
+    while (!(apb_psel === 1'b1 && apb_penable === 1'b0));
+    setup = $realtime;
+
+    // pulse core_rst_n
+    #(offset);
+    caught = ready_rise <= setup;
+    core_rst_n = 1'b0;
+    #(length * core_period);
+    core_rst_n = 1'b1;
+    release_core = core_edges;
+    release_pclk = pclk_edges;
+    model_core_reset();
+
+    while (u_apb.busy)
+      @(posedge core_clk);
+    core_count = ready_core_edge - release_core;
+    pclk_count = ready_pclk_edge - release_pclk;
+    in_reset = ready_in_core_reset;
+  endtask
+
+  // Assert presetn alone for 4 pclk cycles. The first pclk edge that samples it falls in the given quarter of a
+  // core cycle.
+  task automatic apb_reset_pulse(input int quarter, output int phase_ps, output int release_core,
+                                 output int release_pclk);
+    realtime edge_time;
+    int ahead;
+    @(posedge pclk);
+    edge_time = $realtime;
+    ahead = 1;
+    while (core_phase_ps(edge_time + ahead * APB_PERIOD) * 4 / core_rise_ps != quarter && ahead < 16)
+      ahead++;
+    phase_ps = core_phase_ps(edge_time + ahead * APB_PERIOD);
+    repeat (ahead - 1)
+      @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (4)
+      @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    release_core = core_edges;
+    release_pclk = pclk_edges;
+  endtask

@@ -349,6 +349,7 @@ module afwd_top_tb;
         "scan": test_scan();
         "link_down": test_link_down();
         "relay_share": test_relay_share();
+        "apb_reset": test_apb_reset();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
     finish_run();

@@ -836,3 +836,217 @@
     relay_share_round(port, '{1, 6}, host_dest, probe_dest);
     relay_share_round(port, '{1, 5, 6}, host_dest, probe_dest);
   endtask
+
+  // Case a: writes and reads of NODE_ID caught by a core reset
+  task automatic apb_core_reset_sweep();
+    bit caught;
+    bit in_reset;
+    int cycles;
+    int pclks;
+    real offset;
+    int length;
+    logic [31:0] value;
+    logic [31:0] data;
+    int caught_count;
+    int during;
+    int early;
+    int lost;
+    int stale;
+    int fastest;
+    int slowest;
+    int fastest_pclk;
+    int slowest_pclk;
+    string miss;
+    string access;
+    string result;
+    caught_count = 0;
+    during = 0;
+    early = 0;
+    lost = 0;
+    stale = 0;
+    fastest = 1 << 30;
+    slowest = -(1 << 30);
+    fastest_pclk = 1 << 30;
+    slowest_pclk = -(1 << 30);
+
+    for (int i = 0; i < 35; i++) begin
+      links_up_again("apb_reset case a");
+      // sweep the start over 27 to 60 ns and the length over 4 to 7 cycles, writes first
+      if (i < 23) begin
+        offset = 27.0 + 1.5 * i;
+        length = 4 + i % 4;
+        value = 32'(16 + i);
+      end else begin
+        offset = 27.0 + 3.0 * (i - 23);
+        length = 7 - i % 4;
+        value = 32'h15;
+        u_apb.write(REG_NODE_ID, value);
+      end
+      caught_transfer(i < 23, value, offset, length, caught, cycles, pclks, in_reset, data);
+      if (i < 23) begin
+        access = $sformatf("write of NODE_ID = %0d", value);
+        result = "NODE_ID reads";
+        u_apb.read(REG_NODE_ID, data);
+      end else begin
+        access = $sformatf("read of NODE_ID (%0d before the reset)", value);
+        result = "read returned";
+      end
+      if (!caught) begin
+        note($sformatf("apb_reset case a: %s done before core_rst_n fell %0.1f ns after its setup", access,
+                       offset));
+        continue;
+      end
+
+      // judge the caught transfer
+      caught_count++;
+      miss = "";
+      if (in_reset) begin
+        during++;
+        miss = {miss, ", MISS pready while core_rst_n low"};
+      end else if (cycles < APB_LOCKOUT_CYCLES) begin
+        early++;
+        miss = {miss, ", MISS pready inside the lockout"};
+      end
+      if (cycles < fastest) begin
+        fastest = cycles;
+        fastest_pclk = pclks;
+      end
+      if (cycles > slowest) begin
+        slowest = cycles;
+        slowest_pclk = pclks;
+      end
+      if (i < 23 && data !== value) begin
+        lost++;
+        miss = {miss, ", MISS write lost"};
+      end
+      if (i >= 23 && data !== 32'h0) begin
+        stale++;
+        miss = {miss, ", MISS read not of the reset value"};
+      end
+      note($sformatf("apb_reset case a: %s caught %0.1f ns after setup, core_rst_n low %0d cycles: pready %0d core cycles (%0d pclk cycles) after the release, %s %0d%s",
+                     access, offset, length, cycles, pclks, result, data, miss));
+    end
+
+    // report per kind of miss
+    if (caught_count == 0)
+      fail("apb_reset case a: no transfer was caught by the core reset");
+    if (during > 0)
+      fail($sformatf("apb_reset case a: pready rose while core_rst_n was low in %0d of %0d caught transfers",
+                     during, caught_count));
+    if (early > 0)
+      fail($sformatf("apb_reset case a: pready inside the %0d-cycle lockout after core_rst_n in %0d of %0d caught transfers, from %0d core cycles after the release",
+                     APB_LOCKOUT_CYCLES, early + during, caught_count, fastest));
+    if (lost > 0)
+      fail($sformatf("apb_reset case a: NODE_ID lost its caught write in %0d of 23 writes", lost));
+    if (stale > 0)
+      fail($sformatf("apb_reset case a: a caught read of NODE_ID returned the value from before the reset in %0d of 12 reads",
+                     stale));
+    note($sformatf("apb_reset: first transfer after core reset took %0d to %0d core cycles (%0d to %0d pclk cycles) from the release",
+                   fastest, slowest, fastest_pclk, slowest_pclk));
+  endtask
+
+  // Case b: presetn alone with the bus idle, after an odd number of transfers whose last is a write
+  task automatic apb_reset_round(input string label, input int quarter, input logic [11:0] address,
+                                 input logic [31:0] expected, output int transfers);
+    int phase;
+    int release_core;
+    int release_pclk;
+    int cycles;
+    int pclks;
+    logic [31:0] data;
+    core_cycles(200);
+    apb_reset_pulse(quarter, phase, release_core, release_pclk);
+    u_apb.read(address, data);
+    transfers = 1;
+    cycles = ready_core_edge - release_core;
+    pclks = ready_pclk_edge - release_pclk;
+    note($sformatf("apb_reset case b: %s, presetn at core phase %0d ps: pready %0d core cycles (%0d pclk cycles) after the release, %h reads %h",
+                   label, phase, cycles, pclks, address, data));
+    note($sformatf("apb_reset: first transfer after presetn took %0d core cycles (%0d pclk cycles) from the release",
+                   cycles, pclks));
+    if (cycles < APB_LOCKOUT_CYCLES)
+      fail($sformatf("apb_reset case b: %s: pready %0d core cycles after the release of presetn, inside the %0d-cycle lockout",
+                     label, cycles, APB_LOCKOUT_CYCLES));
+    if (data !== expected)
+      fail($sformatf("apb_reset case b: %s: %h reads %h after presetn, expected %h", label, address, data, expected));
+  endtask
+
+  task automatic apb_reset_sweep();
+    afwd_config model;
+    logic [63:0] weights;
+    int transfers;
+    int writes;
+    string label;
+    model = dut_config();
+
+    // Both banks hold the same weights since bring-up, so the register image leaves the swaps out
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      links_up_again("apb_reset case b");
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      repeat (6)
+        @(negedge core_clk);
+      core_rst_n = 1'b1;
+      model_core_reset();
+      core_cycles(200);
+      u_apb.write(REG_SWAP, 32'h1);
+      apb_reset_round("SWAP = 1 the only transfer after a core reset", quarter, REG_SWAP, 32'h2, transfers);
+    end
+
+    // write each register after the last presetn, with a read of ID ahead where the count would be even
+    weights = 64'h0807_0605_0403_0201;
+    for (int r = 0; r < 5; r++) begin
+      writes = r == 4 ? 2 : 1;
+      if ((transfers + writes) % 2 == 0) begin
+        u_apb.check(REG_ID, '1, ID_VALUE);
+        transfers++;
+      end
+      label = $sformatf("the last of %0d transfers since presetn", transfers + writes);
+      case (r)
+        0: begin
+          u_apb.write(REG_NODE_ID, 32'd42);
+          model.node_id = 42;
+          apb_reset_round({"NODE_ID = 42 ", label}, r % 4, REG_NODE_ID, 32'd42, transfers);
+        end
+        1: begin
+          u_apb.write(REG_DIRECT + 12'(4 * 50), 32'hA);
+          model.direct[50] = 4'hA;
+          apb_reset_round({"DIRECT[50] = 0xA ", label}, r % 4, REG_DIRECT + 12'(4 * 50), 32'hA, transfers);
+        end
+        2: begin
+          u_apb.write(REG_PEER_ID + 12'(4 * 3), 32'd4);
+          model.peer_id[3] = 4;
+          apb_reset_round({"PEER_ID[3] = 4 ", label}, r % 4, REG_PEER_ID + 12'(4 * 3), 32'd4, transfers);
+        end
+        3: begin
+          u_apb.write(REG_CONTROL, 32'h1);
+          apb_reset_round({"CONTROL = 1 ", label}, r % 4, REG_CONTROL, 32'h1, transfers);
+          u_apb.write(REG_CONTROL, 32'h0);
+          transfers++;
+        end
+        default: begin
+          write_weights(50, weights);
+          apb_reset_round({"WEIGHT_HI[50] ", label}, r % 4, REG_WEIGHT + 12'(8 * 50 + 4), weights[63:32],
+                          transfers);
+          u_apb.check(REG_WEIGHT + 12'(8 * 50), '1, weights[31:0]);
+        end
+      endcase
+    end
+  endtask
+
+  // APB handshake across a reset of either side, with the bus otherwise idle
+  task automatic test_apb_reset();
+    if (!node_up)
+      bring_up(1'b0, 1, 8, 1'b1);
+    drain(8000);
+
+    note("apb_reset case a: core_rst_n catches writes and reads of NODE_ID");
+    apb_core_reset_sweep();
+
+    note("apb_reset case b: presetn alone with the bus idle");
+    apb_reset_sweep();
+
+    note("apb_reset: programming the node again after its core resets");
+    program_node();
+    wait_links_up();
+  endtask
