@@ -148,7 +148,9 @@ in progress, which may or may not have taken effect.
 
 Each reset input must stay asserted for at least four cycles of every clock that samples it: ``core_rst_n`` 4 core
 cycles, ``pcs_rx_rst_n_N`` and ``pcs_tx_rst_n_N`` 4 PCS cycles, ``presetn`` 4 ``pclk`` cycles. The ports' reset
-synchronizers run on ``core_clk_aon``, so a pulse on a stopped port is not missed.
+synchronizers run on ``core_clk_aon``, so a pulse on a stopped port is not missed. Words that reach ``pcs_rx_data_N``
+in the first five PCS cycles after ``pcs_rx_rst_n_N`` rises may be discarded, as during the reset, and so may the words
+that arrive before the padding of a packet that was open at the reset is complete. The link restart accounts for them.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
