@@ -119,10 +119,17 @@ flits in one cycle and commit 288 flits to a 256-flit buffer. The port therefore
 counts the unspent allotment, the flits in the injection queue and the flits outstanding at the far end.
 
 The port grants while its link is up, in multiples of 4 flits, at most 32 flits a grant, never more than ``free`` or
-than keeps ``use0`` within 224, and never while a class 1 packet waits for admission. At most 32 flits stay unspent at
-the sprayer, one largest packet, so unspent class 0 allotment never takes more than 32 flits from a class 1 stream.
-After a debit or a START the port waits 3 cycles before its next grant, because its limits are two register stages
-behind the counters.
+than keeps ``use0`` within 224. Nor does it grant while the class 1 head at the front of the crossbar input buffer
+fits within ``free`` and class 1's 224, so a grant never takes the space of a relay that can start. A head that is
+short of credit does not stop grants, so relays that oversubscribe a link can't shut the host out of it. At most 32
+flits stay unspent at the sprayer, one largest packet, so unspent class 0 allotment never takes more than 32 flits
+from a class 1 stream. After a debit or a START the port waits 3 cycles before its next grant, because its limits are
+two register stages behind the counters.
+
+The transmitter sends control flits first and then data. Class 1 goes ahead of class 0 word by word, except that
+once two class 1 packets have ended since the last class 0 packet, class 0 goes first at class 1 packet boundaries
+until it ends a packet. While both classes have packets ready, a link therefore carries at least one host packet in
+every three, and either class takes every slot that the other leaves.
 
 The receiver returns freed flits in control flits that carry running totals per class (modulo 2^16), protected by a
 CRC. The sender frees the difference between a total and the last total it saw, so a lost or corrupted control flit

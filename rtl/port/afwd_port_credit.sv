@@ -478,7 +478,9 @@ module afwd_port_credit
   assign debit_block = debit_history_q != '0;
 
   // Grant only after asking for a cycle, so that the sprayer's clock stays on to take it.
-  // A waiting class 1 head blocks grants, which keeps grants and admissions in separate cycles.
+  // A class 1 head that fits its credits blocks grants, which keeps grants and admissions in separate cycles and
+  // keeps grants from taking its space. A head short of credit lets grants go on, so that relays waiting for
+  // credit never stop the sprayer.
   logic sprayer_on_q;
 
   always_ff @(posedge clk) begin

@@ -52,26 +52,32 @@ module afwd_port_tx_arbiter
   logic open1_q;
   logic discard0_q;
   logic discard1_q;
+  logic [1:0] class1_run_q;
 
   // class 1 packets start once admitted as a whole
-  logic admit_ok;
+  logic admit_fits;
   logic ready1;
   logic ready0;
+  logic first0;
   logic send1;
   logic send0;
   logic drop1;
 
   assign admit_size = 4'(xin_data[HDR_LEN_LSB +: 3]) + 4'd1;
-  assign admit_ok = (admit_size <= admit_units) && !debit_block;
-  assign ready1 = data_enable && xin_valid && !discard1_q && (open1_q || (xin_head && admit_ok));
+  assign admit_fits = admit_size <= admit_units;
+  assign ready1 = data_enable && xin_valid && !discard1_q && (open1_q || (xin_head && admit_fits && !debit_block));
 
   // class 0 packets start once every beat is queued
   assign ready0 = data_enable && inj_valid && !discard0_q && (open0_q || (inj_head && inj_complete));
 
   // control first, then class 1, then class 0
+  // Once two class 1 packets have ended since the last class 0 packet, class 0 goes first at class 1 packet
+  // boundaries until it ends one, so a steady stream of relays can't hold the injection queue full. Relays keep two
+  // packets in three, because a relay that waits here holds its crossbar output and the transit queues behind it.
+  assign first0 = class1_run_q[1] && !open1_q;
   assign control_take = fifo_room && control_pending;
-  assign send1 = fifo_room && !control_pending && ready1;
-  assign send0 = fifo_room && !control_pending && !ready1 && ready0;
+  assign send1 = fifo_room && !control_pending && ready1 && !(first0 && ready0);
+  assign send0 = fifo_room && !control_pending && ready0 && (!ready1 || first0);
 
   // Drop a class 1 packet whose head reaches the front while the link is not up, so that a relay for a link that
   // is down never holds the crossbar output and the arrival port's class 0 queue behind it.
@@ -83,8 +89,8 @@ module afwd_port_tx_arbiter
   assign xin_pop = send1 || drop1 || (discard1_q && xin_valid);
   assign inj_pop = send0 || discard0;
 
-  // a class 1 head at the front holds off class 0 grants
-  assign class1_waiting = xin_valid && xin_head && !open1_q && !discard1_q;
+  // a class 1 head at the front that fits its credits holds off class 0 grants
+  assign class1_waiting = xin_valid && xin_head && !open1_q && !discard1_q && admit_fits;
 
   // track open packets, dropped after a restart
   always_ff @(posedge clk) begin
@@ -93,7 +99,14 @@ module afwd_port_tx_arbiter
       open1_q <= 1'b0;
       discard0_q <= 1'b0;
       discard1_q <= 1'b0;
+      class1_run_q <= '0;
     end else begin
+      if (send0 && inj_last) begin
+        class1_run_q <= '0;
+      end else if (send1 && xin_last && !class1_run_q[1]) begin
+        class1_run_q <= class1_run_q + 1'b1;
+      end
+
       if (!link_up) begin
         open0_q <= 1'b0;
       end else if (send0) begin
