@@ -2,7 +2,10 @@
 
 module afwd_top (
   input  logic         core_clk,
+  // The APB bridge's core flag takes core_rst_n as a clear, beside the reset synchronizers.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         pclk,
   input  logic         presetn,
 
