@@ -1628,26 +1628,44 @@
   // Lockout after either side's reset, in core cycles
   localparam int APB_LOCKOUT_CYCLES = 127;
 
-  // Count clock edges, and note the edge counts at each rise of pready
-  int core_edges = 0;
-  int pclk_edges = 0;
-  int ready_core_edge = 0;
-  int ready_pclk_edge = 0;
-  realtime ready_rise = 0;
-  bit ready_in_core_reset = 0;
+  // Rise of pready for the transfer in progress. The watch is forked by the test alone, because a process of the
+  // module's own would move the random streams of every other run in the four-state simulator.
+  realtime ready_rise;
+  bit ready_seen;
+  bit ready_in_core_reset;
 
-  always @(posedge core_clk)
-    core_edges++;
+  task automatic watch_ready();
+    ready_seen = 0;
+    fork
+      begin
+        @(posedge apb_pready);
+        ready_rise = $realtime;
+        ready_in_core_reset = core_rst_n !== 1'b1;
+        ready_seen = 1;
+      end
+    join_none
+  endtask
 
-  always @(posedge pclk)
-    pclk_edges++;
+  // Rising edges of a clock in (from, to], negative when to comes first, from one known edge and the period in ps
+  function automatic int edges_between(input realtime from, input realtime to, input realtime edge_time,
+                                       input int period_ps);
+    longint first;
+    longint last;
+    first = longint'((from - edge_time) * 1000.0);
+    last = longint'((to - edge_time) * 1000.0);
+    first = first >= 0 ? first / period_ps : -((-first + period_ps - 1) / period_ps);
+    last = last >= 0 ? last / period_ps : -((-last + period_ps - 1) / period_ps);
+    return int'(last - first);
+  endfunction
 
-  always @(posedge apb_pready) begin
-    ready_rise = $realtime;
-    ready_core_edge = core_edges;
-    ready_pclk_edge = pclk_edges;
-    ready_in_core_reset = core_rst_n !== 1'b1;
-  end
+  function automatic int core_edges_between(input realtime from, input realtime to);
+    return edges_between(from, to, core_rise, core_rise_ps);
+  endfunction
+
+  // pready rises on a pclk edge
+  function automatic int pclk_edges_between(input realtime from, input realtime to);
+    return edges_between(from, to, ready_rise, int'(APB_PERIOD * 1000.0));
+  endfunction
 
   // Put the register image at its reset values after a core reset
   task automatic model_core_reset();
@@ -1661,23 +1679,44 @@
     board().clear_drop_counts();
   endtask
 
-  // Wait for every link to come up again after a core reset, without a transfer on the bus
-  task automatic links_up_again(input string label);
+  // Restart counts of the far nodes at the last core reset
+  int restarts_at_reset[PORTS];
+  bit links_restarting = 0;
+
+  task automatic pulse_core_reset(input realtime length);
+    for (int p = 0; p < PORTS; p++)
+      restarts_at_reset[p] = peers[p].restarts;
+    links_restarting = 1;
+    core_rst_n = 1'b0;
+    #(length);
+    core_rst_n = 1'b1;
+    model_core_reset();
+  endtask
+
+  // Wait until every far node has restarted after the last core reset and the node has stopped sending STARTs, with
+  // the bus idle. The node sends a START every 32 core cycles until its end of the link is up, and that comes a cable
+  // delay after the far node's, so a reset too soon would stack the STARTs of two link starts.
+  task automatic links_restarted(input string label);
     int waited;
+    int quiet;
+    int starts[PORTS];
     bit all_up;
     waited = 0;
-    do begin
+    quiet = 0;
+    while (links_restarting && quiet < 64 && waited < 4000) begin
       all_up = 1;
-      for (int p = 0; p < PORTS; p++)
-        if (peers[p].state != LINK_UP)
+      for (int p = 0; p < PORTS; p++) begin
+        if (peers[p].restarts <= restarts_at_reset[p] || peers[p].state != LINK_UP || watch_starts[p] != starts[p])
           all_up = 0;
-      if (!all_up) begin
-        core_cycles(8);
-        waited += 8;
+        starts[p] = watch_starts[p];
       end
-    end while (!all_up && waited < 4000);
-    if (!all_up)
+      quiet = all_up ? quiet + 8 : 0;
+      core_cycles(8);
+      waited += 8;
+    end
+    if (links_restarting && quiet < 64)
       fail($sformatf("%s: links not up again 4000 cycles after a core reset", label));
+    links_restarting = 0;
   endtask
 
   // Start a transfer of NODE_ID and assert core_rst_n for some core cycles from a time after its setup phase. The
@@ -1687,9 +1726,8 @@
                                  output bit in_reset, output logic [31:0] rdata);
     bit error;
     bit done;
-    realtime setup;
-    int release_core;
-    int release_pclk;
+    realtime released;
+    watch_ready();
     fork
       u_apb.transfer(REG_NODE_ID, write, wdata, rdata, error, done);
     join_none
@@ -1698,29 +1736,23 @@
     do
       @(posedge pclk);
     while (!(apb_psel === 1'b1 && apb_penable === 1'b0));
-    setup = $realtime;
 
     // pulse core_rst_n
     #(offset);
-    caught = ready_rise <= setup;
-    core_rst_n = 1'b0;
-    #(length * core_period);
-    core_rst_n = 1'b1;
-    release_core = core_edges;
-    release_pclk = pclk_edges;
-    model_core_reset();
+    caught = !ready_seen;
+    pulse_core_reset(length * core_period);
+    released = $realtime;
 
     while (u_apb.busy)
       @(posedge core_clk);
-    core_count = ready_core_edge - release_core;
-    pclk_count = ready_pclk_edge - release_pclk;
+    core_count = core_edges_between(released, ready_rise);
+    pclk_count = pclk_edges_between(released, ready_rise);
     in_reset = ready_in_core_reset;
   endtask
 
   // Assert presetn alone for 4 pclk cycles. The first pclk edge that samples it falls in the given quarter of a
   // core cycle.
-  task automatic apb_reset_pulse(input int quarter, output int phase_ps, output int release_core,
-                                 output int release_pclk);
+  task automatic apb_reset_pulse(input int quarter, output int phase_ps, output realtime released);
     realtime edge_time;
     int ahead;
     @(posedge pclk);
@@ -1737,6 +1769,5 @@
       @(posedge pclk);
     @(negedge pclk);
     presetn = 1'b1;
-    release_core = core_edges;
-    release_pclk = pclk_edges;
+    released = $realtime;
   endtask

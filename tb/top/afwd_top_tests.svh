@@ -870,7 +870,8 @@
     slowest_pclk = -(1 << 30);
 
     for (int i = 0; i < 35; i++) begin
-      links_up_again("apb_reset case a");
+      links_restarted("apb_reset case a");
+
       // sweep the start over 27 to 60 ns and the length over 4 to 7 cycles, writes first
       if (i < 23) begin
         offset = 27.0 + 1.5 * i;
@@ -949,17 +950,17 @@
   task automatic apb_reset_round(input string label, input int quarter, input logic [11:0] address,
                                  input logic [31:0] expected, output int transfers);
     int phase;
-    int release_core;
-    int release_pclk;
+    realtime released;
     int cycles;
     int pclks;
     logic [31:0] data;
     core_cycles(200);
-    apb_reset_pulse(quarter, phase, release_core, release_pclk);
+    apb_reset_pulse(quarter, phase, released);
+    watch_ready();
     u_apb.read(address, data);
     transfers = 1;
-    cycles = ready_core_edge - release_core;
-    pclks = ready_pclk_edge - release_pclk;
+    cycles = core_edges_between(released, ready_rise);
+    pclks = pclk_edges_between(released, ready_rise);
     note($sformatf("apb_reset case b: %s, presetn at core phase %0d ps: pready %0d core cycles (%0d pclk cycles) after the release, %h reads %h",
                    label, phase, cycles, pclks, address, data));
     note($sformatf("apb_reset: first transfer after presetn took %0d core cycles (%0d pclk cycles) from the release",
@@ -981,13 +982,9 @@
 
     // Both banks hold the same weights since bring-up, so the register image leaves the swaps out
     for (int quarter = 0; quarter < 4; quarter++) begin
-      links_up_again("apb_reset case b");
+      links_restarted("apb_reset case b");
       @(negedge core_clk);
-      core_rst_n = 1'b0;
-      repeat (6)
-        @(negedge core_clk);
-      core_rst_n = 1'b1;
-      model_core_reset();
+      pulse_core_reset(6 * core_period);
       core_cycles(200);
       u_apb.write(REG_SWAP, 32'h1);
       apb_reset_round("SWAP = 1 the only transfer after a core reset", quarter, REG_SWAP, 32'h2, transfers);
@@ -1047,6 +1044,7 @@
     apb_reset_sweep();
 
     note("apb_reset: programming the node again after its core resets");
+    links_restarted("apb_reset");
     program_node();
     wait_links_up();
   endtask
