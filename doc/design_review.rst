@@ -21,7 +21,7 @@ records are in ``runs/``.
    R6, "A reset of one domain alone breaks FIFO pointers and credits.", serious, "Either side's reset clears both sides of each FIFO; any reset on a link's path restarts the link with absolute counts.", "top ``reset_core``, ``reset_pcs``; port ``reset_core``, ``reset_rx``, ``reset_tx``"
    R7, "Two local packets from one port mix in ejection.", moderate, "The transit passes one local packet at a time to ejection.", "top ``mixed``"
    R8, "The relay rewrite changes the class before filing, so credits return in the wrong class.", moderate, "The receive path carries the arrival class beside the rewritten header.", "top ``mixed``, port ``relay``"
-   R9, "The top needs more than 20,000 cells.", moderate, "Inferred clock gates for enable registers; cells counted per unit at the trial synthesis. The top's own logic came to 97,405 cells and the port to 30,960: the plan's sizes are corrected.", "runs/r01_trial_synthesis.rst; the top's size is open in signoff/pending"
+   R9, "The top needs more than 20,000 cells.", moderate, "Inferred clock gates for enable registers; cells counted per unit at the trial synthesis. The top's own logic came to 97,405 cells and the port to 30,960, so the block misses the requirements' size of about 220,000 cells as placed.", "runs/r01_trial_synthesis.rst; the miss is listed in signoff/pending (``block-size``) and in the README's target table"
    R10, "Four transit macros in one row can't all face their controller.", moderate, "Two mirrored pairs, each facing its own strip of at most 12 um.", "floorplan check (``make floorplan-check``) and the placed picture"
    R11, "A fakeregfile draws 5.7 mW while its clocks run.", moderate, "Each SRAM wrapper gates the macro's clocks with its own enables.", "wrapper bench in tests/cases/wrappers; the top's sign-off power and IR with each SRAM at 2 mW (run 10: power passes, and the static drop is 1.66% on VDD against the top's 2%)"
    R12, "The enable-path budget was misstated (750 ps instead of about 580 ps).", minor, "Enable registers balanced with their region; budget 580 ps.", "the top's clock tree (run 7): each enable register is clocked with its region and its gate earlier by the region's subtree; enable slack 297 to 589 ps at SS (``scripts/region_enables.tcl``)"
