@@ -33,7 +33,7 @@ list_gates() {
   local file
   local level
   for file in "$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v tb/scan/scan_cells.v \
-      rtl/macros/fakeram7_128x64.sv rtl/macros/fakeregfile_128x64.sv; do
+      rtl/macros/fakeram7_128x64.sv rtl/macros/fakeregfile_128x64.sv rtl/macros/DFFASRHQNx1_ASAP7_75t_R.sv; do
     [ -f "$file" ] || { echo "timing: cannot run, no $file" >&2; return 1; }
     echo "$file"
   done
