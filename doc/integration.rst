@@ -8,10 +8,10 @@ edge, and to eight PHYs through PCS words at its west and east edges, each besid
 need to place, connect, time and test it. The pins and registers are specified in the interface specification, and
 the clock trunk with its measured insertion in the document core_clk trunk.
 
-Both levels are signed off in release 1.1: run 24, ``make signoff`` from an empty build at that release, gave
-SIGNOFF PASS for ``afwd_port`` and ``afwd_top`` with the release bars, and every own check passed. Its figures equal
-run 19's wherever both runs measured them, so the tables below that name run 19 hold for release 1.1. What stays open
-is in section `Open items`_.
+These notes describe commit ``5b0e12d``, which mends three faults of release 1.1 (the project's README lists them).
+Run 25, ``make signoff`` from an empty build at that commit, gave SIGNOFF PASS for ``afwd_port`` and SIGNOFF PASS
+for ``afwd_top``. Flat timing across the hierarchy misses func hold at FF by 2.7 ps inside the ports, so the block is
+not signed off. The tables below name the run that measured them. What stays open is in section `Open items`_.
 
 Outline and pins
 ----------------
@@ -108,11 +108,11 @@ test mode the bridge takes ``core_rst_n`` in their place.
    :header: chains, ``scan_in`` and ``scan_out`` bits, flops each, lockup latches, layout
    :widths: 25, 25, 15, 15, 20
 
-   "4 in each port, c = 0 to 3", 4p + c for port p, "3,459 (c = 0, 2), 3,458 (c = 1, 3)", 4 in each port, run 19
-   "8 of the top", 32 to 39, "3,680 (32 to 38), 3,679 (39)", 20, run 19
+   "4 in each port, c = 0 to 3", 4p + c for port p, "3,460 (c = 0, 2), 3,459 (c = 1, 3)", 4 in each port, run 25
+   "8 of the top", 32 to 39, "3,680 (32 to 38), 3,679 (39)", 20, run 25
 
-The 40 chains hold 140,111 flops, and the longest takes 3,680 shift cycles. ``make scan-flush-top`` shifted a pattern
-through all 40 chains of run 19's top netlist with the ports' netlists inside and found each chain at its reported
+The 40 chains hold 140,143 flops, and the longest takes 3,680 shift cycles. ``make scan-flush-top`` shifted a pattern
+through all 40 chains of run 25's top netlist with the ports' netlists inside and found each chain at its reported
 length and inversion (7,560 shift cycles).
 
 Power
@@ -136,13 +136,13 @@ and your grid's drop above M7 is not in them.
    :header: static IR drop, limit, VDD, VSS, run
    :widths: 30, 15, 15, 15, 25
 
-   ``afwd_port``, 1%, 0.65%, 0.75%, run 19 (sign-off)
-   ``afwd_top``, 2%, 1.24%, 1.10%, run 19 (sign-off)
-   "both levels added (``make ir-drop-levels``)", 3%, 1.89%, 1.84%, run 19
+   ``afwd_port``, 1%, 0.64%, 0.73%, run 25 (sign-off)
+   ``afwd_top``, 2%, 1.49%, 1.26%, run 25 (sign-off)
+   "both levels added (``make ir-drop-levels``)", 3%, 2.12%, 1.98%, run 25
 
 Each SRAM is counted at 2 mW in the top's IR analysis, and each SRAM wrapper gates the macro's clock pins with its
 own enables, so an idle macro draws no clock power. The standard-cell power of the top with its eight ports, from
-gate-level activity at TT, was 167.6 mW in the sustained workload and 16.9 mW idle with every link up (run 19,
+gate-level activity at TT, was 166.8 mW in the sustained workload and 16.4 mW idle with every link up (run 25,
 ``make idle-power-top``). The SRAM models have a typical corner only, so figures that rest on them are estimates.
 
 Abstracts and timing views
@@ -212,9 +212,9 @@ taken out when a run closes it.
    :header: item, effect on integration, record
    :widths: 40, 40, 20
 
-   "The top's wake-up (at most 6 core cycles) and relay latency (at most 9) are counted between events inside the ports, which the sign-off's bench may not reach, so the project's timing bench judges them. It runs on RTL and on the final netlists of both levels as two steps of ``make signoff``, and gave 5 and 9 cycles on RTL and on run 24's netlists.", "None.", "``make bench-timing``, ``make bench-timing-gates``, run 24"
-   "Workload mixes with many class 0 local packets, or with relays that arrive slowly, reach 840 to 907 per mille of link data (the bench's ``class_mix`` run gave 854 in runs 17, 19 and 24), against 969 for the bench's chosen mix. A relay that waits for its crossbar output holds the class 0 flits behind it.", "Expect less than the goal of 950 per mille with such traffic.", top bench
-   "The always-on legs are balanced at SS. At FF the always-on registers in the ports still arrive a little after the gated ones, and flat hold inside the ports is +4.8 ps at FF (runs 19 and 24), against +7.9 ps in the port alone.", "None at the pins.", "runs 19 and 24"
+   "The top's wake-up (at most 6 core cycles) and relay latency (at most 9) are counted between events inside the ports, which the sign-off's bench may not reach, so the project's timing bench judges them. It runs on RTL and on the final netlists of both levels as two steps of ``make signoff``, and gave 5 and 9 cycles on RTL and on run 25's netlists.", "None.", "``make bench-timing``, ``make bench-timing-gates``, run 25"
+   "Workload mixes with many class 0 local packets, or with relays that arrive slowly, reach 840 to 907 per mille of link data (the bench's ``class_mix`` run gave 854 in runs 17, 19 and 24, and 895 in run 25), against 969 for the bench's chosen mix. A relay that waits for its crossbar output holds the class 0 flits behind it.", "Expect less than the goal of 950 per mille with such traffic.", top bench
+   "The always-on legs are balanced at SS. At FF the always-on registers in the ports arrive after the gated ones, and flat hold inside the ports misses by 2.7 ps at FF in run 25 (+4.8 ps in runs 19 and 24), from the gated tree into ``rx_read_clear_n``, where the port alone has at least +8.7 ps.", "The block is not signed off until this closes. Nothing changes at the pins.", "run 25, ``signoff/pending``"
    "The SRAM models have a typical corner only, and their derates are doubled in the constraints.", "Timing and power that rest on them are estimates.", constraints of both modes
 
 The README's open items also list matters that do not change the block's pins, views or timing (mutant survivors
