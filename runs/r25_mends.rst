@@ -1,5 +1,5 @@
 Run 25: the three mends after release 1.1, laid out and signed off again
-=======================================================================
+========================================================================
 
 Run 25 is one ``make signoff SIGNOFF_RECORD=--record SIGNOFF_TOP_JOBS=11`` at commit ``5b0e12d``, in a clean
 checkout of that commit with an empty build folder. It lays out both levels once for the three faults of release 1.1
