@@ -76,14 +76,16 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 # read side has seen it, so both directions are bounded to one core period and have no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks pcs_rx_clk] -to [get_clocks {core_clk core_clk_aon}]
 set_false_path -hold -from [get_clocks pcs_rx_clk] -to [get_clocks {core_clk core_clk_aon}]
-# Only the read side's reset returns, through the two-flop reset synchronizer on pcs_rx_clk, bounded in the same way.
-# No read pointer returns, because the far node can't be held off.
+# Only the read side's reset returns. It clears the two-flop reset synchronizer on pcs_rx_clk at once, so the same
+# bound and the missing hold check stand for the clears' recovery and removal. No read pointer returns, because the
+# far node can't be held off.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks {core_clk core_clk_aon}] -to [get_clocks pcs_rx_clk]
 set_false_path -hold -from [get_clocks {core_clk core_clk_aon}] -to [get_clocks pcs_rx_clk]
 
 # transmit FIFO crossings
 # The write pointer crosses to pcs_tx_clk in Gray code through two-flop synchronizers, and the words are held until it
-# has been seen, so the crossing is bounded to one core period and has no hold check.
+# has been seen, so the crossing is bounded to one core period and has no hold check. The write side's reset clears
+# the two-flop reset synchronizer on pcs_tx_clk at once, and the bound stands for the clears' recovery and removal.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks {core_clk core_clk_aon}] -to [get_clocks pcs_tx_clk]
 set_false_path -hold -from [get_clocks {core_clk core_clk_aon}] -to [get_clocks pcs_tx_clk]
 # The read pointer and the transmit reset return through two-flop synchronizers on the core clocks, bounded in the same way.
@@ -92,7 +94,8 @@ set_false_path -hold -from [get_clocks pcs_tx_clk] -to [get_clocks {core_clk cor
 
 # asynchronous resets
 # In this mode each reset pin reaches the logic only through its two-flop synchronizers, so its path is bounded to
-# one core period and has no hold check.
+# one core period and has no hold check. The PCS reset pins also clear the PCS sides' synchronizers at once, and the
+# bound stands for those clears' recovery and removal.
 # The input delays name each reset's home clock only so that no endpoint is left unconstrained.
 set_input_delay 0 -clock core_clk_aon [get_ports core_rst_n]
 set_input_delay 0 -clock pcs_rx_clk [get_ports pcs_rx_rst_n]

@@ -72,10 +72,18 @@ reason = "FIFO words are held until the synchronized write pointer shows them to
 
 # resets
 [[crossing]]
-scheme = "synchroniser"
-from = ["rx_read_clear_n*", "u_rx_write_reset.u_sync.stage2_q*", "u_tx_write_reset.u_sync.stage2_q*", "u_tx_read_reset.u_sync.stage2_q*"]
+scheme = "other"
+from = ["rx_read_clear_n", "u_tx_write_reset.u_sync.stage2_q", "pcs_rx_rst_n", "pcs_tx_rst_n"]
+to = ["u_rx_write_reset.u_clear.*", "u_tx_read_reset.u_clear.*"]
 modes = ["func"]
-reason = "each side of a PCS FIFO sees the other side's reset state through a two-flop synchronizer"
+reason = "the core side of a PCS FIFO, and the PCS reset pin, clear the PCS side's two-flop reset synchronizer at once; the PCS side leaves the reset through both flops on its own clock, and its registers reset synchronously behind them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_write_reset.u_clear.u_second", "u_tx_read_reset.u_clear.u_second"]
+gated_by = ["rx_read_clear_n", "u_tx_write_reset.u_sync.stage2_q"]
+modes = ["func"]
+reason = "the core side of a PCS FIFO sees the PCS side's reset state through a two-flop synchronizer, which its own reset clears at once"
 
 [[crossing]]
 scheme = "reset"

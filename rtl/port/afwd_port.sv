@@ -62,6 +62,10 @@ module afwd_port
   localparam int PORT_BITS = $clog2(PORTS);
 
   // synchronize resets, either side of a PCS FIFO clears both
+  // Each FIFO side that runs on the core clock leaves its reset only after it has seen the PCS side's reset go low
+  // and come back, after its own reset: its reset puts the PCS side into reset at once, without a PCS clock edge,
+  // and clears its copy of the PCS side's reset state at once, so that this copy can rise again only from a sample
+  // taken after its own reset has ended. A synchronizer that resolves late then only delays the start.
   logic core_reset_n;
   logic rx_read_reset_n;
   logic rx_read_clear_n;
@@ -94,18 +98,20 @@ module afwd_port
     rx_read_clear_n <= rx_read_reset_n && !rx_fifo_hold;
   end
 
-  // release the PCS side only after the core side is out of reset
-  afwd_reset_sync u_rx_write_reset (
+  // the PCS side goes into reset with the core side at once and leaves it after the core side
+  afwd_reset_clear_sync u_rx_write_reset (
     .clk       (pcs_rx_clk),
     .arst_n    (pcs_rx_rst_n && rx_read_clear_n),
     .test_mode (test_mode),
     .rst_n     (rx_write_reset_n)
   );
 
-  afwd_sync #(.WIDTH(1), .STAGES(2)) u_rx_run (
-    .clk (core_clk_aon),
-    .d   (rx_write_reset_n),
-    .q   (rx_write_seen)
+  afwd_clear_sync u_rx_run (
+    .clk       (core_clk_aon),
+    .clear_n   (rx_read_clear_n),
+    .test_mode (test_mode),
+    .d         (rx_write_reset_n),
+    .q         (rx_write_seen)
   );
 
   assign rx_run = rx_write_seen && rx_read_clear_n;
@@ -117,17 +123,19 @@ module afwd_port
     .rst_n     (tx_write_reset_n)
   );
 
-  afwd_reset_sync u_tx_read_reset (
+  afwd_reset_clear_sync u_tx_read_reset (
     .clk       (pcs_tx_clk),
     .arst_n    (pcs_tx_rst_n && tx_write_reset_n),
     .test_mode (test_mode),
     .rst_n     (tx_read_reset_n)
   );
 
-  afwd_sync #(.WIDTH(1), .STAGES(2)) u_tx_run (
-    .clk (core_clk_aon),
-    .d   (tx_read_reset_n),
-    .q   (tx_read_seen)
+  afwd_clear_sync u_tx_run (
+    .clk       (core_clk_aon),
+    .clear_n   (tx_write_reset_n),
+    .test_mode (test_mode),
+    .d         (tx_read_reset_n),
+    .q         (tx_read_seen)
   );
 
   assign tx_run = tx_read_seen && tx_write_reset_n;

@@ -131,7 +131,7 @@ module afwd_port_rx_fifo
 
   // never write over a word not yet read
   // Only a simulation can compare the two pointers directly. The check starts at the first write reset and pauses
-  // while the read side is in reset, because a reset reaches the write side two PCS cycles after the read side.
+  // while the read side is in reset, because the write side leaves a reset two PCS cycles after the read side.
 `ifndef SYNTHESIS
   logic write_reset_seen;
 
