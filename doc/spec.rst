@@ -568,6 +568,12 @@ Resets
 Each domain has its own asynchronous reset input, synchronized by two flops in the level that uses it. Logic uses
 synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
 
+A reset of either side of a port's PCS FIFO puts the PCS side into reset at once, because the two flops that
+synchronize the PCS side's reset have a clear, which the core side's reset and the PCS reset pin drive. The core side
+starts the FIFO only when its copy of the PCS side's reset state shows the PCS side out of reset. That copy is a
+two-flop synchronizer that the core side's own reset also clears at once, so it shows the PCS side out of reset only
+after the PCS side has left a reset that began with the core side's. Flops with a clear stay out of the scan chains.
+
 .. list-table::
    :header-rows: 1
 
