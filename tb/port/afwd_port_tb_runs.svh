@@ -645,8 +645,12 @@
       cycles(2000);
     end
 
-    // Test mode bypasses the reset synchronizers, so the link must fall two edges sooner. Release the
-    // reset in functional mode to keep the release synchronized.
+    // Test mode bypasses the reset synchronizers, so the link must fall sooner. Two edges sooner would hold only if
+    // the link fell through the reset synchronizer in both modes, and it does not. In functional mode the reset
+    // clears the PCS side at once and takes the link down through the PCS side's reset state, whose two-flop
+    // synchronizer test mode keeps, one edge ahead of the path through the reset synchronizer. The full bypass
+    // therefore gains one edge at the pins, and a partial or missing bypass gains none. Release the reset in
+    // functional mode to keep the release synchronized.
     note("reset_rx: pcs_rx_rst_n asserted in test mode");
     test_mode = 1'b1;
     cycles(4);
@@ -656,7 +660,7 @@
     link_reset_reach(reach);
     note($sformatf("reset_rx: link down %0d edges after the reset in test mode, %0d in functional mode", reach,
                    reach_functional));
-    if (reach > reach_functional - RESET_SYNC_STAGES)
+    if (reach >= reach_functional)
       fail($sformatf("the pcs_rx reset took %0d edges in test mode and %0d in functional mode", reach,
                      reach_functional));
     repeat (8) @(negedge pcs_rx_clk);
