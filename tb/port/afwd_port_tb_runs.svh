@@ -23,6 +23,8 @@
   // A packet older than this at a restart was already late, not in flight.
   localparam real IN_FLIGHT_NS = 3000.0;
 
+  `include "afwd_port_tb_sync_late.svh"
+
   // waits
   task automatic cycles(input int count);
     repeat (count) @(posedge core_clk_aon);
@@ -609,6 +611,58 @@
     cycles(1500);
   endtask
 
+  // Give the core reset for exactly its minimum width, again and again in mid-traffic. Each reset falls at a random
+  // point of the core cycle while the receive FIFO's write pointer is away from 0, and the PCS clocks drift against
+  // the core clock from one round to the next. Synchronizers resolve late for the test's own duration.
+  localparam int SHORT_RESETS = 40;
+  localparam int SHORT_RESET_CYCLES = 4;
+
+  task automatic run_short_reset();
+    bit late_before;
+    int waited;
+    realtime offset;
+    late_before = sync_late;
+    sync_late = 1'b1;
+    watchdog_limit += SHORT_RESETS * 2000;
+    peer_traffic(1, 1, 20, 2, 8);
+    host_feed = 1;
+    relay_feed = 1;
+    drops_exact = 0;
+    cycles(1500);
+    for (int round = 0; round < SHORT_RESETS; round++) begin
+      // wait for the receive write pointer away from 0
+      cycles($urandom_range(200, 20));
+      offset = $urandom_range(850, 50) * 0.001;
+      waited = 0;
+      do begin
+        @(posedge core_clk_aon);
+        #(offset);
+        waited++;
+      end while (dut.u_rx_fifo.write_pointer_q[2:0] == 3'd0 && waited < 2000);
+
+      // reset for exactly four core cycles
+      note($sformatf("short_reset: core_rst_n low for %0d cycles, write pointers rx %0d and tx %0d (round %0d)",
+                     SHORT_RESET_CYCLES, dut.u_rx_fifo.write_pointer_q, dut.u_tx_fifo.write_pointer_q, round));
+      open_window(CUT_CORE);
+      core_rst_n = 1'b0;
+      board().clear_drop_counts();
+      drops_cleared_ns = $realtime;
+      repeat (SHORT_RESET_CYCLES) @(posedge core_clk_aon);
+      #(offset);
+      core_rst_n = 1'b1;
+      wait (top_reset_n === 1'b1);
+      program_config(1'b0);
+      wait_link_up(4000, "after the short core reset");
+      if (!link_up_both())
+        break;
+      cycles($urandom_range(600, 300));
+    end
+    note($sformatf("short_reset: %0d first stages held back one cycle", late_holds));
+    if (late_holds == 0)
+      fail("short_reset: no synchronizer resolved late");
+    sync_late = late_before;
+  endtask
+
   // reset pcs_rx mid-traffic
   // count edges until a reset takes the link down
   task automatic link_reset_reach(output int reach);
@@ -1166,6 +1220,7 @@
           "workload":     run_workload();
           "wake":         run_wake();
           "reset_core":   run_reset_core();
+          "short_reset":  run_short_reset();
           "reset_rx":     run_reset_rx();
           "reset_tx":     run_reset_tx();
           "errors":       run_errors();
