@@ -70,7 +70,7 @@
     "plusargs": [
       "+test=workload",
       "+test=wake",
-      "+test=reset_core",
+      "+test=reset_core,short_reset",
       "+test=reset_rx",
       "+test=reset_tx",
       "+test=errors",
