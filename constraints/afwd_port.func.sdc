@@ -8,10 +8,11 @@ create_clock -name core_clk -period 943 [get_ports core_clk]
 create_clock -name core_clk_aon -period 943 [get_ports core_clk_aon]
 set_clock_uncertainty -setup 28.3 [get_clocks {core_clk core_clk_aon}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk core_clk_aon}]
-# The top brings core_clk_aon to the port so that its always-on registers arrive with the gated ones, about 70 ps
-# after core_clk at the pins at SS, while the port's own always-on tree is that much shorter. Paths from the gated
-# tree into always-on registers keep 80 ps of hold margin more for that lag and its spread at FF.
-set_clock_uncertainty -hold -from [get_clocks core_clk] -to [get_clocks core_clk_aon] 88
+# The top drives both pins in step from one net, core_clk through its region's clock gate, and the port's always-on
+# tree is lengthened to its gated tree's insertion. Paths between the two trees keep 12 ps more hold margin for the
+# gate's variation and the few ps by which the pins can differ.
+set_clock_uncertainty -hold -from [get_clocks core_clk] -to [get_clocks core_clk_aon] 20
+set_clock_uncertainty -hold -from [get_clocks core_clk_aon] -to [get_clocks core_clk] 20
 
 # pcs clocks
 create_clock -name pcs_rx_clk -period 1280 [get_ports pcs_rx_clk]

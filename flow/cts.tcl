@@ -59,9 +59,59 @@ report_cts -out_file $reports/cts_tree.rpt
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# lengthen the port's always-on tree to its gated tree's insertion
+# The top drives core_clk and core_clk_aon in step from one net, and its always-on registers must arrive with its
+# gated ones. The port's always-on tree is much smaller, so buffers of the tree's own kind go in at its root until
+# the mean late arrival of its registers is within half a buffer of the gated tree's. Their delay then tracks the
+# tree's over the corners, and the port's own timing sees the two trees as the flat design does.
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} continue
+    set total [expr {$total + $late}]
+    incr count
+  }
+  if {!$count} { error "cts: no register of $clock has an arrival" }
+  return [expr {$total / $count}]
+}
+if {$level eq "afwd_port"} {
+  set aon_cell BUFx4_ASAP7_75t_$flavor
+  set target [mean_register_arrival core_clk]
+  set start [mean_register_arrival core_clk_aon]
+  set root_net [[$block findBTerm core_clk_aon] getNet]
+  set pins [lmap iterm [$root_net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  set added {}
+  set step 20.0
+  while {[llength $added] < 12} {
+    set now [mean_register_arrival core_clk_aon]
+    if {$now + $step / 2.0 >= $target} break
+    set cell [insert_buffer -buffer_cell $aon_cell -load_pins $pins -buffer_name aon_balance -net_name aon_balance_net]
+    set pins [list [get_full_name [get_pins [get_full_name $cell]/A]]]
+    lappend added [get_full_name $cell]
+    estimate_parasitics -placement
+    set step [expr {max([mean_register_arrival core_clk_aon] - $now, 1.0)}]
+  }
+  set end [mean_register_arrival core_clk_aon]
+  puts [format "cts: %d buffers at the always-on root, its registers %.1f -> %.1f ps against the gated tree's %.1f ps" \
+    [llength $added] $start $end $target]
+  set report [open $reports/cts_aon_balance.rpt w]
+  puts $report [format "buffers %d\naon_before_ps %.1f\naon_after_ps %.1f\ngated_ps %.1f" [llength $added] $start $end $target]
+  close $report
+  # hold the chain as built, so that repair does not resize it
+  foreach name $added {
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+  }
+}
 
 # repair at both corners
-estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement
