@@ -32,6 +32,17 @@ module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
   always @(posedge CLK) QN <= ~(SE ? SI : D);
 endmodule
 
+module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
+  output reg QN;
+  input D, RESETN, SETN, CLK;
+
+  // clear and set act at once; set wins, as in the kit's view
+  always @(posedge CLK or negedge RESETN or negedge SETN)
+    if (!SETN) QN <= 1'b0;
+    else if (!RESETN) QN <= 1'b1;
+    else QN <= ~D;
+endmodule
+
 module DLLx1_ASAP7_75t_R (Q, D, CLK);
   output reg Q;
   input D, CLK;
