@@ -26,6 +26,10 @@ for pattern in design["files"] + ["rtl/macros/*.sv"] + design["bench"]["files"]:
     for path in sorted(glob.glob(pattern)) or [pattern]:
         print(path)
 PYTHON
+# defines of this bench build, such as a model that reaches inside the design
+for define in ${BENCH_DEFINES:-}; do
+  echo "+define+$define" >> "$out/files.f"
+done
 
 failures=0
 

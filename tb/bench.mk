@@ -3,8 +3,10 @@
 .PHONY: bench bench-port bench-top bench-timing bench-timing-gates
 bench: bench-port bench-top
 
+# The port bench's late synchronizer model reaches inside the port, so only this RTL build has it.
 bench-port:
-	@SIM="$(SIM)" SIM_TRAILER="$(SIM_TRAILER)" scripts/bench.sh designs/afwd_port.json $(BUILD)/bench/afwd_port
+	@SIM="$(SIM)" SIM_TRAILER="$(SIM_TRAILER)" BENCH_DEFINES=PORT_TB_SYNC_LATE \
+	  scripts/bench.sh designs/afwd_port.json $(BUILD)/bench/afwd_port
 
 bench-top:
 	@SIM="$(SIM)" SIM_TRAILER="$(SIM_TRAILER)" scripts/bench.sh designs/afwd_top.json $(BUILD)/bench/afwd_top

@@ -631,9 +631,12 @@
     cycles(1500);
     for (int round = 0; round < SHORT_RESETS; round++) begin
       // wait for the receive write pointer away from 0
+      // Without the late model the bench does not reach inside the port, and a random point in the traffic leaves
+      // the pointer away from 0 seven times in eight.
       cycles($urandom_range(200, 20));
       offset = $urandom_range(850, 50) * 0.001;
       waited = 0;
+`ifdef PORT_TB_SYNC_LATE
       do begin
         @(posedge core_clk_aon);
         #(offset);
@@ -643,6 +646,13 @@
       // reset for exactly four core cycles
       note($sformatf("short_reset: core_rst_n low for %0d cycles, write pointers rx %0d and tx %0d (round %0d)",
                      SHORT_RESET_CYCLES, dut.u_rx_fifo.write_pointer_q, dut.u_tx_fifo.write_pointer_q, round));
+`else
+      @(posedge core_clk_aon);
+      #(offset);
+
+      // reset for exactly four core cycles
+      note($sformatf("short_reset: core_rst_n low for %0d cycles (round %0d)", SHORT_RESET_CYCLES, round));
+`endif
       open_window(CUT_CORE);
       core_rst_n = 1'b0;
       board().clear_drop_counts();
@@ -657,9 +667,13 @@
         break;
       cycles($urandom_range(600, 300));
     end
+`ifdef PORT_TB_SYNC_LATE
     note($sformatf("short_reset: %0d first stages held back one cycle", late_holds));
     if (late_holds == 0)
       fail("short_reset: no synchronizer resolved late");
+`else
+    note("short_reset: built without the late synchronizer model, so every synchronizer resolved on time");
+`endif
     sync_late = late_before;
   endtask
 

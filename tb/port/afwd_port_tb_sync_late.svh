@@ -16,6 +16,10 @@
     void'($value$plusargs("sync_late_permille=%d", sync_late_permille));
   end
 
+  // The model reaches inside the port, so it is built only with PORT_TB_SYNC_LATE, which the project's bench script
+  // sets. The sign-off builds the bench on netlists too, where these names do not exist, and runs without it.
+`ifdef PORT_TB_SYNC_LATE
+
   `define PORT_LATE_STAGE(clock, stage, clear_n) \
     always @(posedge clock) begin \
       logic previous; \
@@ -71,3 +75,4 @@
       held = 0;
     end
   end
+`endif
