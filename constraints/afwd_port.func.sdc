@@ -8,10 +8,11 @@ create_clock -name core_clk -period 943 [get_ports core_clk]
 create_clock -name core_clk_aon -period 943 [get_ports core_clk_aon]
 set_clock_uncertainty -setup 28.3 [get_clocks {core_clk core_clk_aon}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk core_clk_aon}]
-# The top drives both pins in step from one net, core_clk through its region's clock gate, and the port's always-on
-# tree is lengthened to its gated tree's insertion. Paths between the two trees keep 12 ps more hold margin for the
-# gate's variation and the few ps by which the pins can differ.
-set_clock_uncertainty -hold -from [get_clocks core_clk] -to [get_clocks core_clk_aon] 20
+# The top drives both pins from the net ahead of the region's clock gate, core_clk_aon through a leg of buffers that
+# stands for the gate, and the port's always-on tree is lengthened to its gated tree's insertion. The leg is set at
+# SS and comes up to 31 ps later than the gate at FF (late against early), so paths from the gated tree into
+# always-on registers keep 42 ps more hold margin, and paths the other way 12 ps for the pin that comes early.
+set_clock_uncertainty -hold -from [get_clocks core_clk] -to [get_clocks core_clk_aon] 50
 set_clock_uncertainty -hold -from [get_clocks core_clk_aon] -to [get_clocks core_clk] 20
 
 # pcs clocks
