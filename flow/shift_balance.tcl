@@ -148,15 +148,15 @@ proc mux_copies {name} {
 }
 
 # lengthen one leg until the registers behind it arrive at the target
-# A buffer first drives the leg's pins, so that the delay cells each drive one short wire;
-# then a delay cell at a time goes in ahead of it while what MEASURE returns stays more than half a cell's delay short
-# of the target. MEASURE is a script that gives the arrival of the leg's registers, or of the pin that leads to them.
+# A leg more than 15 ps short, about half the delay of its first buffer, gets a buffer that drives the leg's pins,
+# so that the delay cells each drive one short wire; then a delay cell at a time goes in ahead of it while what
+# MEASURE returns stays more than half a cell's delay short of the target. MEASURE is a script that gives the arrival of the leg's registers, or of the pin that leads to them.
 proc balance {label pins measure target} {
   global delay_cell leg_driver report
   set start [uplevel #0 $measure]
   set added 0
   set step 15.0
-  if {$start + 30.0 < $target} {
+  if {$start + 15.0 < $target} {
     set cell [insert_buffer -buffer_cell $leg_driver -load_pins $pins -load_pins_on_diff_nets \
       -buffer_name shift_balance -net_name shift_balance_net]
     set pins [list [get_full_name [get_pins [get_full_name $cell]/A]]]
