@@ -108,4 +108,9 @@ foreach port {0 1 2 3 4 5 6 7} {
 }
 set reset_inputs [get_ports {core_rst_n presetn pcs_rx_rst_n_* pcs_tx_rst_n_*}]
 set_max_delay 943 -ignore_clock_latency -from $reset_inputs
+# A port's timing view counts the port's own clock trees into the setup of its reset pins, up to 250 ps of the
+# always-on tree at SS, which the bound above leaves out inside the port. The ports' reset pins are bound to 690 ps,
+# so that the resets reach the ports' synchronizers within the period.
+set_max_delay 690 -ignore_clock_latency -from $reset_inputs \
+  -to [get_pins {u_port*/core_rst_n u_port*/pcs_rx_rst_n u_port*/pcs_tx_rst_n}]
 set_false_path -hold -from $reset_inputs
