@@ -100,9 +100,19 @@ if {$mode eq "func"} {
 if {$mode eq "shift"} {
   set deselected {}
   set first_stages 0
+  set cleared 0
+  set clear_flops {}
   foreach cell [all_registers -edge_triggered] {
     set name [get_full_name $cell]
     if {![string match u_port* $name]} continue
+    # Flops with a clear stay out of the chains. What they take in shift reaches only D pins that scan_en deselects,
+    # which is checked below, so their own D pins are left out too.
+    if {[string match DFFASRHQN* [get_property $cell ref_name]]} {
+      incr cleared
+      lappend clear_flops $cell
+      lappend deselected [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+      continue
+    }
     if {![string match SDFH* [get_property $cell ref_name]]} {
       fail "$name is a flop of a port without scan in shift"
     }
@@ -113,8 +123,30 @@ if {$mode eq "shift"} {
     lappend deselected [get_pins -of_objects $cell -filter "lib_pin_name == D"]
     if {[string match *stage1_q* $name]} { incr first_stages }
   }
-  if {$first_stages != 8 * 19} {
-    fail "expected 152 synchronizer first stages in the ports, found $first_stages"
+  if {$first_stages != 8 * 15} {
+    fail "expected 120 synchronizer first stages in the ports, found $first_stages"
+  }
+  if {$cleared != 8 * 8} {
+    fail "expected 64 flops with a clear in the ports, found $cleared"
+  }
+  set left_out {}
+  foreach pin $deselected { dict set left_out [get_full_name $pin] 1 }
+  foreach cell $clear_flops {
+    foreach end [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only] {
+      if {[get_property $end direction] ne "input"} {
+        fail "[get_full_name $cell] reaches [get_full_name $end], which is no register input"
+      }
+      # An input whose AND term the mode holds at 0 (the reset bypass's A1 beside A2 = !test_mode) passes nothing.
+      set blocked 0
+      set cell_of_end [get_cells -of_objects $end]
+      if {[regexp {^([A-Z])([12])$} [get_property $end lib_pin_name] -> term index]} {
+        set partner [get_pins -quiet -of_objects $cell_of_end -filter "lib_pin_name == $term[expr {3 - $index}]"]
+        set blocked [expr {[llength $partner] == 1 && [sta::pin_sim_logic_value $partner] eq "0"}]
+      }
+      if {![dict exists $left_out [get_full_name $end]] && !$blocked} {
+        fail "[get_full_name $cell] reaches [get_full_name $end] in shift, which scan_en does not deselect"
+      }
+    }
   }
   set_false_path -hold -to $deselected
   puts "$check_name: hold left out at the D pins of [llength $deselected] scan flops in the ports, deselected by scan_en"
