@@ -38,6 +38,36 @@ foreach inst $gates {
 }
 puts "cts: $joined clock gate test enables joined to scan_en"
 
+# drive the inversion of test_mode strongly in the port
+# test_mode is held by case analysis in both modes, so repair leaves its nets alone. Synthesis joins every inversion
+# of it into one minimum inverter, which drives each reset bypass and each clear's test hold across the port, and its
+# slew came out at 263 ps against the 250 ps limit.
+if {$level eq "afwd_port"} {
+  set frontier [list [[$block findBTerm test_mode] getNet]]
+  set sized 0
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          }
+        } elseif {[string match INV* $master]} {
+          replace_cell [get_cells [$inst getName]] INVx3_ASAP7_75t_R
+          incr sized
+        }
+      }
+    }
+    set frontier $next
+  }
+  puts "cts: $sized inverters of test_mode sized up"
+  if {!$sized} { error "cts: no inverter of test_mode found" }
+}
+
 # buffer scan_en
 # scan_en stays free of case analysis for the rest of the flow, as in placement, so repair buffers its net to the
 # new loads and the shift paths are timed with the functional ones.
