@@ -757,16 +757,23 @@
 
   // reset pcs_tx mid-traffic
   task automatic run_reset_tx();
+    int reach;
+    int reach_functional;
     peer_traffic(1, 1, 20, 2, 8);
     host_feed = 1;
     relay_feed = 1;
     drops_exact = 0;
     cycles(2500);
+    reach_functional = 12;
     for (int round = 0; round < 2; round++) begin
       note($sformatf("reset_tx: pcs_tx_rst_n asserted (round %0d)", round));
       open_window(CUT_TX);
-      @(negedge pcs_tx_clk);
+      #0.1;
       pcs_tx_rst_n = 1'b0;
+      link_reset_reach(reach);
+      note($sformatf("reset_tx: link down %0d edges after the reset", reach));
+      if (reach < reach_functional)
+        reach_functional = reach;
       repeat (8) @(negedge pcs_tx_clk);
       #0.2;
       pcs_tx_rst_n = 1'b1;
@@ -776,6 +783,29 @@
       wait_link_up(4000, "after the pcs_tx reset");
       cycles(2000);
     end
+
+    // Test mode bypasses the write side's reset synchronizer, so the link must fall two edges sooner. The read
+    // side's reset state also reaches the write side through two flops, which test mode keeps, so in functional
+    // mode that path takes the link down no sooner than the synchronizer does. Release the reset in functional mode
+    // to keep the release synchronized.
+    note("reset_tx: pcs_tx_rst_n asserted in test mode");
+    test_mode = 1'b1;
+    cycles(4);
+    open_window(CUT_TX);
+    #0.1;
+    pcs_tx_rst_n = 1'b0;
+    link_reset_reach(reach);
+    note($sformatf("reset_tx: link down %0d edges after the reset in test mode, %0d in functional mode", reach,
+                   reach_functional));
+    if (reach > reach_functional - RESET_SYNC_STAGES)
+      fail($sformatf("the pcs_tx reset took %0d edges in test mode and %0d in functional mode", reach,
+                     reach_functional));
+    repeat (8) @(negedge pcs_tx_clk);
+    test_mode = 1'b0;
+    cycles(4);
+    pcs_tx_rst_n = 1'b1;
+    wait_link_up(4000, "after the pcs_tx reset in test mode");
+    cycles(1500);
   endtask
 
   // inject header and control errors
