@@ -91,19 +91,23 @@ core side of the APB handshake, the core reset synchronizer and each port's ``co
 logic and its configuration registers. The port's gated ``core_clk`` and its ``core_clk_aon`` come from one root,
 so the port's constraints time the paths between them as synchronous.
 
-Each port's ``core_clk_aon`` pin is driven from the net that feeds the port's own region gate, through a leg of SLVT
-buffers (six or seven). The port's always-on tree is shorter than its gated one (78 ps at SS), so the leg is
-lengthened until the pin arrives that much after the port's ``core_clk`` pin, and the port's always-on and gated
-registers then arrive together, as in the port's own closure. The tree builder had hung the pin on a leaf of the core
-tree, balanced with the top's registers, and the always-on registers came 41 ps after the gated ones at FF, which
-failed hold inside the ports in flat timing (run 13). The ``shift_balance`` stage places these legs before the scan
+Each port's ``core_clk_aon`` pin is driven from the net that feeds the port's own region gate, through a short leg
+of SLVT buffers (two to four) that stands for the gate's delay. The port lengthens its own always-on tree at the
+root to the insertion of its gated tree (section Ports' own trees), so the leg brings the pin in step with the port's
+``core_clk`` pin, and the port's always-on and gated registers arrive together, as in the port's own closure. A leg
+is lengthened when it is more than 15 ps short of that target. The leg is set at SS, and at FF it comes up to 31 ps
+after the gate (late against early), which the port's constraints cover with 42 ps of extra hold margin on paths
+from its gated tree into its always-on registers. The ``shift_balance`` stage places these legs before the scan
 clock's, and lists each one in its report ``shift_balance_legs.rpt``.
 
 Ports' own trees
 ----------------
 
 Each port builds its own trees in its own flow (``flow/cts.tcl`` at the port level) from LVT buffers under the same
-30 ps skew bound, one tree for each of ``core_clk``, ``core_clk_aon``, ``pcs_rx_clk`` and ``pcs_tx_clk``. The eight
+30 ps skew bound, one tree for each of ``core_clk``, ``core_clk_aon``, ``pcs_rx_clk`` and ``pcs_tx_clk``. The
+always-on tree drives far fewer registers than the gated one, so three more buffers of the tree's own kind go in at
+its root, until the mean late arrival of its registers at SS is within half a buffer of the gated tree's (251.7 ps
+against 261.9 ps after the tree, from 175.5 ps without them). The eight
 copies hold the same layout, so their own trees are the same, and the figures of each copy differ only by the top's
 wires and loads at its pins. The receive FIFO's entries take ``pcs_rx_clk`` through one gate per entry, which the
 tree includes.

@@ -8,10 +8,11 @@ edge, and to eight PHYs through PCS words at its west and east edges, each besid
 need to place, connect, time and test it. The pins and registers are specified in the interface specification, and
 the clock trunk with its measured insertion in the document core_clk trunk.
 
-These notes describe commit ``5b0e12d``, which mends three faults of release 1.1 (the project's README lists them).
-Run 25, ``make signoff`` from an empty build at that commit, gave SIGNOFF PASS for ``afwd_port`` and SIGNOFF PASS
-for ``afwd_top``. Flat timing across the hierarchy misses func hold at FF by 2.7 ps inside the ports, so the block is
-not signed off. The tables below name the run that measured them. What stays open is in section `Open items`_.
+These notes describe commit ``dbeb126``, which mends four faults of release 1.1 (the project's README lists them).
+Run 26, ``make signoff`` from an empty build at that commit, gave SIGNOFF PASS for ``afwd_port`` and SIGNOFF PASS
+for ``afwd_top``, and flat timing across the hierarchy passes in both modes at every corner. The block is not signed
+off, because its size as placed, the port's own idle power and one pin of the hand-off check miss (the project's
+README gives the figures). The tables below name the run that measured them. What stays open is in section `Open items`_.
 
 Outline and pins
 ----------------
@@ -108,11 +109,11 @@ test mode the bridge takes ``core_rst_n`` in their place.
    :header: chains, ``scan_in`` and ``scan_out`` bits, flops each, lockup latches, layout
    :widths: 25, 25, 15, 15, 20
 
-   "4 in each port, c = 0 to 3", 4p + c for port p, "3,460 (c = 0, 2), 3,459 (c = 1, 3)", 4 in each port, run 25
-   "8 of the top", 32 to 39, "3,680 (32 to 38), 3,679 (39)", 20, run 25
+   "4 in each port, c = 0 to 3", 4p + c for port p, "3,458 (c = 0, 2), 3,457 (c = 1, 3)", 4 in each port, run 26
+   "8 of the top", 32 to 39, "3,680 (32 to 38), 3,679 (39)", 20, run 26
 
-The 40 chains hold 140,143 flops, and the longest takes 3,680 shift cycles. ``make scan-flush-top`` shifted a pattern
-through all 40 chains of run 25's top netlist with the ports' netlists inside and found each chain at its reported
+The 40 chains hold 140,079 flops, and the longest takes 3,680 shift cycles. ``make scan-flush-top`` shifted a pattern
+through all 40 chains of run 26's top netlist with the ports' netlists inside and found each chain at its reported
 length and inversion (7,560 shift cycles).
 
 Power
@@ -136,13 +137,13 @@ and your grid's drop above M7 is not in them.
    :header: static IR drop, limit, VDD, VSS, run
    :widths: 30, 15, 15, 15, 25
 
-   ``afwd_port``, 1%, 0.64%, 0.73%, run 25 (sign-off)
-   ``afwd_top``, 2%, 1.49%, 1.26%, run 25 (sign-off)
-   "both levels added (``make ir-drop-levels``)", 3%, 2.12%, 1.98%, run 25
+   ``afwd_port``, 1%, 0.70%, 0.69%, run 26 (sign-off)
+   ``afwd_top``, 2%, 1.38%, 1.10%, run 26 (sign-off)
+   "both levels added (``make ir-drop-levels``)", 3%, 2.08%, 1.79%, run 26
 
 Each SRAM is counted at 2 mW in the top's IR analysis, and each SRAM wrapper gates the macro's clock pins with its
 own enables, so an idle macro draws no clock power. The standard-cell power of the top with its eight ports, from
-gate-level activity at TT, was 166.8 mW in the sustained workload and 16.4 mW idle with every link up (run 25,
+gate-level activity at TT, was 170.7 mW in the sustained workload and 17.1 mW idle with every link up (run 26,
 ``make idle-power-top``). The SRAM models have a typical corner only, so figures that rest on them are estimates.
 
 Abstracts and timing views
@@ -180,9 +181,15 @@ and the top's sign-off then times the real paths through the views.
 
 Inputs were driven by ``BUFx4_ASAP7_75t_R`` and outputs loaded with 4 fF. The port's gated ``core_clk`` and its
 ``core_clk_aon`` must come from one root with a fixed phase, because the port's constraints time the paths between
-them as synchronous. The port's own always-on tree is shorter than its gated one (78 ps at SS, 48 ps at FF), so the
-top delivers ``core_clk_aon`` that much after ``core_clk`` (core_clk trunk, section Always-on branch). Delivered in
-step, the always-on registers run late and hold fails inside the port at FF.
+them as synchronous. The port's own always-on tree is lengthened at its root to the insertion of its gated tree, so
+the top delivers the two pins in step (core_clk trunk, section Always-on branch). The port's constraints keep 42 ps
+more hold margin on paths from its gated tree into its always-on registers, and 12 ps the other way, for the top's
+always-on leg, which stands for the regional gate and differs from it at FF.
+
+A port's timing view counts the port's own clock trees into the setup of its reset pins, which a reset bound that
+ignores clock latency leaves out. The top therefore bounds its paths to the ports' ``core_rst_n``,
+``pcs_rx_rst_n`` and ``pcs_tx_rst_n`` pins to 690 ps, so that each reset reaches the port's synchronizers within
+943 ps.
 
 The views are written in func, and the top's sign-off reads them in both modes. In shift the reset pins pass the
 port's test bypass straight to scan flops, a path that the views do not hold. Those flops take their scan input in
@@ -212,9 +219,9 @@ taken out when a run closes it.
    :header: item, effect on integration, record
    :widths: 40, 40, 20
 
-   "The top's wake-up (at most 6 core cycles) and relay latency (at most 9) are counted between events inside the ports, which the sign-off's bench may not reach, so the project's timing bench judges them. It runs on RTL and on the final netlists of both levels as two steps of ``make signoff``, and gave 5 and 9 cycles on RTL and on run 25's netlists.", "None.", "``make bench-timing``, ``make bench-timing-gates``, run 25"
-   "Workload mixes with many class 0 local packets, or with relays that arrive slowly, reach 840 to 907 per mille of link data (the bench's ``class_mix`` run gave 854 in runs 17, 19 and 24, and 895 in run 25), against 969 for the bench's chosen mix. A relay that waits for its crossbar output holds the class 0 flits behind it.", "Expect less than the goal of 950 per mille with such traffic.", top bench
-   "The always-on legs are balanced at SS. At FF the always-on registers in the ports arrive after the gated ones, and flat hold inside the ports misses by 2.7 ps at FF in run 25 (+4.8 ps in runs 19 and 24), from the gated tree into ``rx_read_clear_n``, where the port alone has at least +8.7 ps.", "The block is not signed off until this closes. Nothing changes at the pins.", "run 25, ``signoff/pending``"
+   "The top's wake-up (at most 6 core cycles) and relay latency (at most 9) are counted between events inside the ports, which the sign-off's bench may not reach, so the project's timing bench judges them. It runs on RTL and on the final netlists of both levels as two steps of ``make signoff``, and gave 5 and 9 cycles on RTL and on run 26's netlists.", "None.", "``make bench-timing``, ``make bench-timing-gates``, run 26"
+   "Workload mixes with many class 0 local packets, or with relays that arrive slowly, reach 840 to 907 per mille of link data (the bench's ``class_mix`` run gave 854 in runs 17, 19 and 24, and 895 in runs 25 and 26), against 969 for the bench's chosen mix. A relay that waits for its crossbar output holds the class 0 flits behind it.", "Expect less than the goal of 950 per mille with such traffic.", top bench
+   "The top drives each port's two clock pins in step, and the ports' always-on trees are lengthened to their gated trees' insertion. The margins that cover the top's always-on legs (42 ps and 12 ps of hold, and the 690 ps bound on the reset pins) were measured on run 26's layouts.", "A layout whose trees differ more needs them measured again with flat timing.", "run 26"
    "The SRAM models have a typical corner only, and their derates are doubled in the constraints.", "Timing and power that rest on them are estimates.", constraints of both modes
 
 The README's open items also list matters that do not change the block's pins, views or timing (mutant survivors
