@@ -82,8 +82,8 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 # read side has seen it, so both directions are bounded to one core period and have no hold check.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks pcs_rx_clk] -to [get_clocks {core_clk core_clk_aon}]
 set_false_path -hold -from [get_clocks pcs_rx_clk] -to [get_clocks {core_clk core_clk_aon}]
-# Only the read side's reset returns. It clears the two-flop reset synchronizer on pcs_rx_clk at once, so the same
-# bound and the missing hold check stand for the clears' recovery and removal. No read pointer returns, because the
+# Only the read side's reset returns. It clears the write pointer's two-flop clear synchronizer on pcs_rx_clk at once,
+# so the same bound and the missing hold check stand for the clears' recovery and removal. No read pointer returns, because the
 # far node can't be held off.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks {core_clk core_clk_aon}] -to [get_clocks pcs_rx_clk]
 set_false_path -hold -from [get_clocks {core_clk core_clk_aon}] -to [get_clocks pcs_rx_clk]
@@ -91,7 +91,8 @@ set_false_path -hold -from [get_clocks {core_clk core_clk_aon}] -to [get_clocks 
 # transmit FIFO crossings
 # The write pointer crosses to pcs_tx_clk in Gray code through two-flop synchronizers, and the words are held until it
 # has been seen, so the crossing is bounded to one core period and has no hold check. The write side's reset clears
-# the two-flop reset synchronizer on pcs_tx_clk at once, and the bound stands for the clears' recovery and removal.
+# the read pointer's two-flop clear synchronizer on pcs_tx_clk at once, and the bound stands for the clears' recovery
+# and removal.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks {core_clk core_clk_aon}] -to [get_clocks pcs_tx_clk]
 set_false_path -hold -from [get_clocks {core_clk core_clk_aon}] -to [get_clocks pcs_tx_clk]
 # The read pointer and the transmit reset return through two-flop synchronizers on the core clocks, bounded in the same way.

@@ -126,8 +126,8 @@ if {$mode eq "shift"} {
   if {$first_stages != 8 * 15} {
     fail "expected 120 synchronizer first stages in the ports, found $first_stages"
   }
-  if {$cleared != 8 * 8} {
-    fail "expected 64 flops with a clear in the ports, found $cleared"
+  if {$cleared != 8 * 12} {
+    fail "expected 96 flops with a clear in the ports, found $cleared"
   }
   set left_out {}
   foreach pin $deselected { dict set left_out [get_full_name $pin] 1 }

@@ -74,9 +74,9 @@ reason = "FIFO words are held until the synchronized write pointer shows them to
 [[crossing]]
 scheme = "other"
 from = ["rx_read_clear_n", "u_tx_write_reset.u_sync.stage2_q", "pcs_rx_rst_n", "pcs_tx_rst_n"]
-to = ["u_rx_write_reset.u_clear.*", "u_tx_read_reset.u_clear.*"]
+to = ["u_rx_write_clear.u_clear.*", "u_tx_read_clear.u_clear.*", "u_rx_write_reset.u_clear.*", "u_tx_read_reset.u_clear.*"]
 modes = ["func"]
-reason = "the core side of a PCS FIFO, and the PCS reset pin, clear the PCS side's two-flop reset synchronizer at once; the PCS side leaves the reset through both flops on its own clock, and its registers reset synchronously behind them"
+reason = "the core side of a PCS FIFO clears the PCS side's pointer clear at once, and through it, or the PCS reset pin, the PCS side's two-flop reset synchronizer; the PCS side leaves each through both flops on its own clock, and its registers reset synchronously behind them"
 
 [[crossing]]
 scheme = "synchroniser"

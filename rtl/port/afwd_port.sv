@@ -106,6 +106,17 @@ module afwd_port
     .rst_n     (rx_write_reset_n)
   );
 
+  // Clear the write pointer only from the read side's reset. Writes stop at once on either reset, but a pointer
+  // cleared before the read side has stopped reaches the read side as a FIFO that is not empty.
+  logic rx_write_clear_n;
+
+  afwd_reset_clear_sync u_rx_write_clear (
+    .clk       (pcs_rx_clk),
+    .arst_n    (rx_read_clear_n),
+    .test_mode (test_mode),
+    .rst_n     (rx_write_clear_n)
+  );
+
   afwd_clear_sync u_rx_run (
     .clk       (core_clk_aon),
     .clear_n   (rx_read_clear_n),
@@ -128,6 +139,16 @@ module afwd_port
     .arst_n    (pcs_tx_rst_n && tx_write_reset_n),
     .test_mode (test_mode),
     .rst_n     (tx_read_reset_n)
+  );
+
+  // clear the read pointer only from the write side's reset, as in the receive FIFO
+  logic tx_read_clear_n;
+
+  afwd_reset_clear_sync u_tx_read_clear (
+    .clk       (pcs_tx_clk),
+    .arst_n    (tx_write_reset_n),
+    .test_mode (test_mode),
+    .rst_n     (tx_read_clear_n)
   );
 
   afwd_clear_sync u_tx_run (
@@ -166,6 +187,7 @@ module afwd_port
 
   afwd_port_rx_fifo u_rx_fifo (
     .pcs_rx_clk   (pcs_rx_clk),
+    .write_clear_n (rx_write_clear_n),
     .write_rst_n  (rx_write_reset_n),
     .scan_en      (scan_en),
     .pcs_rx_data  (pcs_rx_data),
@@ -456,6 +478,7 @@ module afwd_port
     .in_data      (tx_word_data),
     .room         (tx_room),
     .pcs_tx_clk   (pcs_tx_clk),
+    .read_clear_n (tx_read_clear_n),
     .read_rst_n   (tx_read_reset_n),
     .pcs_tx_data  (pcs_tx_data),
     .pcs_tx_kind  (pcs_tx_kind)

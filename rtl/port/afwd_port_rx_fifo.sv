@@ -5,6 +5,7 @@ module afwd_port_rx_fifo
 (
   // PCS side
   input  logic         pcs_rx_clk,
+  input  logic         write_clear_n,
   input  logic         write_rst_n,
   input  logic         scan_en,
   input  logic [127:0] pcs_rx_data,
@@ -46,7 +47,8 @@ module afwd_port_rx_fifo
   end
 
   // write every word but IDLE
-  assign write_enable = write_rst_n && (input_kind_q != KIND_IDLE);
+  // Either synchronizer may leave its reset a cycle before the other, so a write waits for both.
+  assign write_enable = write_rst_n && write_clear_n && (input_kind_q != KIND_IDLE);
   assign write_pointer_next = write_pointer_q + 1'b1;
 
   // Gate each entry's clock with its own write. An idle link sends a word every PCS cycle, and the storage would
@@ -76,8 +78,9 @@ module afwd_port_rx_fifo
     assign memory_data_q[entry] = data_q;
   end
 
+  // clear the pointer from the read side's reset only
   always_ff @(posedge pcs_rx_clk) begin
-    if (!write_rst_n) begin
+    if (!write_clear_n) begin
       write_pointer_q <= '0;
       write_gray_q <= '0;
     end else if (write_enable) begin
@@ -138,7 +141,7 @@ module afwd_port_rx_fifo
   initial write_reset_seen = 1'b0;
 
   always_ff @(posedge pcs_rx_clk) begin
-    if (!write_rst_n) begin
+    if (!write_clear_n) begin
       write_reset_seen <= 1'b1;
     end
   end

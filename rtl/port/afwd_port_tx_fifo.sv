@@ -15,6 +15,7 @@ module afwd_port_tx_fifo
 
   // PCS side
   input  logic         pcs_tx_clk,
+  input  logic         read_clear_n,
   input  logic         read_rst_n,
   output logic [127:0] pcs_tx_data,
   output logic [2:0]   pcs_tx_kind
@@ -96,11 +97,13 @@ module afwd_port_tx_fifo
   logic not_empty;
   logic [POINTER_BITS-1:0] read_pointer_next;
 
-  assign not_empty = write_gray_sync != read_gray_q;
+  // Either synchronizer may leave its reset a cycle before the other, so a read waits for both.
+  assign not_empty = read_rst_n && read_clear_n && (write_gray_sync != read_gray_q);
   assign read_pointer_next = read_pointer_q + 1'b1;
 
+  // clear the pointer from the write side's reset only
   always_ff @(posedge pcs_tx_clk) begin
-    if (!read_rst_n) begin
+    if (!read_clear_n) begin
       read_pointer_q <= '0;
       read_gray_q <= '0;
     end else if (not_empty) begin
