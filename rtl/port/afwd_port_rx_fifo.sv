@@ -43,7 +43,14 @@ module afwd_port_rx_fifo
   // register the PCS word at the edge
   always_ff @(posedge pcs_rx_clk) begin
     input_kind_q <= pcs_rx_kind;
-    input_data_q <= pcs_rx_data;
+  end
+
+  // Take the data of written words only. An idle link sends IDLE every PCS cycle, and the data register would
+  // otherwise take every edge for words that are never written.
+  always_ff @(posedge pcs_rx_clk) begin
+    if (pcs_rx_kind != KIND_IDLE) begin
+      input_data_q <= pcs_rx_data;
+    end
   end
 
   // write every word but IDLE

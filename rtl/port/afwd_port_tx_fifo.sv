@@ -114,12 +114,20 @@ module afwd_port_tx_fifo
 
   // PCS word register, IDLE when empty or in reset
   always_ff @(posedge pcs_tx_clk) begin
-    if (!read_rst_n || !not_empty) begin
+    if (!not_empty) begin
       pcs_tx_kind <= KIND_IDLE;
-      pcs_tx_data <= '0;
     end else begin
       pcs_tx_kind <= memory_kind_q[read_pointer_q[ADDR_BITS-1:0]];
+    end
+  end
+
+  // Load the data for a word, and zero it in reset and after the last word. An idle link then holds zero data
+  // without taking every edge.
+  always_ff @(posedge pcs_tx_clk) begin
+    if (not_empty) begin
       pcs_tx_data <= memory_data_q[read_pointer_q[ADDR_BITS-1:0]];
+    end else if (!read_rst_n || pcs_tx_kind != KIND_IDLE) begin
+      pcs_tx_data <= '0;
     end
   end
 
