@@ -7,36 +7,14 @@ source $platform/setRC.tcl
 
 set block [ord::get_db_block]
 
-# join the inferred gates' test enables to scan_en
-# Synthesis ties SE of each inferred gate low, which would stop the shift clock behind every gate whose enable is
-# low. These gates stand for register enables, so they follow scan_en rather than test_mode, which keeps the function
-# while test_mode alone is high. The wrapped gates keep their own test enable.
+# check that every inferred gate's test enable is on scan_en, including gates that placement copied
 set scan_enable [[$block findBTerm scan_en] getNet]
-set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [string match *clockgate* [$inst getName]]} {
-    lappend gates $inst
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match *clockgate* [$inst getName]]
+      && [[$inst findITerm SE] getNet] ne $scan_enable} {
+    error "cts: the test enable of [$inst getName] is not on scan_en"
   }
 }
-set joined 0
-foreach inst $gates {
-  set enable [$inst findITerm SE]
-  set net [$enable getNet]
-  if {$net eq $scan_enable} continue
-  $enable disconnect
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]
-          && [llength [$net getITerms]] == 1} {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-    }
-    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
-  }
-  $enable connect $scan_enable
-  incr joined
-}
-puts "cts: $joined clock gate test enables joined to scan_en"
 
 # drive the inversion of test_mode strongly in the port
 # test_mode is held by case analysis in both modes, so repair leaves its nets alone. Synthesis joins every inversion

@@ -33,6 +33,35 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# join the inferred gates' test enables to scan_en
+# Synthesis ties SE of each inferred gate low, which would stop the shift clock behind every gate whose enable is
+# low. These gates stand for register enables, so they follow scan_en rather than test_mode, which keeps the function
+# while test_mode alone is high. The wrapped gates keep their own test enable. Joined before placement, the gates need
+# no tie cells of their own there, and repair buffers scan_en to them with the flops.
+set joined 0
+set emptied {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *clockgate* [$inst getName]]} continue
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  if {$net eq $scan_enable} continue
+  $enable disconnect
+  if {$net ne "NULL"} { dict set emptied [$net getName] $net }
+  $enable connect $scan_enable
+  incr joined
+}
+
+# remove the tie cells left without loads
+foreach net [dict values $emptied] {
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] || [llength [$net getBTerms]]} continue
+  foreach iterm [$net getITerms] {
+    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} { odb::dbInst_destroy [$iterm getInst] }
+  }
+  odb::dbNet_destroy $net
+}
+puts "scan_swap: $joined clock gate test enables joined to scan_en"
+
 # check that no plain flop is left
 # Flops with a clear have no scan twin and stay out of the chains. Synthesis never infers them, and the RTL places
 # them only behind a test-mode bypass, so they are counted apart.
@@ -50,6 +79,7 @@ set report [open $reports/scan_swap.rpt w]
 puts $report "scan_flops $swapped"
 puts $report "plain_flops $left"
 puts $report "cleared_flops $cleared"
+puts $report "joined_gate_enables $joined"
 close $report
 puts "scan_swap: $swapped flops swapped, $left plain flops left, $cleared flops with a clear left out"
 if {$left} { error "scan_swap: $left flops have no scan twin" }
