@@ -7,13 +7,17 @@ source $platform/setRC.tcl
 
 set block [ord::get_db_block]
 
-# check that every inferred gate's test enable is on scan_en, including gates that placement copied
+# check that every inferred gate's test enable comes from scan_en through buffers, copies of gates included
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && [string match *clockgate* [$inst getName]]
-      && [[$inst findITerm SE] getNet] ne $scan_enable} {
-    error "cts: the test enable of [$inst getName] is not on scan_en"
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match *clockgate* [$inst getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  while {$net ne "NULL" && $net ne $scan_enable} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { set net "NULL"; break }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
+  if {$net eq "NULL"} { error "cts: the test enable of [$inst getName] does not come from scan_en" }
 }
 
 # drive the inversion of test_mode strongly in the port
