@@ -7,17 +7,25 @@ source $platform/setRC.tcl
 
 set block [ord::get_db_block]
 
-# check that every inferred gate's test enable comes from scan_en through buffers, copies of gates included
+# check that every inferred gate's test enable comes from scan_en through buffers and inverter pairs, copies of
+# gates included
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || ![string match *clockgate* [$inst getName]]} continue
   set net [[$inst findITerm SE] getNet]
+  set inverted 0
   while {$net ne "NULL" && $net ne $scan_enable} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { set net "NULL"; break }
+    set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
+      set net "NULL"
+      break
+    }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {$net eq "NULL"} { error "cts: the test enable of [$inst getName] does not come from scan_en" }
+  if {$net eq "NULL" || $inverted} { error "cts: the test enable of [$inst getName] does not follow scan_en" }
 }
 
 # drive the inversion of test_mode strongly in the port
