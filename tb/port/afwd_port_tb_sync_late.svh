@@ -47,6 +47,12 @@
   `PORT_LATE_STAGE(core_clk_aon, dut.u_tx_run.u_first.QN, dut.u_tx_run.u_first.RESETN)
   `PORT_LATE_STAGE(pcs_rx_clk, dut.u_rx_write_reset.u_clear.u_first.QN, dut.u_rx_write_reset.u_clear.u_first.RESETN)
   `PORT_LATE_STAGE(pcs_tx_clk, dut.u_tx_read_reset.u_clear.u_first.QN, dut.u_tx_read_reset.u_clear.u_first.RESETN)
+
+  // The RTL before the pointer clears has no u_rx_write_clear or u_tx_read_clear.
+`ifndef PORT_TB_NO_POINTER_CLEAR
+  `PORT_LATE_STAGE(pcs_rx_clk, dut.u_rx_write_clear.u_clear.u_first.QN, dut.u_rx_write_clear.u_clear.u_first.RESETN)
+  `PORT_LATE_STAGE(pcs_tx_clk, dut.u_tx_read_clear.u_clear.u_first.QN, dut.u_tx_read_clear.u_clear.u_first.RESETN)
+`endif
 `endif
 
   `PORT_LATE_STAGE(core_clk_aon, dut.u_rx_read_reset.u_sync.stage1_q, 1'b1)
