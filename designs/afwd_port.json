@@ -71,7 +71,7 @@
       "+test=workload",
       "+test=wake",
       "+test=reset_core,short_reset",
-      "+test=reset_rx",
+      "+test=reset_rx,reset_rx_random",
       "+test=reset_tx",
       "+test=errors",
       "+test=relay,link_down",

@@ -755,6 +755,108 @@
     print_wake_figure();
   endtask
 
+  // Give pcs_rx_rst_n for its minimum width or a little more, again and again in mid-traffic. Each reset falls at a
+  // random point of both the PCS and the core cycle, and synchronizers resolve late for the test's own duration. The
+  // scoreboard then judges every packet that the resets cut, so a stale word read from the receive FIFO fails the run.
+  localparam int RX_RANDOM_RESETS = 40;
+  localparam int RX_RESET_MIN_CYCLES = 4;
+
+  realtime pcs_rx_rise_ns = 0.0;
+  realtime core_rise_ns = 0.0;
+
+  always @(posedge pcs_rx_clk)
+    pcs_rx_rise_ns = $realtime;
+
+  always @(posedge core_clk_aon)
+    core_rise_ns = $realtime;
+
+  // Only a build with the late model reaches inside the port, so elsewhere every point of the traffic counts.
+  function automatic bit rx_fifo_unread();
+`ifdef PORT_TB_SYNC_LATE
+    return dut.u_rx_fifo.write_pointer_q != dut.u_rx_fifo.read_pointer_q;
+`else
+    return 1'b1;
+`endif
+  endfunction
+
+  task automatic run_reset_rx_random();
+    bit late_before;
+    bit gate_before;
+    int holds_before;
+    int waited;
+    int pcs_phase_ps;
+    int core_phase_ps;
+    int pcs_first;
+    realtime width;
+    string detail;
+    late_before = sync_late;
+    gate_before = gate_port;
+    holds_before = late_holds;
+    sync_late = 1'b1;
+
+    // Run the port's clock ungated, because reset_rx leaves it gated.
+    gate_port = 0;
+    watchdog_limit += RX_RANDOM_RESETS * 2000;
+    peer_traffic(1, 2, 20, 2, 8);
+    host_feed = 1;
+    relay_feed = 1;
+    drops_exact = 0;
+    pcs_first = 0;
+    cycles(1500);
+    for (int round = 0; round < RX_RANDOM_RESETS; round++) begin
+      // pick a random point against one clock or the other
+      cycles($urandom_range(200, 20));
+      waited = 0;
+      do begin
+        if ($urandom_range(1) == 0) begin
+          @(posedge pcs_rx_clk);
+          #($urandom_range(int'(pcs_rx_period_ns * 1000.0) - 1) * 0.001);
+        end else begin
+          @(posedge core_clk_aon);
+          #($urandom_range(int'(core_period_ns * 1000.0) - 1) * 0.001);
+        end
+        waited++;
+      end while (!rx_fifo_unread() && waited < 2000);
+
+      // note where the reset falls in both cycles
+      pcs_phase_ps = int'(($realtime - pcs_rx_rise_ns) * 1000.0);
+      core_phase_ps = int'(($realtime - core_rise_ns) * 1000.0);
+      if (pcs_rx_period_ns * 1000.0 - pcs_phase_ps < core_period_ns * 1000.0 - core_phase_ps)
+        pcs_first++;
+      detail = $sformatf("round %0d", round);
+`ifdef PORT_TB_SYNC_LATE
+      detail = $sformatf("rx write pointer %0d, read pointer %0d, round %0d", dut.u_rx_fifo.write_pointer_q,
+                         dut.u_rx_fifo.read_pointer_q, round);
+`endif
+      note($sformatf("reset_rx_random: pcs_rx_rst_n low at %0d ps of the PCS cycle and %0d ps of the core cycle (%s)",
+                     pcs_phase_ps, core_phase_ps, detail));
+
+      // hold for the minimum width and up to half a PCS cycle more
+      open_window(CUT_RX);
+      pcs_rx_rst_n = 1'b0;
+      width = RX_RESET_MIN_CYCLES * pcs_rx_period_ns + $urandom_range(int'(pcs_rx_period_ns * 500.0)) * 0.001;
+      #(width);
+      pcs_rx_rst_n = 1'b1;
+      wait_link_up(4000, "after the random pcs_rx reset");
+      if (!link_up_both())
+        break;
+      cycles($urandom_range(600, 300));
+    end
+    note($sformatf("reset_rx_random: %0d of %0d resets fell with a pcs_rx_clk edge ahead of the next core edge",
+                   pcs_first, RX_RANDOM_RESETS));
+    if (pcs_first == 0)
+      fail("reset_rx_random: no reset fell with a pcs_rx_clk edge ahead of the next core edge");
+`ifdef PORT_TB_SYNC_LATE
+    note($sformatf("reset_rx_random: %0d first stages held back one cycle", late_holds - holds_before));
+    if (late_holds == holds_before)
+      fail("reset_rx_random: no synchronizer resolved late");
+`else
+    note("reset_rx_random: built without the late synchronizer model, so every synchronizer resolved on time");
+`endif
+    sync_late = late_before;
+    gate_port = gate_before;
+  endtask
+
   // reset pcs_tx mid-traffic
   task automatic run_reset_tx();
     int reach;
@@ -1261,24 +1363,25 @@
     for (int i = 0; i <= test_name.len(); i++)
       if (i == test_name.len() || test_name[i] == ",") begin
         case (test_name.substr(start, i - 1))
-          "workload":     run_workload();
-          "wake":         run_wake();
-          "reset_core":   run_reset_core();
-          "short_reset":  run_short_reset();
-          "reset_rx":     run_reset_rx();
-          "reset_tx":     run_reset_tx();
-          "errors":       run_errors();
-          "relay":        run_relay();
-          "restart":      run_restart();
-          "inject_pause": run_inject_pause();
-          "two_owners":   run_two_owners();
-          "link_start":   run_link_start();
-          "sync_frees":   run_sync_frees();
-          "idle":         run_idle();
-          "link_down":    run_link_down();
-          "full_rate":    run_full_rate();
-          "pad_overrun":  run_pad_overrun();
-          default:        fail($sformatf("unknown run %s", test_name.substr(start, i - 1)));
+          "workload":        run_workload();
+          "wake":            run_wake();
+          "reset_core":      run_reset_core();
+          "short_reset":     run_short_reset();
+          "reset_rx":        run_reset_rx();
+          "reset_rx_random": run_reset_rx_random();
+          "reset_tx":        run_reset_tx();
+          "errors":          run_errors();
+          "relay":           run_relay();
+          "restart":         run_restart();
+          "inject_pause":    run_inject_pause();
+          "two_owners":      run_two_owners();
+          "link_start":      run_link_start();
+          "sync_frees":      run_sync_frees();
+          "idle":            run_idle();
+          "link_down":       run_link_down();
+          "full_rate":       run_full_rate();
+          "pad_overrun":     run_pad_overrun();
+          default:           fail($sformatf("unknown run %s", test_name.substr(start, i - 1)));
         endcase
         start = i + 1;
       end
