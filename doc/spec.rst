@@ -574,6 +574,12 @@ starts the FIFO only when its copy of the PCS side's reset state shows the PCS s
 two-flop synchronizer that the core side's own reset also clears at once, so it shows the PCS side out of reset only
 after the PCS side has left a reset that began with the core side's. Flops with a clear stay out of the scan chains.
 
+A PCS reset stops the PCS side at once, but the PCS side's pointer is cleared only from the core side's reset, through
+a second synchronizer of the same kind. In the receive FIFO the read side therefore stops before the write pointer
+goes to 0, and every word that it reads after a receive reset began was written before it. An open packet leaves with
+the words that were read and then padding. The transmit FIFO clears its read pointer only from the write side's reset
+in the same way. The PCS side writes or reads again only when both of its synchronizers have left reset.
+
 .. list-table::
    :header-rows: 1
 
