@@ -67,6 +67,11 @@ def main():
         "level, which differs between corners. Each mode therefore has one SDC for each corner, in which those",
         "budgets are written as numbers. Read each SDC with the Liberty of its own corner and mode.",
         "",
+        "Each number keeps the worst setup and hold slack of its port as the working constraints give it on the final",
+        "layout. An output's number is taken from the paths that end at it. Where an input's worst path runs straight",
+        "to an output, the input's number is moved to the pessimistic side so that both ports keep their worst slack,",
+        "and that one path can show more slack than in the working constraints.",
+        "",
         "The top's constraints, in both modes, were checked with the port's functional timing models, which the",
         "layout flow and the sign-off read for the top. The port's shift models are supplied as well.",
     ]
