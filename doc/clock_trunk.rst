@@ -37,6 +37,11 @@ trees had reached the insertion limit (run 7), so the top uses SLVT. Clock wires
 levels of the tree run. The pin, the mux, the number of buffers and levels of the ungated trunk and what it
 drives are listed in the table Ungated trunk.
 
+Placement times the clocks as ideal, so its repair takes the clock mux for logic and may copy it. In run 27 it made
+one copy of the core clock mux beside the original, with the same clock inputs and selects, and the clock tree stage
+built the trunk behind both. The table Ungated trunk names the copy. Nothing in the flow keeps the clock muxes whole
+yet.
+
 The top's tree is built with the ports' timing views, which carry each port's own tree behind its clock pins. A
 port's gate therefore sees the clock earlier than a transit's gate, by about the port's own tree, and the port's
 registers still arrive with the top's. The plan split the 595 ps into 300 ps to the farthest gate, 40 ps in the gate
@@ -55,10 +60,10 @@ subtree (run 7). Each gate's enable register goes beside its gate, with the inve
 them.
 
 The later steps do not hold these places. Repair and legalization after the move, and the clock tree stage, which also
-sizes the gates, may move a gate or its enable register again. In run 19 every gate stands within 24 um of the pin or
-the centre of the clock pins that it drives (the ejection gate is the farthest), every enable register within 27 um of
-its gate, and the lowest enable setup slack is 487.1 ps. In runs 14 and 17 the gates of regions 11, 15 and 16 stood 54
-to 81 um from the centre of their clock pins, and every enable still kept at least 432 ps. The table Regional gates as
+sizes the gates, may move a gate or its enable register again. In run 27 the gates of regions 11, 15 and 16 stand
+36 to 64 um from the centre of their clock pins and their enable registers 43 to 49 um from the gates, and every
+other gate stands within 18 um. The lowest enable setup slack is 429.6 ps. In runs 14 and 17 the same three gates
+stood 54 to 81 um away, and every enable still kept at least 432 ps. The table Regional gates as
 placed gives each gate's distance to the pin or the centre that it drives, and its enable register's distance to the
 gate, on the final layout.
 

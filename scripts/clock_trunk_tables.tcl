@@ -236,18 +236,60 @@ for {set port 0} {$port < 8} {incr port} {
   }
   lappend aon_rows $row
 }
-if {[dict size $roots] != 1} { fail "the trunk has [dict size $roots] roots: [join [dict keys $roots] {, }]" }
-set root_name [lindex [dict keys $roots] 0]
+# find the clock mux and the copies that repair made of it
+# A copy must take the same clock inputs as the mux, and its selects must come from the same nets through buffers and
+# inverter pairs, so that it gives the same clock. Any other second root fails.
+set root_name ""
+foreach name [dict keys $roots] {
+  if {![regexp {^clone_\d+_} $name]} {
+    if {$root_name ne ""} { fail "the trunk has [dict size $roots] roots: [join [dict keys $roots] {, }]" }
+    set root_name $name
+  }
+}
+if {$root_name eq ""} { fail "the trunk has no root but copies: [join [dict keys $roots] {, }]" }
+proc select_source {iterm} {
+  set net [$iterm getNet]
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  list [expr {$net eq "NULL" ? "" : [$net getName]}] $inverted
+}
+set mux [$block findInst $root_name]
+set mux_copies {}
+foreach name [lsort [dict keys $roots]] {
+  if {$name eq $root_name} continue
+  set copy [$block findInst $name]
+  foreach pin {A1 B1} {
+    if {[[$copy findITerm $pin] getNet] ne [[$mux findITerm $pin] getNet]} {
+      fail "the trunk has a second root $name, which is no copy of $root_name (pin $pin)"
+    }
+  }
+  foreach pin {A2 B2} {
+    if {[select_source [$copy findITerm $pin]] ne [select_source [$mux findITerm $pin]]} {
+      fail "the trunk has a second root $name, whose select differs from $root_name's (pin $pin)"
+    }
+  }
+  lappend mux_copies $copy
+}
 
 # the core_clk pin and the buffers up to the clock mux
-set mux [$block findInst $root_name]
 set mux_at [centre [$mux getBBox]]
 lassign [clock_path [$mux findITerm A1]] pin_name pin_at entry_buffers
 if {$pin_name ne "core_clk"} { fail "the clock mux's functional input comes from $pin_name, not core_clk" }
 set entry_layer [[[lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0] getTechLayer] getName]
 
-# walk the ungated trunk from the mux, level by level
+# walk the ungated trunk from the mux and its copies, level by level
 set frontier [list [[$mux findITerm Y] getNet]]
+foreach copy $mux_copies { lappend frontier [[$copy findITerm Y] getNet] }
 set trunk_buffers {}
 set depth 0
 set loads {}
@@ -372,6 +414,8 @@ set entry_rows [list \
   [list "buffers from the pin to the clock mux" [llength $entry_buffers]] \
   [list "clock mux ``$root_name``" [format "%s um, %.0f um of path from the pin" [position $mux_at] \
     [path_length $pin_at $entry_buffers $mux_at]]] \
+  [list "copies of the clock mux made by repair" [expr {[llength $mux_copies] ? [join [lmap copy $mux_copies { \
+    format "``%s`` at %s um" [$copy getName] [position [centre [$copy getBBox]]] }] {, }] : "none"}]] \
   [list "buffers of the ungated trunk behind the mux" \
     "[llength $trunk_buffers] in $depth levels ([join $buffer_kinds {, }])"]]
 foreach kind [lsort [dict keys $loads]] {
