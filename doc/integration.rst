@@ -8,11 +8,11 @@ edge, and to eight PHYs through PCS words at its west and east edges, each besid
 need to place, connect, time and test it. The pins and registers are specified in the interface specification, and
 the clock trunk with its measured insertion in the document core_clk trunk.
 
-These notes describe commit ``dbeb126``, which mends four faults of release 1.1 (the project's README lists them).
-Run 26, ``make signoff`` from an empty build at that commit, gave SIGNOFF PASS for ``afwd_port`` and SIGNOFF PASS
+These notes describe commit ``b5950c9``, which mends five faults of release 1.1 (the project's README lists them).
+Run 27, ``make signoff`` from an empty build at that commit, gave SIGNOFF PASS for ``afwd_port`` and SIGNOFF PASS
 for ``afwd_top``, and flat timing across the hierarchy passes in both modes at every corner. The block is not signed
-off, because its size as placed, the port's own idle power and one pin of the hand-off check miss (the project's
-README gives the figures). The tables below name the run that measured them. What stays open is in section `Open items`_.
+off, because its size as placed misses (the project's README gives the figure). The tables below name the run that
+measured them. What stays open is in section `Open items`_.
 
 Outline and pins
 ----------------
@@ -109,11 +109,11 @@ test mode the bridge takes ``core_rst_n`` in their place.
    :header: chains, ``scan_in`` and ``scan_out`` bits, flops each, lockup latches, layout
    :widths: 25, 25, 15, 15, 20
 
-   "4 in each port, c = 0 to 3", 4p + c for port p, "3,458 (c = 0, 2), 3,457 (c = 1, 3)", 4 in each port, run 26
-   "8 of the top", 32 to 39, "3,680 (32 to 38), 3,679 (39)", 20, run 26
+   "4 in each port, c = 0 to 3", 4p + c for port p, "3,458 (c = 0, 2), 3,457 (c = 1, 3)", 4 in each port, run 27
+   "8 of the top", 32 to 39, "3,680 (32 to 38), 3,679 (39)", 20, run 27
 
 The 40 chains hold 140,079 flops, and the longest takes 3,680 shift cycles. ``make scan-flush-top`` shifted a pattern
-through all 40 chains of run 26's top netlist with the ports' netlists inside and found each chain at its reported
+through all 40 chains of run 27's top netlist with the ports' netlists inside and found each chain at its reported
 length and inversion (7,560 shift cycles).
 
 Power
@@ -137,13 +137,13 @@ and your grid's drop above M7 is not in them.
    :header: static IR drop, limit, VDD, VSS, run
    :widths: 30, 15, 15, 15, 25
 
-   ``afwd_port``, 1%, 0.70%, 0.69%, run 26 (sign-off)
-   ``afwd_top``, 2%, 1.38%, 1.10%, run 26 (sign-off)
-   "both levels added (``make ir-drop-levels``)", 3%, 2.08%, 1.79%, run 26
+   ``afwd_port``, 1%, 0.61%, 0.91%, run 27 (sign-off)
+   ``afwd_top``, 2%, 1.95%, 1.28%, run 27 (sign-off)
+   "both levels added (``make ir-drop-levels``)", 3%, 2.57%, 2.19%, run 27
 
 Each SRAM is counted at 2 mW in the top's IR analysis, and each SRAM wrapper gates the macro's clock pins with its
 own enables, so an idle macro draws no clock power. The standard-cell power of the top with its eight ports, from
-gate-level activity at TT, was 170.7 mW in the sustained workload and 17.1 mW idle with every link up (run 26,
+gate-level activity at TT, was 167.4 mW in the sustained workload and 16.1 mW idle with every link up (run 27,
 ``make idle-power-top``). The SRAM models have a typical corner only, so figures that rest on them are estimates.
 
 Abstracts and timing views
@@ -219,9 +219,9 @@ taken out when a run closes it.
    :header: item, effect on integration, record
    :widths: 40, 40, 20
 
-   "The top's wake-up (at most 6 core cycles) and relay latency (at most 9) are counted between events inside the ports, which the sign-off's bench may not reach, so the project's timing bench judges them. It runs on RTL and on the final netlists of both levels as two steps of ``make signoff``, and gave 5 and 9 cycles on RTL and on run 26's netlists.", "None.", "``make bench-timing``, ``make bench-timing-gates``, run 26"
-   "Workload mixes with many class 0 local packets, or with relays that arrive slowly, reach 840 to 907 per mille of link data (the bench's ``class_mix`` run gave 854 in runs 17, 19 and 24, and 895 in runs 25 and 26), against 969 for the bench's chosen mix. A relay that waits for its crossbar output holds the class 0 flits behind it.", "Expect less than the goal of 950 per mille with such traffic.", top bench
-   "The top drives each port's two clock pins in step, and the ports' always-on trees are lengthened to their gated trees' insertion. The margins that cover the top's always-on legs (42 ps and 12 ps of hold, and the 690 ps bound on the reset pins) were measured on run 26's layouts.", "A layout whose trees differ more needs them measured again with flat timing.", "run 26"
+   "The top's wake-up (at most 6 core cycles) and relay latency (at most 9) are counted between events inside the ports, which the sign-off's bench may not reach, so the project's timing bench judges them. It runs on RTL and on the final netlists of both levels as two steps of ``make signoff``, and gave 5 and 9 cycles on RTL and on run 27's netlists.", "None.", "``make bench-timing``, ``make bench-timing-gates``, run 27"
+   "Workload mixes with many class 0 local packets, or with relays that arrive slowly, reach 840 to 907 per mille of link data (the bench's ``class_mix`` run gave 854 in runs 17, 19 and 24, and 895 in runs 25 to 27), against 969 for the bench's chosen mix. A relay that waits for its crossbar output holds the class 0 flits behind it.", "Expect less than the goal of 950 per mille with such traffic.", top bench
+   "The top drives each port's two clock pins in step, and the ports' always-on trees are lengthened to their gated trees' insertion. The margins that cover the top's always-on legs (42 ps and 12 ps of hold, and the 690 ps bound on the reset pins) were measured on run 26's layouts and hold on run 27's.", "A layout whose trees differ more needs them measured again with flat timing.", "runs 26 and 27"
    "The SRAM models have a typical corner only, and their derates are doubled in the constraints.", "Timing and power that rest on them are estimates.", constraints of both modes
 
 The README's open items also list matters that do not change the block's pins, views or timing (mutant survivors
