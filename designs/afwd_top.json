@@ -218,7 +218,7 @@
       "+test=workload",
       "+test=class_mix",
       "+test=ingress",
-      "+test=single_class",
+      "+test=single_class,transit_backlog",
       "+test=mixed,relay_share",
       "+test=weights",
       "+test=errors,link_down",

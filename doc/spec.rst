@@ -358,6 +358,12 @@ chunks, and a flit bypasses the buffer when its class queue is empty and its nex
 credits are returned when the flit at its last offset leaves, by bypass or by a read. The number of chunks in use
 therefore never exceeds the outstanding credits divided by four, and 64 chunks always suffice.
 
+The buffer reads at most one flit per core cycle, and a read reaches its output register three cycles later. A flit
+that returns while the register is full waits in one of two landing slots. Each output may hold three flits at once in
+the read pipeline, the landing slots and the register, so a class with a backlog gives its output a flit in every
+cycle that the output takes one. That is 1.36 times a link's word rate, and a link behind a full transit buffer keeps
+its full rate, less control words, once its output is free again.
+
 Local packets go to ejection one packet at a time per port, so a class 0 and a class 1 local packet arriving
 interleaved on one link never mix in one beat. Relays go to the crossbar, which takes each transit's flit into a
 one-flit input register on that transit's clock and grants each output round robin at packet boundaries. When the

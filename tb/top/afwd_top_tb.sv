@@ -28,6 +28,10 @@ module afwd_top_tb;
   // Host destinations 40 to 47 have a weight on port 0 to 7 alone
   localparam int SINGLE_PORT_DEST = 40;
 
+  // Data words per 1000 PCS cycles on a link that one source keeps loaded, as in the workload's goal. The transit reads
+  // a flit per core cycle toward each output, 1.36 times a link's word rate, so a backlog in it must not lower this.
+  localparam int LINK_PERMILLE_MIN = 950;
+
   // DIRECT entry written just before the core reset
   localparam int STALE_DEST = 28;
 
@@ -339,6 +343,7 @@ module afwd_top_tb;
         "class_mix": test_class_mix();
         "ingress": test_ingress();
         "single_class": test_single_class();
+        "transit_backlog": test_transit_backlog();
         "mixed": test_mixed();
         "weights": test_weights();
         "errors": test_errors();

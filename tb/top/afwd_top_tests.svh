@@ -186,6 +186,74 @@
     stop_windows();
     lowest = lowest_permille(0, 0, 1'b1);
     $display("FIGURE link_data_permille %0d", lowest);
+    if (lowest < LINK_PERMILLE_MIN)
+      fail($sformatf("single class: link 0 carries %0d data words per 1000 PCS cycles, below %0d", lowest,
+                     LINK_PERMILLE_MIN));
+    stop_traffic();
+  endtask
+
+  // A full transit buffer toward each output, released at once, must keep both links at their full rate
+  task automatic test_transit_backlog();
+    int relay_port;
+    int output_port;
+    int local_port;
+    int relay_figure;
+    int local_figure;
+    int settle;
+    int window;
+    relay_port = 1;
+    output_port = 4;
+    local_port = 6;
+    settle = 600;
+    window = 2000;
+    void'($value$plusargs("backlog_settle=%d", settle));
+    void'($value$plusargs("backlog_window=%d", window));
+    if (!node_up)
+      bring_up(1'b0, 1, 0, 1'b0);
+    else
+      drain(8000);
+
+    note($sformatf("transit backlog: 8-beat relays from port %0d to port %0d, whose peer stops ejecting, and class 1 locals from port %0d with m_axis stalled",
+                   relay_port, output_port, local_port));
+    peers[relay_port].min_beats = 8;
+    peers[relay_port].max_beats = 8;
+    peer_traffic(relay_port, 0, 0, 1);
+    peers[relay_port].relay_only_to(output_port + 1);
+    peers[local_port].min_beats = 8;
+    peers[local_port].max_beats = 8;
+    peer_traffic(local_port, 0, 1, 0);
+    peers[output_port].eject_stall = 1;
+    u_sink.stall_permille = 1000;
+    core_cycles(1500);
+    note($sformatf("transit backlog: peer %0d holds %0d class 1 flits, peer %0d has %0d class 0 flits and peer %0d %0d class 1 flits out",
+                   output_port, peers[output_port].held[1], relay_port, peers[relay_port].use0, local_port,
+                   peers[local_port].use1));
+    if (peers[relay_port].use0 < CLASS_MAX - 8 || peers[local_port].use1 < CLASS_MAX - 8)
+      fail("transit backlog: the transit buffers did not fill to the class limit");
+
+    // Measure once the freed credits have crossed both cables
+    note("transit backlog: released");
+    peers[output_port].eject_stall = 0;
+    u_sink.stall_permille = 0;
+    core_cycles(settle);
+    note($sformatf("transit backlog: measuring for %0d core cycles", window));
+    start_windows();
+    core_cycles(window);
+    stop_windows();
+    void'(lowest_permille(relay_port, relay_port, 1'b1));
+    void'(lowest_permille(output_port, output_port, 1'b1));
+    void'(lowest_permille(local_port, local_port, 1'b1));
+    relay_figure = peers[relay_port].tx_permille() < peers[output_port].rx_permille() ?
+                   peers[relay_port].tx_permille() : peers[output_port].rx_permille();
+    local_figure = peers[local_port].tx_permille();
+    $display("FIGURE transit_backlog_relay_permille %0d", relay_figure);
+    $display("FIGURE transit_backlog_local_permille %0d", local_figure);
+    if (relay_figure < LINK_PERMILLE_MIN)
+      fail($sformatf("transit backlog: relays reach %0d data words per 1000 PCS cycles, below %0d", relay_figure,
+                     LINK_PERMILLE_MIN));
+    if (local_figure < LINK_PERMILLE_MIN)
+      fail($sformatf("transit backlog: locals reach %0d data words per 1000 PCS cycles, below %0d", local_figure,
+                     LINK_PERMILLE_MIN));
     stop_traffic();
   endtask
 
