@@ -38,3 +38,4 @@ written by ``flow/picture.tcl`` (``make place``).
    25, both, "the three mends after release 1.1 at 5b0e12d: make signoff from an empty build; port SIGNOFF PASS (27 groups), top SIGNOFF PASS (29 groups); flat timing misses func hold at FF by 2.7 ps inside the ports, the block size misses by 94.8%, and the gate-level timing bench's file list lacked the new flop's model (passed by hand once mended); every other own check passes", "port +20.8; top +5.4 (sign-off); flat +4.9", 0, "port +5.1 (shift, FF); top +6.9 (FF, sign-off); flat -2.7 (func, FF)", "port none; top 111 gcell edges over the adjusted capacity at global route, all with free tracks; 0 router markers at both levels", "0 (port, top)", "129,201 (with macros)", r25_mends
    26, both, "the PCS FIFOs' start after a short core reset and flat timing at dbeb126: make signoff from an empty build; port SIGNOFF PASS (27 groups), top SIGNOFF PASS (29 groups); flat timing passes every mode and corner; open on the block size (98.2% over) and the port's own idle power (15.1%); the hand-off check off by 5.7 ps on one pin (by hand); a first start at 66f57f2 stopped on the port's slew at a test_mode inverter", "port +25.8; top +10.6 (sign-off); flat +10.2", 0, "port +5.4 (shift, FF); top +7.0 (FF, sign-off); flat +7.0 (FF)", "0 router markers at both levels", "0 (port, top)", , r26_reset_start
    27, both, "the PCS FIFOs' pointers cleared from the other side, the idle data registers held and the clock gates' test enables joined before placement, at b5950c9: make signoff from an empty build; port SIGNOFF PASS (27 groups), top SIGNOFF PASS (29 groups); flat timing passes every mode and corner; port idle 14.2%; hand-off check within 0.00 ps (by hand); open on the block size (89.3% over, 416,530 cells); 4 hours 1 minute", "port +2.9; top +11.8 (sign-off); flat +6.5", 0, "port +7.4 (shift, FF); top +7.2 (FF, sign-off); flat +7.2 (FF)", "not counted", "0 (port, top)", , r27_pointer_clear
+   28, both, "the system bench's transit_backlog run and single_class's link check at 0de6aeb: make signoff from an empty build with run 27's RTL, constraints and scripts; port SIGNOFF PASS (27 groups), top SIGNOFF PASS (29 groups), every figure as in run 27; transit backlog 994 (relays) and 995 (locals); open on the block size (89.3% over); 4 hours 25 minutes", "port +2.9; top +11.8 (sign-off); flat +6.5", 0, "port +7.4 (shift, FF); top +7.2 (FF, sign-off); flat +7.2 (FF)", "not counted", "0 (port, top)", , r28_transit_backlog

@@ -22,6 +22,8 @@ afwd_top,bench_ingress_beats_per_cycle_permille,1000
 afwd_top,bench_link_data_permille,969
 afwd_top,bench_load_end_ns,10003
 afwd_top,bench_load_start_ns,4339
+afwd_top,bench_transit_backlog_local_permille,995
+afwd_top,bench_transit_backlog_relay_permille,994
 afwd_top,cell_area_um2,23978.5
 afwd_top,core_area_um2,170852
 afwd_top,die_area_um2,171761
